@@ -1,0 +1,184 @@
+==========================
+Cherimoya-TVC interface
+==========================
+
+The block has five streaming interfaces on the core clock `clk`, an AHB-Lite slave on the fabric clock `hclk`, and
+the scan ports. Every stream follows the AXI4-Stream handshake: a beat transfers on a rising `clk` edge where
+`tvalid` and `tready` are both high, `tuser` marks the first beat of a frame and `tlast` the last beat of a line.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget (func)
+     - Description
+   * - `clk`
+     - in
+     - 1
+     - 
+     - 
+     - core clock, 889 ps
+   * - `rst_n`
+     - in
+     - 1
+     - async
+     - 
+     - core reset, active low, asynchronous at the pin
+   * - `hclk`
+     - in
+     - 1
+     - 
+     - 
+     - fabric clock, 2.5 ns, asynchronous to `clk`
+   * - `hresetn`
+     - in
+     - 1
+     - `hclk`
+     - 1.25 ns
+     - fabric reset, active low, synchronous to `hclk`
+   * - `roi_tdata`
+     - in
+     - 96
+     - `clk`
+     - 356 ps
+     - four RGB888 pixels, pixel i at bits 24i+23 .. 24i, R in the low byte
+   * - `roi_tvalid`, `roi_tlast`, `roi_tuser`
+     - in
+     - 1
+     - `clk`
+     - 356 ps
+     - ROI stream control
+   * - `roi_tready`
+     - out
+     - 1
+     - `clk`
+     - 356 ps
+     - ROI stream ready
+   * - `veh_tdata`
+     - in
+     - 60
+     - `clk`
+     - 400 ps
+     - two YCbCr 4:4:4 10-bit pixels, pixel 0 (even x) in bits 29 .. 0, Y in the low ten bits
+   * - `veh_tvalid`, `veh_tlast`, `veh_tuser`
+     - in
+     - 1
+     - `clk`
+     - 400 ps
+     - vehicle stream control
+   * - `veh_tready`
+     - out
+     - 1
+     - `clk`
+     - 400 ps
+     - vehicle stream ready
+   * - `treq_data`
+     - out
+     - 32
+     - `clk`
+     - 445 ps
+     - tile request: tile column in bits 15 .. 0, tile row in bits 31 .. 16
+   * - `treq_valid`
+     - out
+     - 1
+     - `clk`
+     - 445 ps
+     - tile request valid
+   * - `treq_ready`
+     - in
+     - 1
+     - `clk`
+     - 445 ps
+     - tile request ready
+   * - `tile_tdata`
+     - in
+     - 128
+     - `clk`
+     - 445 ps
+     - one 2 x 2 quad of 32-bit source pixels
+   * - `tile_tvalid`, `tile_tlast`
+     - in
+     - 1
+     - `clk`
+     - 445 ps
+     - tile stream control, `tlast` on beat 255
+   * - `tile_tready`
+     - out
+     - 1
+     - `clk`
+     - 445 ps
+     - tile stream ready
+   * - `out_tdata`
+     - out
+     - 60
+     - `clk`
+     - 400 ps
+     - two composited YCbCr pixels, same layout as `veh_tdata`
+   * - `out_tvalid`, `out_tlast`, `out_tuser`
+     - out
+     - 1
+     - `clk`
+     - 400 ps
+     - output stream control
+   * - `out_tready`
+     - in
+     - 1
+     - `clk`
+     - 400 ps
+     - output stream ready
+   * - `hsel`, `haddr[15:0]`, `htrans[1:0]`, `hwrite`, `hsize[2:0]`, `hwdata[31:0]`, `hready`
+     - in
+     - 
+     - `hclk`
+     - 1.25 ns
+     - AHB-Lite address and data phase
+   * - `hrdata[31:0]`, `hreadyout`, `hresp`
+     - out
+     - 
+     - `hclk`
+     - 1.25 ns
+     - AHB-Lite response
+   * - `scan_in[15:0]`, `scan_out[15:0]`
+     - in, out
+     - 16
+     - 
+     - 
+     - scan chain ends, used in `shift` mode only
+   * - `scan_en`, `test_mode`
+     - in
+     - 1
+     - 
+     - 
+     - scan shift enable (also the clock gates' test enable) and test mode (bypasses the core reset synchroniser)
+
+Input and output budgets are the external delays counted from the mean clock arrival at the port registers. Every
+input is driven through a BUFx2 and every output drives 5 fF. In `shift` mode both clocks run at 10 ns and every
+port has a 3 ns budget.
+
+Pixel and tile formats
+======================
+
+- A source pixel is 30 bits of YCbCr in a 32-bit lane (Y in bits 9 .. 0, Cb in 19 .. 10, Cr in 29 .. 20, bits 31
+  and 30 ignored).
+- A tile beat is a 2 x 2 quad: lane 0 (even x, even y) in bits 31 .. 0, lane 1 (odd x, even y), lane 2 (even x,
+  odd y), lane 3 (odd x, odd y) in bits 127 .. 96.
+- A tile is 128 pixels wide and 8 lines tall, 64 x 4 quads, sent as 256 beats in raster order of quads (quad
+  column fastest) with `tile_tlast` on beat 255. Tile (tx, ty) covers x from 128 tx to 128 tx + 127 and y from 8 ty
+  to 8 ty + 7 of the source image.
+- The DMA answers requests in the order they were made. The DMA channel must be reset with `rst_n`.
+
+.. include:: interface/registers.rst
+
+.. include:: interface/resets.rst
+
+.. include:: interface/contention_tracking.rst
+
+.. include:: interface/contention_warp.rst
+
+.. include:: interface/contention_pixel.rst

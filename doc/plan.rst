@@ -1,0 +1,364 @@
+=====================================
+Cherimoya-TVC design plan
+=====================================
+
+Cherimoya-TVC is the transparent-trailer view compositor of the towing-vehicle camera SoC. It measures the trailer
+angle from a small region of interest (ROI) of the rear camera and composites a warped view from the trailer camera
+into the vehicle view through the trailer silhouette, so the driver sees through the trailer on the rear-view
+display. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 with a core clock of 1.125 GHz (889 ps) and about
+50,000 standard cells plus nine SRAM macros.
+
+This document is the specification. The behaviour of each subsystem is given in its own section below, the ports
+and registers in the interface document, and the review findings in the design review table.
+
+Data flow
+=========
+
+Tracking runs once per ROI frame:
+
+- `tracker` converts each RGB pixel to luma, finds Sobel edges against a programmable threshold and ORs them into a
+  64 x 64 edge patch.
+- `matcher` scores the patch against 16 calibrated angle templates over horizontal offsets of plus or minus
+  `OFFSET_RANGE` pixels, in a pass of 256 cycles.
+- `peak_finder` picks the best bin and a 6-bit fraction from its two neighbours, giving the angle in Q4.6.
+
+Compositing runs on every vehicle beat:
+
+- `homography_interp` interpolates the two calibrated 3 x 3 matrices on either side of the angle, once per frame.
+- `coord_gen` computes the projective source coordinate exactly every 16 output pixels and linearly in between, and
+  `alpha_gen` computes the alpha ramp across the silhouette edge. Both run ahead of the vehicle stream and fill the
+  coordinate FIFO.
+- `veh_ingest` admits a vehicle beat when its coordinates are ready, its source tiles are resident and the output
+  FIFO has room. `tile_cache` requests and fills the tiles, `tile_fetch` reads a 4 x 4 source window, `bilinear`
+  filters two pixels, `blend` mixes them into the vehicle pixels and `out_stage` drives the output stream.
+
+The angle measured on ROI frame N warps vehicle frame N+1. It is latched when the last beat of vehicle frame N is
+admitted, and the matrix is interpolated and the coordinate FIFO primed during vertical blanking.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+     - Planned cells
+   * - `ahb_slave`
+     - `hclk`
+     - AHB-Lite protocol, decode, wait states, error response
+     - 800
+   * - `cdc_bridge`
+     - both
+     - four-phase request and acknowledge, qualified address, data and read data
+     - 700
+   * - `reg_file`
+     - `clk`
+     - control and status, geometry, threshold, 16 x 9 coefficients, template and silhouette staging
+     - 9,000
+   * - `tracker`
+     - `clk`
+     - skid buffer, luma, Sobel, pooling, edge patch writes
+     - 3,500
+   * - `matcher`
+     - `clk`
+     - 256-cycle pass, AND-popcounts to carry-save, score accumulators
+     - 14,000 at 4
+   * - `peak_finder`
+     - `clk`
+     - best bin and offset, fraction by a short sequential divider
+     - 1,200
+   * - `homography_interp`
+     - `clk`
+     - 9 coefficients interpolated once per frame, one shared multiplier
+     - 1,500
+   * - `coord_gen`
+     - `clk`
+     - exact coordinate every 16 pixels, Newton reciprocal, linear steps, coordinate FIFO
+     - 5,000
+   * - `tile_cache`
+     - `clk`
+     - four slots, tags, request port, fills with a `tlast` check
+     - 1,200
+   * - `tile_fetch`
+     - `clk`
+     - quad addresses, four bank reads, parity-bank reorder
+     - 3,000
+   * - `bilinear`
+     - `clk`
+     - two pixels x three components, horizontal then vertical lerp
+     - 4,500
+   * - `alpha_gen`
+     - `clk`
+     - silhouette prefetch, alpha ramp
+     - 1,000
+   * - `blend`
+     - `clk`
+     - alpha mix, round, saturate
+     - 2,000
+   * - `veh_ingest`, `out_stage`
+     - `clk`
+     - skid buffer, admission, output FIFO and port registers
+     - 2,000
+
+The units are grouped in four subsystems: `host_interface` (`ahb_slave`, `cdc_bridge`, `reg_file`), `tracking`,
+`coord_path` (`homography_interp`, `coord_gen`, `alpha_gen`) and `pixel_path` (`veh_ingest`, `tile_cache`,
+`tile_fetch`, `bilinear`, `blend`, `out_stage`). Memories, clock gates and synchronisers sit behind the wrappers
+`sram_tile_bank`, `sram_template_store`, `sram_silhouette`, `regfile_line_buffer`, `regfile_edge_patch`,
+`clock_gate`, `cdc_sync` and `reset_sync`.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - Tile banks
+     - `fakeram_256x128`
+     - 4
+     - bank {quad row parity, quad column parity}, address {slot, quad row / 2, quad column / 2}
+   * - Template store
+     - `fakeram7_256x256`
+     - 1
+     - one row of four 64-bit templates per word
+   * - Silhouette table
+     - `fakeram7_2048x39`
+     - 1
+     - two copies of 1024 lines
+   * - Luma line buffers
+     - `fakeregfile_128x64`
+     - 2
+     - eight luma pixels per word, 1024-pixel lines
+   * - Edge patch
+     - `fakeregfile_64x64`
+     - 1
+     - one 64-bit patch row per word
+
+The macros have only a typical timing view (218 ps clock to output, 50 ps setup and hold). We time them with a 10%
+derate, and every figure that rests on them is an estimate. Their read data is registered before any wide logic.
+
+Latency budget
+==============
+
+Latency is counted in `clk` edges from a vehicle beat accepted at the port to the composited beat valid at the
+port, with tiles resident and no stall. The limit is 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register
+   * - 1
+     - admission, coordinates and alpha popped, bank addresses registered
+   * - 2
+     - SRAM read
+   * - 3
+     - SRAM data registered
+   * - 4
+     - parity-bank reorder to eight taps
+   * - 5, 6
+     - horizontal lerp
+   * - 7, 8
+     - vertical lerp with rounding
+   * - 9, 10
+     - blend multiply, round, saturate
+   * - 11
+     - output FIFO (bypassed when empty)
+   * - 12
+     - output port register
+
+This leaves two edges of margin. Coordinates, residency and alpha are computed ahead of the beat and never sit on
+this path.
+
+Credits
+=======
+
+The output FIFO is fed by a pipeline that never stalls. A beat is admitted only against a credit, and a credit
+returns when the FIFO pops a beat. The credit count is the number of beats that can be in flight between admission
+and the FIFO (ten stages, edges 1 to 11) plus the credit return latency (two cycles), so 12 credits, and the FIFO
+holds at least 12 entries. With this count the pipeline sustains one beat a cycle with `out_tready` high, and once a
+stall ends the FIFO drains to empty, so the latency returns to its minimum. A larger count would let the FIFO keep
+beats after a stall and add their number to the latency for the rest of the line.
+
+Clocks, resets and test
+=======================
+
+- `clk` drives all nine macros and every unit except `ahb_slave` and the `hclk` half of `cdc_bridge`. `hclk` is
+  asynchronous to it. The only crossings are the bridge's request and acknowledge (two-flop `cdc_sync`), its
+  qualified data, and the two reset inputs.
+- `rst_n` is asynchronous at the pin. It passes the two-flop `reset_sync` in the core domain and then acts as a
+  synchronous reset. `hresetn` is a synchronous input timed against `hclk`. No flop has an asynchronous reset.
+- Clock gating uses the `clock_gate` wrapper (ICG cell) on every register group with a natural enable. Its test
+  enable is `scan_en`.
+- Full scan: after synthesis every flop is replaced by an SDFH scan flop (inverting output). Sixteen chains are
+  stitched by location, one clock domain per chain, and no chain ends on a synchroniser's first stage.
+- Modes: in `func`, `scan_en` and `test_mode` are 0. In `shift`, both are 1 and both clocks run at 10 ns from their
+  own ports.
+
+What each reset alone does, and each reset's minimum length, is given in the interface document.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core has height : width = 1.4, which is the aspect ratio as the floorplanning tools define it, and is sized for
+54% utilization at the start:
+
+   core area = (standard-cell area after synthesis + 12,594 um2 of macros) / 0.54
+
+At the planned 7,300 um2 of standard cells this is 36,900 um2, about 162 um wide and 227 um tall. A tall core also
+fits the 166.6 um silhouette table upright and gives the west edge room for its 329 pins. The outline is fixed at
+RTL freeze and then locked as width and height. The measured figures are in the run records.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South strip, along the AHB pins
+     - `ahb_slave`, `cdc_bridge`, `reg_file`
+   * - Southwest to centre, beside the tile and vehicle pins
+     - the four tile banks in two facing pairs (left pair mirrored so the pins face right), `tile_fetch` and
+       `bilinear` in the channel between them, `tile_cache`, `veh_ingest`
+   * - East edge, lower two thirds
+     - silhouette table with its pins facing west, `alpha_gen`, `blend` and `out_stage` against its pin edge
+   * - Northwest, beside the ROI pins
+     - `tracker` with the two line buffers and the edge patch, pins facing the logic
+   * - North edge
+     - template store with `matcher` against its pin edge, then `peak_finder`, `homography_interp` and
+       `coord_gen` towards the centre
+
+Every macro pin edge faces the logic it serves, with a channel for about five hold buffers per pin. Macros keep a
+halo and sit flush with the core edge where they touch one.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West, north part
+     - ROI stream
+     - 100
+   * - West, middle
+     - tile request and tile stream
+     - 165
+   * - West, south part
+     - vehicle view
+     - 64
+   * - East
+     - composited view
+     - 64
+   * - South
+     - AHB-Lite with `hclk` and `hresetn`, scan
+     - 126
+   * - Southwest corner
+     - `clk`, `rst_n`
+     - 2
+
+Clock tree
+==========
+
+`clk` enters at the southwest corner. A buffered trunk on M6 and M7 with a double-width, double-spacing rule carries
+it to a root near the sink centroid, and the tree is built from there with SLVT buffers. The macros' clock pins hang
+on the register tree, so the macros are clocked with their flops. Clock wires are estimated on M5 and M6.
+
+The insertion delay limit of 350 ps is split between the trunk and the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+     - Budget
+   * - Port buffer and trunk, about 165 um
+     - 55 ps
+     - 70 ps
+   * - Tree from the root, SLVT buffers, 52,000 sinks
+     - 260 ps
+     - 280 ps
+   * - Total
+     - 315 ps
+     - 350 ps
+
+Skew must stay at or below 80 ps. The far sinks are the matcher, the template store, the blend and the output
+stage. Port registers are placed beside their pins and land within 5% of the period (44 ps) of the mean clock
+arrival. `hclk` enters on the south edge beside the AHB pins and serves only the AHB side of the bridge.
+
+Power grid and IR drop
+======================
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and a wide M8 and M9 mesh that carries
+nothing else. The block's supply pins are its M9 straps. Macro grids reach the macros' M4 supply pins through M5
+straps.
+
+The static IR drop limit is 2% per rail, judged at the power of the sustained workload with the macros' power fixed
+by the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - Standard cells, about 55,000 at 0.4 fJ per cell per cycle, 1.125 GHz
+     - 25 mW
+   * - Six large macros (256x128, 256x256, 2048x39) at 3 mW
+     - 18 mW
+   * - Three small macros at 1.5 mW
+     - 4.5 mW
+   * - Total
+     - about 48 mW, 1.3 W/mm2 on average, about 2 W/mm2 over the tile banks
+
+The drop is judged with the supply fed where the SoC's bumps land, not along whole straps. We assume a 50 um bump
+pitch for each rail, with the VDD and VSS arrays offset by half a pitch, each bump a 16 um pad on the M9 straps under
+it. At 0.7 V the total current is about 68 mA, about 6 mA for each of the twelve bumps per rail that fall on the
+core. M8 and M9 are widened over the tile banks, where the density is highest.
+
+Vt use
+======
+
+Flops use LVT, logic RVT where slack allows, and SLVT goes to the clock tree buffers (about 700 cells) and to paths
+that need it. SLVT cells are at most 25% of all cells.
+
+Size
+====
+
+The matcher's offset window sets the size. At `OFFSET_RANGE` = 4 the matcher holds 36 AND-popcounts and 144 score
+accumulators. Each step of the parameter moves it by about 2,800 cells and leaves the pass at 256 cycles. The
+architects accept 2 to 6. The chosen value and the cell count at the first synthesis are recorded in the run
+records.
+
+Tracking
+========
+
+.. include:: spec/tracking.rst
+
+Coordinate path
+===============
+
+.. include:: spec/warp.rst
+
+Pixel path
+==========
+
+.. include:: spec/pixel_path.rst
+
+Host interface
+==============
+
+.. include:: spec/host.rst

@@ -1,0 +1,38 @@
+include = "signoff/cherimoya_tvc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/cherimoya_tvc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"
+gds = "build/flow/results/asap7/cherimoya_tvc/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
