@@ -1,0 +1,398 @@
+Coordinate path
+===============
+
+The coordinate path computes, ahead of the vehicle stream, the source coordinate
+and the alpha of every output pixel and queues them two pixels at a time in the
+coordinate FIFO. ``homography_interp`` interpolates the 3 x 3 matrix once a
+frame. ``coord_gen`` computes the exact projective coordinate every 16 output
+pixels in ``point_generator``, steps linearly between those points, clamps every
+pixel to the source image and fills ``coord_fifo``. ``alpha_gen`` prefetches the
+silhouette entry of each line from ``sram_silhouette`` (one
+``fakeram7_2048x39``) and computes the alpha ramp. ``coord_path`` joins them and
+sequences the frames.
+
+The pixel path pops one entry per admitted vehicle beat. It never waits for the
+coordinate path once a frame has started, as long as the output width is at
+least 210 pixels and the vertical blanking meets the minimum below.
+
+Interface
+---------
+
+======================================= ====== ===============================================================
+port                                    dir    use
+======================================= ====== ===============================================================
+``cfg_comp_enable``                     in     compositing on; low returns the path to idle and empties it
+``cfg_sil_copy``                        in     silhouette copy requested for coming frames
+``cfg_frame_width[12:0]``               in     output width in pixels, latched per frame
+``cfg_frame_height[10:0]``              in     output height in lines, latched per frame
+``cfg_src_tiles_x[5:0]``                in     source width in tiles of 128 pixels, latched per frame
+``cfg_src_tiles_y[9:0]``                in     source height in tiles of 8 lines, latched per frame
+``coef_rd_en``                          out    coefficient read, one per cycle
+``coef_rd_bin[3:0]``                    out    bin b of the read
+``coef_rd_index[3:0]``                  out    coefficient i of the read (row-major h00 .. h22)
+``coef_rd_low[31:0]``                   in     H[b][i], the cycle after ``coef_rd_en``
+``coef_rd_high[31:0]``                  in     H[min(b+1, 15)][i], the cycle after ``coef_rd_en``
+``angle[9:0]``, ``angle_valid``         in     latest finished tracking pass
+``pass_done``                           in     one-cycle pulse when a new angle appears
+``angle_used[9:0]``                     out    angle latched for the frame being prepared or composited
+``ev_angle_stale``                      out    one-cycle pulse, no pass finished since the previous latch
+``sil_wr_req``                          in     staged silhouette write, held until ``sil_wr_ack``
+``sil_wr_line[10:0]``                   in     table line 0 .. 2047 (bit 10 selects the copy)
+``sil_wr_data[38:0]``                   in     silhouette entry
+``sil_wr_ack``                          out    one-cycle pulse, the cycle after the write is decided
+``sil_wr_error``                        out    with ``sil_wr_ack``, the write was refused
+``sil_copy_live``                       out    copy latched for the current frame
+``coord_valid``                         out    head entry valid
+``coord_head[98:0]``                    out    head entry, a register output
+``coord_pop``                           in     one-cycle pulse, only while ``coord_valid``
+``coord_push``                          out    an entry is written into the FIFO this cycle
+``coord_push_data[98:0]``               out    that entry, a register output
+``frame_end_admitted``                  in     pulse, the beat with the frame-end mark was admitted
+``frame_restart``                       in     pulse, early ``veh_tuser``
+======================================= ====== ===============================================================
+
+Coefficient format
+------------------
+
+The 144 ``COEF`` registers hold 16 matrices. Every register is a 32-bit two's
+complement number, and the binary point depends on the position in the
+matrix. The matrix maps output pixel (x, y) to the source pixel (u, v) with
+
+.. math::
+
+   u = \frac{h_{00} x + h_{01} y + h_{02}}{h_{20} x + h_{21} y + h_{22}}, \quad
+   v = \frac{h_{10} x + h_{11} y + h_{12}}{h_{20} x + h_{21} y + h_{22}}
+
+in pixels. The scale is free in a projective map, and we fix it by taking
+h22 near 1.
+
+==================================== ================ ============================ =======================
+coefficients                         value            range                        resolution
+==================================== ================ ============================ =======================
+h00, h01, h10, h11, h22              word / 2^24      -128 to +128                 6.0e-8
+h02, h12                             word / 2^16      -32768 to +32768 pixels      1.5e-5 pixel
+h20, h21                             word / 2^36      -1/32 to +1/32 per pixel     1.5e-11
+==================================== ================ ============================ =======================
+
+The linear terms give 2.4e-4 pixel of error across 4096 output pixels, and a
+perspective term of 1e-4 per pixel still has 22 significant bits.
+
+Example: a horizontal scale of 0.75, a vertical scale of 1.25, an offset of
+(100, 37) pixels and perspective terms h20 = 1/20000 and h21 = -1/9000 are
+written as h00 = ``0x00C00000``, h01 = ``0x00000000``, h02 = ``0x00640000``,
+h10 = ``0x00000000``, h11 = ``0x01400000``, h12 = ``0x00250000``,
+h20 = ``0x00346DC6``, h21 = ``0xFF8B7DD7``, h22 = ``0x01000000``. Output pixel
+(512, 17) then maps to (121034, 14567) in Q12.8, against 121034.15 for the
+exact value.
+
+Matrix interpolation
+--------------------
+
+When a frame is latched, ``homography_interp`` reads the nine coefficient pairs
+in the order h00 .. h22, one read per cycle, and computes for each
+
+.. math::
+
+   h_i = L_i + \lfloor ((H_i - L_i) f + 32) / 64 \rfloor
+
+with L = H[b], H = H[b+1], b = ``angle_used[9:6]`` and f = ``angle_used[5:0]``.
+At bin 15 the fraction is taken as 0. The difference is 33 bits, the product
+by f is one 33 x 6 multiplier shared by the nine coefficients, and the result
+always lies between L and H, so it fits 32 bits. The pipeline is read, data
+registered, difference, product rows, rounding and sum. The nine coefficients
+are held in clock-gated registers and are complete 15 cycles after the latch.
+
+Exact points
+------------
+
+For each output line y, ``point_generator`` computes exact points at
+x = 0, 16, 32, ..., 16n with n = ceil(W/16). The last point lies on or past the
+line end and closes the last segment. The three sums are formed in 48-bit
+accumulators by exact additions, 16 h00 per point and h01 per line, so no
+multiplier is needed for them:
+
+.. math::
+
+   N_u = h_{00} x + h_{01} y + 2^8 h_{02}, \quad
+   N_v = h_{10} x + h_{11} y + 2^8 h_{12}, \quad
+   D = h_{20} x + h_{21} y + 2^{12} h_{22}
+
+N_u and N_v are in units of 2^-24 pixel and D in units of 2^-36, so
+u = 2^20 N_u / D in Q12.8. The sums stay below 2^45 in magnitude for every
+register value.
+
+Each point then goes through these steps.
+
+1. Degenerate denominator. If D < 2^23 (this includes zero and negative values)
+   the point is (0, 0). The clamp below then places it at the source origin.
+2. Normalise. With p the bit length of D and s = p - 24 (0 to 23), the divisor is
+   d = D >> s, so 2^23 <= d < 2^24. The numerators are shifted arithmetically by
+   the same s and saturated to -(2^24 - 1) .. 2^24 - 1 (n_u, n_v).
+3. Seed. A 128-entry table indexed by d[22:16] gives
+   seed[i] = floor((floor(2^18 / (257 + 2i)) + 1) / 2), 9 bits, and
+   r0 = seed << 15. This is the reciprocal of the interval centre rounded to 9 bits.
+4. Newton step, twice. e = floor((2^48 - 1 - d r) / 2^24), the 24 upper bits of the
+   one's complement of the 48-bit product, and r' = min(floor(r e / 2^23), 2^24 - 1).
+   Both products are 24 x 24 bits. The reciprocal r is Q1.23 and approximates
+   2^47 / d within 4 LSB for every d.
+5. Quotient. u = floor((n_u r + 2^26) / 2^27) and likewise v, rounded half up,
+   as 23-bit two's complement values (magnitude at most 2^21).
+
+Steps 4 and 5 take six products. They share one 24 x 24 multiplier with three
+stages: operand select, partial products reduced to three rows, and final sum.
+A negative numerator enters the multiplier as its magnitude, and the final sum
+inverts the three rows and adds 3, which gives exactly the negated product.
+
+Schedule
+~~~~~~~~
+
+A new point enters the multiplier every 7 cycles. Each point passes three
+windows of 7 cycles (W0, W1, W2), and the slot within the window fixes the
+operation, so up to three points are in flight without conflicts.
+
+====== ============================ ====================================
+slot   operation issued             product used (3 cycles later)
+====== ============================ ====================================
+0      d x r0 (W0)                  slot 3: e from W0
+1      d x r1 (W1)                  slot 4: e from W1
+2      n_u x r2 (W2)                slot 5: u
+3      n_v x r2 (W2)                slot 6: v, point pushed
+4      e x r0 (W0)                  slot 0: r1 into W1
+5      e x r1 (W1)                  slot 1: r2 into W2
+6      none
+====== ============================ ====================================
+
+The accumulators advance in slot 0 after a point is issued, and the
+normalisation, shift, magnitude and seed registers settle by slot 3. A point
+leaves the multiplier 21 cycles after it enters W0 and goes into an 8-entry
+point queue. A point is issued only while the queue plus the points in flight
+hold fewer than 8.
+
+Linear steps and clamp
+----------------------
+
+Between exact points P_k at x = 16k and P_(k+1), the pixel x = 16k + j
+(j = 0 .. 15) gets
+
+.. math::
+
+   u = u_k + \lfloor ((u_{k+1} - u_k) j + 8) / 16 \rfloor
+
+and likewise v. The hardware holds 16 u_k + 8 + j (u_(k+1) - u_k) in a 28-bit
+register, adds twice the difference for each entry, and shifts the sum and
+the sum plus one difference by 4 for the two pixels of the entry. This equals
+the formula exactly.
+
+Each coordinate is then clamped to u in [0, (Wsrc - 1) 256 - 1] and v in
+[0, (Hsrc - 1) 256 - 1] with Wsrc = 128 ``tiles_x`` and Hsrc = 8 ``tiles_y``.
+The limits are formed without an adder as {tiles_x - 1, 32511} and
+{tiles_y - 1, 1791}.
+
+Rate
+~~~~
+
+A line of W pixels needs n + 1 exact points, which take 7(n + 1) cycles, and
+W/2 entries. The sustained rate is one entry a cycle when 7(n + 1) <= W/2.
+This holds for every even W of 210 or more and for multiples of 16 from 112.
+Narrower frames run at about W / (14 (n + 1)) entries a cycle. A new line also
+needs its silhouette entry, which arrives 4 cycles after the previous line
+started, so lines of fewer than 8 pixels are limited by that too.
+
+Silhouette table and alpha
+--------------------------
+
+Entry format: bits [15:0] left edge, bits [31:16] right edge (both Q12.4 in
+output pixels), bits [38:32] feather width F in pixels. Output line y of a frame
+that uses copy c reads table line 1024c + y.
+
+Pixel x sits at X = 16x in Q12.4. The distance to the nearer edge is
+dist = min(X - left, right - X), taken as X - left when 32x <= left + right.
+Alpha is 255 at least F pixels inside both edges, falls linearly to 0 at each
+edge, and is 0 outside.
+
+- F = 0 (hard edge): alpha = 255 if dist >= 0, else 0.
+- F > 0: c = min(max(dist, 0), 16F), K = floor((2 x 65280 + F) / (2F)) (that is,
+  255 x 256 / F rounded half up, from a 127-entry table), and
+  alpha = min(255, floor((c K + 2048) / 4096)).
+
+Example: left = 10.0, right = 50.0, F = 4 gives alpha 0, 64, 128, 191, 255 at
+x = 10, 11, 12, 13, 14, and 255, 191, 128, 64, 0 at x = 46 .. 50.
+
+The ramp uses per pixel two 17-bit subtractions, one compare, the clamp and an
+11 x 16 product, in five pipeline stages that run beside the coordinate
+stages. There is no per-pixel divider.
+
+Prefetch and copy select
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read of line 0 is issued in the cycle after a frame is latched. At that
+moment ``cfg_sil_copy`` is latched into ``sil_copy_live`` and holds for the
+whole frame. Each time a line starts, the entry of the next line is read, so
+the table is always one line ahead. The read data is registered, then the slope
+K and left + right are registered, and the entry is ready 4 cycles after the
+read request.
+
+Writes
+~~~~~~
+
+A write request waits while a line read is pending, because the read has
+priority. In the first free cycle the write is decided. It is refused if a frame
+is in use (any state but idle) and bit 10 of ``sil_wr_line`` equals
+``sil_copy_live``, and then the table is not changed. ``sil_wr_ack`` pulses
+in the next cycle, with ``sil_wr_error`` set for a refusal. A new request is
+taken only after ``sil_wr_req`` has been seen low for at least one cycle. While
+the path is idle, every write is accepted.
+
+Coordinate FIFO
+---------------
+
+============ =========== ====================================================
+bits         field       meaning
+============ =========== ====================================================
+[19:0]       u0          Q12.8 source x of the even output pixel
+[39:20]      v0          Q12.8 source y of the even output pixel
+[59:40]      u1          Q12.8 source x of the odd output pixel
+[79:60]      v1          Q12.8 source y of the odd output pixel
+[87:80]      alpha0      alpha of the even output pixel
+[95:88]      alpha1      alpha of the odd output pixel
+[96]         frame_end   last entry of the frame
+[97]         line_end    last entry of a line
+[98]         frame_start first entry of the frame
+============ =========== ====================================================
+
+The FIFO has 32 clock-gated storage words (one clock gate each) and a head
+register, so ``coord_head`` comes straight from flops. An entry is written 5
+cycles after it is issued. It is issued only while the FIFO holds fewer than 27
+entries, as if all 5 stages were full, so at most 31 entries are ever held and
+the FIFO never overflows. One entry a cycle is sustained with ``coord_pop``
+every cycle. A full FIFO gives the tile cache up to 31 beats of lookahead
+through ``coord_push``. The read pointer and the head state are kept in 25
+copies, one for each 4-bit slice of the entry, to keep the select fanout down.
+
+The 8-entry point queue between ``point_generator`` and the linear steps is
+clock-gated in the same way. A line starts by taking two points from it and
+every later segment takes one.
+
+Frame sequencing
+----------------
+
+========== ======================================================================
+state      action
+========== ======================================================================
+IDLE       nothing generated, FIFO empty, every silhouette write accepted
+SETUP      matrix interpolated, line 0 of the silhouette prefetched
+RUN        entries generated until the frame-end entry is issued
+WAIT_END   frame complete in the FIFO, waiting for ``frame_end_admitted``
+========== ======================================================================
+
+A frame is latched when ``cfg_comp_enable`` is high and one of these holds:
+
+- the path is idle (after reset, or when compositing is switched on),
+- ``frame_end_admitted`` arrives in WAIT_END,
+- ``frame_restart`` arrives in any state but idle.
+
+The latch empties the FIFO, the point queue, the multiplier windows, the
+entry pipeline and the silhouette prefetch, and takes the geometry. Width bit 0
+is ignored, a width of 0 acts as 2 and more than 4096 as 4096. A height of 0
+acts as 1 and more than 1024 as 1024. ``tiles_x`` of 0 acts as 1 and more
+than 32 as 32, ``tiles_y`` of 0 acts as 1 and more than 512 as 512. The model
+applies the same rules. ``frame_end_admitted`` outside WAIT_END is ignored.
+``cfg_comp_enable`` low returns the path to IDLE in the next cycle and empties
+it.
+
+Angle choice
+~~~~~~~~~~~~
+
+The latch takes ``angle`` if ``angle_valid`` is high and 0 otherwise, and shows
+it on ``angle_used``. A flag is set by every ``pass_done`` and cleared by every
+latch. If it is clear at a latch, ``ev_angle_stale`` pulses in the next cycle,
+and the frame uses the latest finished pass, that is the angle of ROI frame
+N - 1 or older. A pass that ends after the latch (a late pass) is not used for
+the frame already latched, even if that frame has not started. Its angle is
+used at the next latch. A ``pass_done`` in the latch cycle counts toward the
+next latch. The first latch after reset always reports a stale angle.
+
+Latency and blanking
+~~~~~~~~~~~~~~~~~~~~
+
+From the cycle of ``frame_end_admitted`` (or ``frame_restart``, or the first
+enabled cycle after idle), the first entry of the new frame is at the FIFO head
+54 cycles later. The time is fixed, because the latch realigns the slot
+counter.
+
+======================================== =======
+step                                     cycles
+======================================== =======
+latch to matrix complete                 15
+start to first point in W0               4
+first point through W0, W1, W2           21
+second point (a line starts with two)    7
+entry pipeline and FIFO head             7
+total                                    54
+======================================== =======
+
+The minimum vertical blanking is therefore 64 cycles from the admission of the
+last beat of frame N to the first beat of frame N+1 offered on the vehicle
+port, which leaves 10 cycles of margin. With that blanking the first beat sees
+no added latency, and the rest of the frame follows at one entry a cycle.
+
+Reset
+~~~~~
+
+``rst_n`` clears the state to IDLE, the FIFO, the point queue, every valid bit
+and the silhouette prefetch. ``angle_used`` goes to 0 and ``sil_copy_live`` to
+copy 0. The coefficient and silhouette tables keep their contents. If
+``cfg_comp_enable`` is high when reset ends, the first frame is latched in the
+first cycle after reset, with the stale pulse described above. A reset in
+mid-frame therefore restarts the frame from line 0, and the pixel path, which
+shares ``rst_n``, starts from the same point.
+
+Size and timing
+---------------
+
+The quick unit synthesis (ASAP7 LVT, SS corner, 889 ps, no wires) gives these
+counts after mapping.
+
+==================================== ======= ============================================
+block                                cells   main contents
+==================================== ======= ============================================
+``homography_interp``                2,500   9 gated coefficient registers, 33 x 6 product
+``point_generator``                  8,900   accumulators, shifters, 24 x 24 multiplier
+``coord_fifo``                       8,200   32 x 99 gated storage, head register, slices
+``coord_gen`` steps, clamp, queue    4,300   point queue, step registers, four clamps
+``alpha_gen``                        3,700   prefetch, two 11 x 16 ramp products
+``coord_path``                       27,600  about 3,200 flops and 49 clock gates
+==================================== ======= ============================================
+
+This is well above the 7,500 cells first planned for the three units. The
+FIFO storage alone is 3,168 flops, and the 48-bit sums, the shifters and the
+multiplier tree of the exact points take most of the rest. After the repair
+step of the quick check the worst setup slack is +1 ps, against an aim of
++100 ps for a check without wires. The worst paths are the 48-bit accumulator
+adders behind their operand select and the issue logic of the linear steps.
+
+Wide adders are parallel-prefix adders, and the internal wires of the adders
+and multiplier trees are kept through synthesis. Without that the logic
+optimiser rebuilds them as ripple-carry chains, which miss the clock period
+by about 400 ps. Selects that would fan out to hundreds of pins (slot,
+boundary, shift amount, read pointer, line and segment starts) are kept as
+several register copies.
+
+Verification
+------------
+
+The reference model provides ``interpolate_matrix``, ``reciprocal``,
+``frame_coordinates``, ``alpha_line``, ``silhouette_entry`` and
+``frame_entries``, the last giving the 99-bit FIFO entries of a frame. Its
+self-test compares the reciprocal with 2^47 / d for 20,000 divisors, the
+exact points with rational arithmetic, and fixed values of the interpolation,
+the clamp, the ramp and the marks.
+
+The unit testbench drives ``coord_path`` from a command list. It answers the
+coefficient reads one cycle after ``coef_rd_en``, writes the silhouette table
+through the write port, pulses ``pass_done``, ``frame_end_admitted``,
+``frame_restart`` and ``rst_n``, pops at full rate and with random gaps, and
+compares every popped entry and the push tap with the model. It checks
+``angle_used``, ``ev_angle_stale``, ``sil_copy_live``, ``sil_wr_error``, the
+first-entry latency against the 64-cycle blanking and zero stall cycles at full
+rate for widths 210, 640 and 4096.
