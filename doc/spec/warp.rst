@@ -260,12 +260,12 @@ bits         field       meaning
 [98]         frame_start first entry of the frame
 ============ =========== ====================================================
 
-The FIFO has 32 clock-gated storage words (one clock gate each) and a head
+The FIFO has 16 clock-gated storage words (one clock gate each) and a head
 register, so ``coord_head`` comes straight from flops. An entry is written 5
-cycles after it is issued. It is issued only while the FIFO holds fewer than 27
-entries, as if all 5 stages were full, so at most 31 entries are ever held and
+cycles after it is issued. It is issued only while the FIFO holds fewer than 11
+entries, as if all 5 stages were full, so at most 15 entries are ever held and
 the FIFO never overflows. One entry a cycle is sustained with ``coord_pop``
-every cycle. A full FIFO gives the tile cache up to 31 beats of lookahead
+every cycle. A full FIFO gives the tile cache up to 15 beats of lookahead
 through ``coord_push``. The read pointer and the head state are kept in 25
 copies, one for each 4-bit slice of the entry, to keep the select fanout down.
 
@@ -365,7 +365,9 @@ block                                cells   main contents
 ==================================== ======= ============================================
 
 This is well above the 7,500 cells first planned for the three units. The
-FIFO storage alone is 3,168 flops, and the 48-bit sums, the shifters and the
+table is from the first build with 32 FIFO words. The FIFO was then cut to 16
+words, which is estimated to save about 4,000 cells and matches the 16 miss
+groups that the tile cache can queue. The 16-word storage is 1,584 flops, and the 48-bit sums, the shifters and the
 multiplier tree of the exact points take most of the rest. After the repair
 step of the quick check the worst setup slack is +1 ps, against an aim of
 +100 ps for a check without wires. The worst paths are the 48-bit accumulator

@@ -1,0 +1,295 @@
+The pixel path takes one vehicle beat (two YCbCr pixels) a cycle, reads the source window for both pixels from
+the tile banks, filters it bilinearly and blends the result into the vehicle pixels with the alpha of the
+coordinate entry. It consists of `veh_ingest` (input register and admission), `tile_cache` (tile requests, fills
+and residency), `tile_fetch` (bank addresses, bank reads and the reorder to eight taps), `bilinear`, `blend` and
+`out_stage` (output FIFO, credits and port register), with four `sram_tile_bank` instances. The pipeline after
+admission has no enables and never stalls. Back-pressure from the output port is handled by credits at admission.
+
+Pipeline
+--------
+
+Edges are counted from the `clk` edge that accepts a vehicle beat at the port (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - 0
+     - `veh_ingest`
+     - beat written into the two-entry input buffer
+   * - 1
+     - `veh_ingest`, `tile_fetch`
+     - admission, coordinate entry and alpha popped, window origin, bank addresses and read enables registered
+   * - 2
+     - `sram_tile_bank`
+     - bank read
+   * - 3
+     - `tile_fetch`
+     - bank data registered (512 bits), tap selects decoded
+   * - 4
+     - `tile_fetch`
+     - row then column selection to eight taps
+   * - 5, 6
+     - `bilinear`
+     - horizontal difference, then horizontal lerp
+   * - 7, 8
+     - `bilinear`
+     - vertical difference, then vertical lerp with rounding
+   * - 9, 10
+     - `blend`
+     - difference and alpha scale, then multiply and round
+   * - 11
+     - `out_stage`
+     - output FIFO written
+   * - 12
+     - `out_stage`
+     - output port register loaded, `out_tvalid` asserted
+
+The latency is therefore 12 edges with tiles resident, the coordinate entry already processed by the cache and no
+stall, against the specification's limit of 14. A beat that waits at admission adds its waiting cycles.
+
+Admission and credits
+---------------------
+
+The input buffer holds two beats and `veh_tready` is a register that is high when the buffer will have a free
+entry. The beat at the head of the buffer is admitted in a cycle when all of these hold:
+
+- a credit is available;
+- for a beat that uses coordinates, `coord_valid` is high, the head entry has been seen on the push tap and
+  processed by the cache, and no fill is pending for it;
+- for a beat with `veh_tuser`, the head entry is a frame start entry.
+
+A beat that passes unchanged (see below) needs only a credit. There are 12 credits and the output FIFO holds 12
+beats. Ten stages lie between admission (edge 1) and the FIFO write (edge 11), and a credit returned by a FIFO read
+at one edge can be used for an admission at the second edge after it, which gives 10 + 2 = 12. With `out_tready`
+high one beat is admitted and one leaves every cycle. After a stall of any length the FIFO is empty again by the
+time the first beat admitted after the stall arrives, so the latency returns to 12 edges. `out_tready` only drives
+the FIFO read pointer, the port register and the credit counter.
+
+Frame geometry
+--------------
+
+Every coordinate entry carries `frame_start`, `line_end` and `frame_end`. The pixel path keeps a frame-open flag,
+set when a frame start entry is admitted and cleared when the frame end entry is admitted. `out_tlast` and
+`out_tuser` always carry the vehicle beat's own `tlast` and `tuser`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Condition
+     - Output and events
+   * - normal beat
+     - frame open, no `tuser`
+     - composited with the head entry, entry popped
+   * - frame start
+     - `tuser`, frame not open, head entry has `frame_start`
+     - composited with the head entry, frame opened
+   * - early frame start
+     - `tuser` while the frame is open, or the head entry is valid without `frame_start`
+     - `frame_restart` and `ev_early_frame_start` pulse once, the cache is flushed, and the beat waits until the
+       restarted frame's first entry is at the head; then as frame start
+   * - extra line (long frame)
+     - no `tuser`, frame not open
+     - passed unchanged, no entry popped, `ev_long_frame` pulses if a frame start has been admitted since reset or
+       since compositing was enabled
+   * - line mismatch
+     - `tlast` differs from the entry's `line_end`
+     - composited as usual, `ev_line_mismatch` pulses, entries keep their order
+   * - frame end
+     - the admitted entry has `frame_end`
+     - `frame_end_admitted` pulses, frame closed
+   * - compositing disabled
+     - `cfg_comp_enable` = 0
+     - every beat passed unchanged, no entry popped, no event, the cache is held flushed
+
+A beat that passes unchanged goes through the whole pipeline with alpha 0, so it keeps the 12-edge latency and its
+order. `frame_restart`, `frame_end_admitted` and the event pulses are registered and appear one cycle after the
+admission or restart decision. After a restart, pushes are ignored until an entry with `frame_start` is pushed, so
+entries of the flushed frame that are still pushed after the restart cannot be mistaken for the new frame.
+`cfg_comp_enable` should change only between vehicle frames. A change in mid-frame is safe but the frame is
+composited from the next `veh_tuser` onwards.
+
+Tile cache
+----------
+
+A source tile is 128 x 8 pixels (64 x 4 quads), 256 beats in raster order of quads. The cache has four slots that
+hold a 2 x 2 window of tiles, direct-mapped by tile parity: slot = {tile row parity, tile column parity}. Each bank
+holds the quads of one parity, bank = {quad row parity, quad column parity}, at address {slot[1:0], quad row in tile
+/ 2 (1 bit), quad column in tile / 2 (5 bits)}.
+
+Requests are made from the push tap. Every pushed entry whose alpha is not zero for both pixels is passed through a
+three-stage lookahead pipeline, which finds the tiles that hold its taps (one or two tile columns, one or two tile
+rows) and compares them with the future tags, the tags the slots will hold once every earlier request has been
+filled. The missing tiles of one entry form a group: base tile, a 4-bit mask and the entry's index. The group queue
+holds 16 groups, and the coordinate FIFO must not hold more entries than that. A tile column or row at or beyond
+`cfg_src_tiles_x` or `cfg_src_tiles_y` is never requested. The sender issues the tiles of each group in order
+(mask bit order {row, column}) on `treq_data` = {tile row, tile column}.
+
+The entry index of the head of the coordinate FIFO is counted at admission. When the oldest group's index equals it,
+admission stops and the fill of that group is allowed. Because admission has already stopped, no bank read can be
+left in flight when the first fill beat is written two edges later. `tile_tready` is high during a fill, and each
+beat is registered and written into its bank at the next edge. The slot tag is cleared at the first beat and set
+when beat 255 arrives with `tile_tlast`. When every tile of the group is filled the group is retired and admission
+resumes at the next edge.
+
+Error and flush handling:
+
+- A tile whose `tile_tlast` comes before beat 255, or whose beat 255 has no `tile_tlast`, fails. `ev_tile_tlast_error`
+  pulses, the slot stays invalid, the remaining beats of a long tile are dropped through `tile_tlast`, every other
+  outstanding request becomes stale, and the sender starts again from the failed tile.
+- `frame_restart` and `cfg_comp_enable` = 0 flush the cache: the group queue is emptied, the future tags are set to
+  the resident tags, and every outstanding request, including one waiting on `treq_valid`, becomes stale. A fill in
+  progress is abandoned and its slot left invalid.
+- Stale tiles are accepted and dropped, one per `tile_tlast`. A fill only takes the tile of the oldest non-stale
+  request, so a fill never takes another request's tile.
+- Beats that arrive with no request outstanding are dropped through `tile_tlast`.
+- `treq_valid` is never withdrawn once asserted.
+
+Window and supported warp range
+-------------------------------
+
+The integer parts of the entry are x_k = u_k >> 8 and y_k = v_k >> 8 (k = 0, 1). The window origin is
+(min(x_0, x_1), min(y_0, y_1)), its quad (qx, qy) is the origin halved, and one read of each bank gives the quads
+(qx, qy) to (qx + 1, qy + 1), a 4 x 4 pixel window. The taps of pixel k are the pixels (cx, cy), (cx + 1, cy),
+(cx, cy + 1) and (cx + 1, cy + 1) with cx = 2 qx + min(x_k - 2 qx, 2) and cy = 2 qy + min(y_k - 2 qy, 2). The
+supported warp range is |x_1 - x_0| <= 1 and |y_1 - y_0| <= 1, which holds whenever the two pixels of a beat differ
+by less than one source pixel in u and in v. In that range the taps are the exact 2 x 2 neighbours. Outside it the
+far pixel's taps are clamped to the window as the formula says, and the model gives the same result. A window that
+reaches past the right or bottom tile of the source image reads unspecified data for the taps there, which only
+happens outside the supported range.
+
+Arithmetic
+----------
+
+All values are unsigned unless stated. The weights are wx = u[7:2] and wy = v[7:2] (0 to 63). For each component
+(10 bits) of each pixel, with taps a (top left), b (top right), c (bottom left) and d (bottom right):
+
+.. code-block:: text
+
+   top    = 64 a + (b - a) wx                                  16 bits
+   bottom = 64 c + (d - c) wx                                  16 bits
+   sample = (64 top + (bottom - top) wy + 2048) >> 12          sum 22 bits
+
+`top` and `bottom` are exact, so the only rounding is the final one, half up. The result is at most 1023 without
+saturation. In the RTL each lerp is split over its two stages by the low and high three bits of the weight and is
+formed as 64 a + b w - a w, with intermediate sums of 18 bits (horizontal) and 24 bits (vertical), signed. With
+trailer sample t, vehicle component w and alpha (8 bits):
+
+.. code-block:: text
+
+   scale  = alpha + alpha[7]                                  0 to 256, 9 bits
+   result = (256 w + (t - w) scale + 128) >> 8                21-bit signed sum, shift is floor
+
+The RTL adds the products of the low five bits of `scale` in stage 9 and of the high four bits in stage 10. Alpha 0
+returns the vehicle component exactly and alpha 255 returns the trailer sample exactly. The result always lies
+between t and w, so it is within 0 to 1023 and the saturation to 10 bits required of the formats never engages.
+
+Fanout
+------
+
+No register in the path from the coordinate head to the output drives more than 24 leaf pins, counted through
+buffers and inverters. Where one would, it is replicated in the RTL and each copy carries the `keep` attribute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Leaf pins without copies
+     - Copies
+     - Pins per copy
+   * - row select, one-hot, per pixel and tap row (4 lines)
+     - 120 per line
+     - 5 per line, 80 flops
+     - 24
+   * - column select, one-hot, per tap (4 lines)
+     - 30 per line
+     - 2 per line, 64 flops
+     - 15
+   * - horizontal weight, per pixel (stage 4)
+     - 120 per low bit
+     - 6 (one per tap row and component), 72 flops
+     - 20
+   * - horizontal weight high bits (stage 5)
+     - 120 per bit
+     - 12 (one per lerp), 36 flops
+     - 20
+   * - vertical weight, low and high bits (stages 6 and 7)
+     - 96 per bit
+     - 12 (one per product), 72 flops
+     - 16
+   * - alpha scale, per pixel (stage 8) and high bits (stage 9)
+     - 60 per bit
+     - 6 (one per component), 78 flops
+     - 20
+   * - bank read enable and address
+     - 1
+     - none
+     - 1
+   * - local reset
+     - about 150
+     - 7 (four in the cache, three for the rest)
+     - at most 24
+
+The pin counts assume one multiplier row (10 or 16 AND pins) per weight bit and product. They are design figures
+and must be confirmed by the post-placement fanout report.
+
+Reset
+-----
+
+`rst_n` is synchronous. While it is low `veh_tready` and `tile_tready` are low, `treq_valid` and `out_tvalid` are
+low, every beat in flight is dropped, the credits return to 12, the slot tags are invalid and the lookahead waits
+for a frame start push. The DMA channel must be reset with `rst_n`, because the cache forgets its outstanding
+requests. The unit registers `rst_n` into local copies, so its reset takes effect one edge after `rst_n` is sampled
+low and ends one edge after it is sampled high. A reset of two cycles is enough.
+
+Rate and tile traffic
+---------------------
+
+With tiles resident the path sustains one beat (two pixels) a cycle. A miss costs the fill of the tile, 256 cycles
+at one beat a cycle, plus about four cycles to stop admission and resume, because the request is sent ahead but the
+tile is only written once its entry reaches the head.
+
+For the reference warp we take a 1:1 horizontal walk over a 1024-pixel line (512 beats), with the source line
+starting at v = 2.5, so that one line in eight also needs the tile row below. Each line reads 8 tile columns, and
+with four slots every tile is fetched again on every output line of its tile row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference warp, 1024 x 8 output pixels
+     - Value
+   * - tile requests
+     - 72 (9 a line on average)
+   * - tile beats per output beat
+     - 4.5 (72 bytes of source per output beat)
+   * - sustained rate, tile stream at one beat a cycle, `out_tready` high
+     - 0.37 pixels a cycle (8192 pixels in 22,339 cycles)
+   * - rate with tiles resident
+     - 2 pixels a cycle
+
+A 1920 x 1080 stream at 60 frames a second needs about 0.11 pixels a cycle at 1.125 GHz, so the reference warp keeps
+a margin of about three. Warps that walk tiles faster (strong rotation, minification towards the supported limit)
+fall below this figure.
+
+Cell estimate
+-------------
+
+The first synthesis of the unit (Yosys, ASAP7 LVT, before timing repair) gives the figures below. The arithmetic
+of the bilinear filter and blend and the 512-bit window with its reorder dominate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - standard cells
+     - 29,546
+   * - flops
+     - 4,587
+   * - clock gates
+     - 41
+   * - tile bank macros
+     - 4
