@@ -1,0 +1,47 @@
+SHELL        := /bin/bash
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 4
+CONFIG       := signoff/cherimoya_tvc.toml
+export TMPDIR := /tmp
+export TERM   ?= xterm
+export FLOW_HOME
+
+.PHONY: model vectors vectors-check lint bench mutants early ci signoff
+
+# MODEL AND VECTORS
+model:
+	$(PYTHON) -m model.registers
+	$(PYTHON) -m model.tracking
+	$(PYTHON) -m model.warp
+	$(PYTHON) -m model.pixel
+
+vectors:
+	$(PYTHON) tb/gen_vectors.py --out tb/vectors
+
+# The committed vectors must equal a fresh generation from the committed model and cases.
+vectors-check:
+	rm -rf build/vectors
+	$(PYTHON) tb/gen_vectors.py --out build/vectors
+	diff -r -q tb/vectors build/vectors
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module cherimoya_tvc \
+	  rtl/*.sv sim/*.v
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci_steps.sh

@@ -1,0 +1,66 @@
+=================
+Integration notes
+=================
+
+Cherimoya-TVC is delivered as one flat hard macro, `cherimoya_tvc`, for a single instance on the SoC that feeds the
+rear-view display. These notes list what the SoC team needs to place, connect and time it.
+
+Clocks
+======
+
+- `clk` (1.125 GHz) enters at the southwest corner of the block from the SoC clock spine. The block's own insertion
+  delay from the `clk` pin to its registers and macros is at most 350 ps with at most 80 ps of skew at the slow
+  corner. The figures of the current database are in the run records.
+- `hclk` (400 MHz) enters on the south edge beside the AHB pins. It is asynchronous to `clk`, and the block has its
+  own synchronisers, so the SoC needs no relation between the two.
+- In scan shift both clocks are driven from their own pins at 10 ns.
+
+Resets
+======
+
+- `rst_n` is asynchronous at the pin and is synchronised inside the block. The DMA channel that serves the tile
+  request port and the tile stream must be reset with `rst_n`, so that no tile of an old request arrives after the
+  block leaves reset.
+- `hresetn` is synchronous to `hclk`, as AHB-Lite expects.
+- Each reset alone, their minimum lengths and the first access after each are given in the interface document.
+
+Placement and pins
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Neighbour on the SoC
+   * - West
+     - ROI stream (north part), tile request and tile stream (middle), vehicle view (south part)
+     - ISP and DMA
+   * - East
+     - composited view
+     - display pipe
+   * - South
+     - AHB-Lite, `hclk`, `hresetn`, scan
+     - fabric, test controller
+   * - Southwest corner
+     - `clk`, `rst_n`
+     - clock spine, reset controller
+
+Signals use M1 to M7 inside the block. M8 and M9 carry only the power mesh, and the block's supply pins are its M9
+straps. The SoC grid must land its VDD and VSS bumps (or its own straps) on those M9 straps. The IR figures assume
+bumps at a 50 um pitch per rail, each a 16 um pad, with the two rails offset by half a pitch.
+
+Port timing
+===========
+
+The external delays that the block is built against are the specification's port budgets, counted from the mean
+clock arrival at the block's port registers: 356 ps for the ROI stream, 400 ps for the vehicle view and the output,
+445 ps for the tile request and the tile stream, and 1.25 ns for AHB-Lite. Each input is assumed to be driven by a
+BUFx2 and each output to see 5 fF.
+
+Hand-off views
+==============
+
+`make handoff` writes the GDS, LEF, Liberty (slow and fast corner), the final netlist, the SPEF and the SDC of each
+mode into `build/handoff/`. The Liberty views are written one corner per session, so the fast view carries the fast
+clock-to-output figures.
