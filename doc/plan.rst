@@ -338,10 +338,12 @@ that need it. SLVT cells are at most 25% of all cells.
 Size
 ====
 
-The matcher's offset window sets the size. At `OFFSET_RANGE` = 4 the matcher holds 36 AND-popcounts and 144 score
-accumulators. Each step of the parameter moves it by about 2,800 cells and leaves the pass at 256 cycles. The
-architects accept 2 to 6. The chosen value and the cell count at the first synthesis are recorded in the run
-records.
+The matcher's offset window sets the size. Each step of `OFFSET_RANGE` moves the tracking subsystem by about 3,600
+cells in the unit synthesis (2,800 were planned) and leaves the pass at 256 cycles. The architects accept 2 to 6.
+
+The first syntheses put every subsystem well above its estimate, so the block is above 50,000 cells at every
+allowed value. We therefore set `OFFSET_RANGE` = 2, the value nearest 50,000 cells, and the matcher scores offsets
+from -2 to +2 (20 AND-popcounts, 80 score accumulators). The counts behind this choice are in the run records.
 
 Tracking
 ========

@@ -7,7 +7,7 @@ from model import registers
 from model import tracking
 from model import warp
 
-OFFSET_RANGE = 4
+OFFSET_RANGE = 2
 
 STICKY_BITS = {
     "long_frame": registers.STATUS_LONG_FRAME,
