@@ -18,8 +18,8 @@ acts at a clock edge and both clocks must run while a reset is asserted.
      - 16 `clk` cycles (14.2 ns)
    * - `hresetn`
      - synchronous to `hclk`
-     - synchronous reset of `ahb_slave` and the `hclk` half of `cdc_bridge`, and a two-flop copy into `clk`
-     - 5 `hclk` cycles (12.5 ns)
+     - synchronous reset of `ahb_slave` and the `hclk` half of `cdc_bridge`, and a registered two-flop copy into `clk`
+     - 6 `hclk` cycles (15 ns)
 
 Core reset
 ----------
@@ -55,15 +55,15 @@ Fabric reset
 
 `hresetn` resets `ahb_slave` and the `hclk` half of `cdc_bridge` at the next `hclk` edge. During the reset
 `hreadyout` is 1, `hresp` is OKAY and no transfer is taken. HSTATUS `core_reset_seen` is cleared, and it is set again
-in the first cycle after the reset if the core is still in reset. A two-flop copy of `hresetn` on `clk` resets the
-`clk` half of the bridge, which then takes no new request and drops its acknowledge. A template or silhouette commit
+in the first cycle after the reset if the core is still in reset. `hresetn` is registered on `hclk` and then passes a two-flop
+synchroniser on `clk`, and this copy resets the `clk` half of the bridge, which then takes no new request and drops its acknowledge. A template or silhouette commit
 that the core has already started keeps its request until the port answers, because the port does not allow a
 request to be withdrawn, and its result is discarded. The core registers, the staging registers and the memories
 keep their contents.
 
 A transfer in flight gets no response, since the bus itself is in reset. Its effect on the core depends on how far
-it got. If the `clk` half had taken the request before it saw the reset (up to 3 `clk` cycles after `hresetn` was
-sampled low) the access is carried out, otherwise it is not. Software must therefore repeat writes that were in
+it got. If the `clk` half had taken the request before it saw the reset (up to 1 `hclk` cycle and 3 `clk` cycles after
+`hresetn` was sampled low) the access is carried out, otherwise it is not. Software must therefore repeat writes that were in
 flight.
 
 An address phase in the first `hclk` cycle after `hresetn` rises is taken. At the minimum reset length the bridge
@@ -85,11 +85,11 @@ cycles of its receiving clock (two flops and one cycle of phase uncertainty).
 
 `hresetn`, from the first edge at which it is sampled low:
 
-- the request falls at once and the `clk` half sees it within 3 `clk` cycles;
+- the request falls at once, and the `clk` half sees the registered reset within 1 `hclk` and 3 `clk` cycles;
 - the `clk` half removes its acknowledge within 1 more `clk` cycle;
 - the `hclk` half sees the acknowledge low within 3 `hclk` cycles.
 
-This adds up to 4 x 0.889 + 3 x 2.5 = 11.1 ns, below 5 `hclk` cycles (12.5 ns). After that time no acknowledge from
+This adds up to 4 x 0.889 + 4 x 2.5 = 13.6 ns, below 6 `hclk` cycles (15 ns). After that time no acknowledge from
 before the reset can reach the `hclk` half, and the `clk` half no longer samples the held address and data.
 
 `rst_n`, from the edge at which the synchronised core reset is asserted:

@@ -1,0 +1,55 @@
+FLOW_REPOSITORY := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+NUM_CORES   ?= 4
+FLOW_WORK   ?= $(FLOW_REPOSITORY)/build/flow
+FLOW_CONFIG := $(FLOW_REPOSITORY)/flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cherimoya_tvc/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cherimoya_tvc/base
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on ORFS's command line.
+# DFFHQx4 has no scan twin, and SDF* and ICG* are placed by our own scripts only.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
+  $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
+
+.PHONY: synth floorplan place flow-check flow-clean
+
+# STAGES
+# Each stage runs again from the saved database of the stage before it.
+synth:
+	$(ORFS) clean_synth
+	$(ORFS) synth synth-report
+
+$(FLOW_RESULTS)/1_synth.odb:
+	$(ORFS) synth synth-report
+
+floorplan: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# CHECKS AFTER PLACEMENT
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+flow-check: $(FLOW_CHECK_ODB)
+	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_CONFIG=$(FLOW_CONFIG) \
+	  CHECK_OUTLINE=$(FLOW_REPORTS)/floorplan_outline.txt \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_)' $(FLOW_REPORTS)/check_floorplan.log; exit $$status
+	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_fanout.tcl > $(FLOW_REPORTS)/check_fanout.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Flops|  )' $(FLOW_REPORTS)/check_fanout.log; exit $$status
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,524 @@
+set failures 0
+
+proc rule {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc near {a b tolerance} {
+  return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# Reads 'export NAME = value' settings from the flow configuration, the first assignment of each.
+proc read_settings {path} {
+  set settings [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      if {![dict exists $settings $name]} {
+        dict set settings $name $value
+      }
+    }
+  }
+  close $file
+  return $settings
+}
+
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    return ""
+  }
+  return [dict get $settings $name]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc pins_like {pin_side pattern} {
+  return [dict keys [dict filter $pin_side key $pattern]]
+}
+
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return $source
+    }
+  }
+  return ""
+}
+
+# A synchroniser's first stage, by name or because its D input comes from a port or the other clock.
+proc is_first_stage {inst} {
+  if {[string match *sync_stage1* [$inst getName]]} {
+    return 1
+  }
+  set source [data_source $inst]
+  if {$source eq "port"} {
+    return 1
+  }
+  if {$source eq "" || ![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[clock_source [[$source findITerm CLK] getNet]] ne [clock_source [[$inst findITerm CLK] getNet]]}]
+}
+
+proc check_floorplan {} {
+  global settings
+
+  # INPUTS
+  foreach variable {CHECK_ODB CHECK_OUTLINE CHECK_CONFIG} {
+    if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+      error "$variable is not set to a readable file"
+    }
+  }
+  set settings [read_settings $::env(CHECK_CONFIG)]
+  read_db $::env(CHECK_ODB)
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+  set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+  set site_width 0.054
+
+  # SETTINGS
+  set locked [expr {[setting CORE_WIDTH] ne "" && [setting CORE_HEIGHT] ne ""}]
+  rule settings_floorplan [expr {$locked || ([setting CORE_UTILIZATION] eq "54" && [setting CORE_ASPECT_RATIO] eq "1.4")}] \
+    "CORE_UTILIZATION '[setting CORE_UTILIZATION]', CORE_ASPECT_RATIO '[setting CORE_ASPECT_RATIO]', locked outline $locked"
+  rule settings_routing_layers [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] \
+    "MAX_ROUTING_LAYER '[setting MAX_ROUTING_LAYER]' (signals on M1 to M7)"
+  set halo_x [setting MACRO_ROWS_HALO_X]
+  set halo_y [setting MACRO_ROWS_HALO_Y]
+  rule settings_halo [expr {[string is double -strict $halo_x] && [string is double -strict $halo_y] && $halo_x > 0 && $halo_y > 0}] \
+    "MACRO_ROWS_HALO_X '$halo_x', MACRO_ROWS_HALO_Y '$halo_y'"
+  rule settings_scan_chains [expr {[setting SCAN_CHAIN_COUNT] eq "16"}] "SCAN_CHAIN_COUNT '[setting SCAN_CHAIN_COUNT]'"
+
+  # UTILIZATION AT THE FLOORPLAN
+  # The flow removes dead logic before it sizes the core and swaps in scan flops after, so the cell area
+  # is taken from the record written when the floorplan was made.
+  set record [open $::env(CHECK_OUTLINE)]
+  set outline [dict create]
+  foreach line [split [read $record] "\n"] {
+    if {[regexp {^([A-Z_]+) = (\S+)$} $line -> name value]} {
+      dict set outline $name $value
+    }
+  }
+  close $record
+  foreach name {STANDARD_CELL_AREA MACRO_AREA CORE_WIDTH CORE_HEIGHT} {
+    if {![dict exists $outline $name]} {
+      error "the floorplan record has no $name"
+    }
+  }
+  set cell_area [dict get $outline STANDARD_CELL_AREA]
+  set macro_area [dict get $outline MACRO_AREA]
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  rule utilization [expr {$locked || [near $utilization 0.54 0.01]}] \
+    [format "(%.0f um2 cells + %.0f um2 macros) / %.0f um2 core = %.3f, target 0.54" $cell_area $macro_area [expr {$core_width * $core_height}] $utilization]
+  rule outline_record [expr {[near [dict get $outline CORE_WIDTH] $core_width 0.01] && [near [dict get $outline CORE_HEIGHT] $core_height 0.01]}] \
+    [format "recorded core %s x %s um against %.3f x %.3f um" [dict get $outline CORE_WIDTH] [dict get $outline CORE_HEIGHT] $core_width $core_height]
+  set aspect [expr {$core_height / $core_width}]
+  rule aspect_ratio [near $aspect 1.4 0.02] [format "core %.2f x %.2f um, height over width %.3f" $core_width $core_height $aspect]
+
+  # MACROS
+  set macros [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macros [[$inst getMaster] getName] $inst
+    }
+  }
+  set x0 [um [$core xMin]]
+  set y0 [um [$core yMin]]
+  set x1 [um [$core xMax]]
+  set y1 [um [$core yMax]]
+  set edge $site_width
+
+  set banks [expr {[dict exists $macros fakeram_256x128] ? [dict get $macros fakeram_256x128] : {}}]
+  set west_banks {}
+  set east_banks {}
+  foreach bank $banks {
+    set box [$bank getBBox]
+    if {[$bank getOrient] eq "MY" && [near [um [$box xMin]] $x0 $edge]} {
+      lappend west_banks $bank
+    } elseif {[$bank getOrient] eq "R0"} {
+      lappend east_banks $bank
+    }
+  }
+  set facing 1
+  foreach east $east_banks {
+    foreach west $west_banks {
+      if {[[$east getBBox] xMin] <= [[$west getBBox] xMax]} {
+        set facing 0
+      }
+    }
+  }
+  set lowest 1e9
+  set eastmost 0
+  foreach bank $banks {
+    set lowest [expr {min($lowest, [um [[$bank getBBox] yMin]] - $y0)}]
+    set eastmost [expr {max($eastmost, [um [[$bank getBBox] xMax]] - $x0)}]
+  }
+  set low [expr {$lowest < 0.25 * $core_height && $eastmost < 0.6 * $core_width}]
+  rule macro_tile_banks [expr {[llength $banks] == 4 && [llength $west_banks] == 2 && [llength $east_banks] == 2 && $facing && $low}] \
+    "[llength $banks] banks, [llength $west_banks] mirrored on the west edge, [llength $east_banks] R0 facing them, southwest to centre $low"
+
+  set tables [expr {[dict exists $macros fakeram7_2048x39] ? [dict get $macros fakeram7_2048x39] : {}}]
+  set table_ok [expr {[llength $tables] == 1}]
+  foreach table $tables {
+    set box [$table getBBox]
+    set table_ok [expr {$table_ok && [$table getOrient] eq "R0" && [near [um [$box xMax]] $x1 $edge] &&
+                        [um [$box yMin]] - $y0 < $core_height / 3.0}]
+  }
+  rule macro_silhouette_table $table_ok "R0 on the east edge, starting in the lower third"
+
+  set stores [expr {[dict exists $macros fakeram7_256x256] ? [dict get $macros fakeram7_256x256] : {}}]
+  set store_ok [expr {[llength $stores] == 1}]
+  foreach store $stores {
+    set store_ok [expr {$store_ok && [near [um [[$store getBBox] yMax]] $y1 $edge]}]
+  }
+  rule macro_template_store $store_ok "on the north edge"
+
+  set register_files {}
+  foreach name {fakeregfile_128x64 fakeregfile_64x64} {
+    if {[dict exists $macros $name]} {
+      lappend register_files {*}[dict get $macros $name]
+    }
+  }
+  set northwest [expr {[llength $register_files] == 3}]
+  foreach file $register_files {
+    set box [$file getBBox]
+    set center_x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x0}]
+    set northwest [expr {$northwest && $center_x < $core_width / 2.0 && [near [um [$box yMax]] $y1 $edge]}]
+  }
+  rule macro_register_files $northwest "line buffers and edge patch against the north edge, west half"
+
+  # Pins face the logic: a mirrored SRAM has them on its east side, an unmirrored one on its west side.
+  set all_macros [concat {*}[dict values $macros]]
+  set blocked {}
+  foreach inst $all_macros {
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+      R0 { set pin_x [um [$box xMin]]; set direction -1 }
+      MY { set pin_x [um [$box xMax]]; set direction 1 }
+      default { lappend blocked "[$inst getName] orientation [$inst getOrient]"; continue }
+    }
+    set space [expr {$direction < 0 ? $pin_x - $x0 : $x1 - $pin_x}]
+    foreach other $all_macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+        continue
+      }
+      if {$direction < 0 && [um [$other_box xMax]] <= $pin_x} {
+        set space [expr {min($space, $pin_x - [um [$other_box xMax]])}]
+      } elseif {$direction > 0 && [um [$other_box xMin]] >= $pin_x} {
+        set space [expr {min($space, [um [$other_box xMin]] - $pin_x)}]
+      }
+    }
+    if {$space < 10.0} {
+      lappend blocked [format "%s has %.1f um in front of its pins" [$inst getName] $space]
+    }
+  }
+  rule macro_pin_channels [expr {[llength $all_macros] == 9 && ![llength $blocked]}] \
+    "[llength $all_macros] macros, at least 10 um in front of each pin edge [join $blocked {; }]"
+
+  # HALOS
+  set intruders {}
+  foreach inst $all_macros {
+    set box [$inst getBBox]
+    set keep_x [ord::microns_to_dbu $halo_x]
+    set keep_y [ord::microns_to_dbu $halo_y]
+    set keep [odb::Rect]
+    $keep init [expr {[$box xMin] - $keep_x}] [expr {[$box yMin] - $keep_y}] [expr {[$box xMax] + $keep_x}] [expr {[$box yMax] + $keep_y}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] > [$keep xMin] && [$row_box xMin] < [$keep xMax] && [$row_box yMax] > [$keep yMin] && [$row_box yMin] < [$keep yMax]} {
+        lappend intruders "row [$row getName] inside the halo of [$inst getName]"
+        break
+      }
+    }
+  }
+  rule macro_halos [expr {![llength $intruders]}] "no standard cell row within the halo of a macro [join [lrange $intruders 0 4] {; }]"
+
+  # PINS
+  set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+  set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+  set misplaced {}
+  set bad_layers {}
+  set pin_side [dict create]
+  set pin_place [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+      lappend misplaced "$name unplaced"
+      continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {M4 M5 M6 M7}} {
+      lappend bad_layers "$name on $layer"
+    }
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distances [dict create west $x east [expr {$die_width - $x}] south $y north [expr {$die_height - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict set pin_side $name $side
+    dict set pin_place $name [list $x $y]
+  }
+  set groups {
+    roi_*   west  0.50 1.00
+    tile_*  west  0.25 0.65
+    treq_*  west  0.25 0.65
+    veh_*   west  0.00 0.35
+    out_*   east  0.00 1.00
+    h*      south 0.00 1.00
+    scan_*  south 0.00 1.00
+    test_mode south 0.00 1.00
+  }
+  foreach {pattern side low high} $groups {
+    set names [pins_like $pin_side $pattern]
+    if {![llength $names]} {
+      lappend misplaced "no port matches $pattern"
+    }
+    foreach name $names {
+      lassign [dict get $pin_place $name] x y
+      set fraction [expr {$side in {west east} ? $y / $die_height : $x / $die_width}]
+      if {[dict get $pin_side $name] ne $side || $fraction < $low || $fraction > $high} {
+        lappend misplaced [format "%s on the %s edge at %.2f, wanted %s %.2f to %.2f" $name [dict get $pin_side $name] $fraction $side $low $high]
+      }
+    }
+  }
+  if {[dict exists $pin_place clk]} {
+    lassign [dict get $pin_place clk] x y
+    if {$x > 0.1 * $die_width || $y > 0.1 * $die_height} {
+      lappend misplaced [format "clk at (%.1f, %.1f), away from the southwest corner" $x $y]
+    }
+  } else {
+    lappend misplaced "clk unplaced"
+  }
+  if {[dict exists $pin_place hclk]} {
+    lassign [dict get $pin_place hclk] x y
+    set nearest 1e9
+    foreach name [pins_like $pin_side h*] {
+      if {$name ne "hclk"} {
+        set nearest [expr {min($nearest, abs([lindex [dict get $pin_place $name] 0] - $x))}]
+      }
+    }
+    if {$nearest > 0.1 * $die_width} {
+      lappend misplaced [format "hclk %.1f um from the nearest AHB pin" $nearest]
+    }
+  }
+  rule pin_sides [expr {![llength $misplaced]}] "[dict size $pin_side] signal pins [join [lrange $misplaced 0 9] {; }]"
+  rule pin_layers [expr {![llength $bad_layers]}] "signal pins on M4 to M7 [join [lrange $bad_layers 0 9] {; }]"
+
+  # ROUTING LAYERS
+  set top_signals {}
+  set supply_top {M8 0 M9 0}
+  foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        set layer [$wire getTechLayer]
+        if {$layer eq "NULL"} {
+          continue
+        }
+        set layer_name [$layer getName]
+        if {$layer_name in {M8 M9}} {
+          if {$supply} {
+            dict incr supply_top $layer_name
+          } else {
+            lappend top_signals "[$net getName] on $layer_name"
+          }
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {!$supply && $wire ne "NULL"} {
+      foreach layer_name {M8 M9} {
+        if {[$wire getLength] > 0 && [string first $layer_name [$wire getRawWireData]] >= 0} {
+          lappend top_signals "[$net getName] routed on $layer_name"
+        }
+      }
+    }
+  }
+  set pin_layers {}
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pin_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  rule routing_layers [expr {![llength $top_signals] && [dict get $supply_top M8] > 0 && [dict get $supply_top M9] > 0 && $pin_layers eq "M9"}] \
+    "M8 and M9 hold [dict get $supply_top M8] and [dict get $supply_top M9] supply shapes and no signal, supply pins on '$pin_layers' [join [lrange $top_signals 0 4] {; }]"
+
+  # SCAN CHAINS
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend scan_flops $inst
+    }
+  }
+  set chains {}
+  set problems {}
+  for {set chain 0} {$chain < 64} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      break
+    }
+    set net [$port getNet]
+    set flops {}
+    set visited [dict create]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          set next [$inst findITerm QN]
+          lappend flops $inst
+          break
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 2} {
+          set next [$inst findITerm Y]
+        }
+      }
+      if {$next eq "NULL" || [dict exists $visited [$next getInst]]} {
+        break
+      }
+      dict set visited [$next getInst] 1
+      set net [$next getNet]
+    }
+    if {![llength $flops]} {
+      continue
+    }
+    # The port can sit behind the chain's output inverter and any buffers that repair added.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set frontier [list [[[lindex $flops end] findITerm QN] getNet]]
+    set reaches_port 0
+    for {set step 0} {$step < 12 && [llength $frontier] && !$reaches_port} {incr step} {
+      set next_frontier {}
+      foreach net $frontier {
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {$scan_out in [$net getBTerms]} {
+          set reaches_port 1
+          break
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend next_frontier [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $next_frontier
+    }
+    set sources [lsort -unique [lmap flop $flops { clock_source [[$flop findITerm CLK] getNet] }]]
+    if {!$reaches_port} {
+      lappend problems "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {[llength $sources] != 1} {
+      lappend problems "chain $chain mixes clocks $sources"
+    }
+    if {[is_first_stage [lindex $flops end]]} {
+      lappend problems "chain $chain ends on [[lindex $flops end] getName]"
+    }
+    lappend chains [list $chain [lindex $sources 0] [llength $flops]]
+  }
+  set stitched 0
+  set core_lengths {}
+  foreach entry $chains {
+    lassign $entry chain source length
+    incr stitched $length
+    if {$source eq "clk"} {
+      lappend core_lengths $length
+    }
+  }
+  if {$stitched != [llength $scan_flops]} {
+    lappend problems "$stitched of [llength $scan_flops] scan flops are on a chain"
+  }
+  set spread 0.0
+  if {[llength $core_lengths]} {
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set spread [expr {double($longest - $shortest) / $longest}]
+    if {$spread > 0.1} {
+      lappend problems [format "clk chains differ by %.0f%%" [expr {100 * $spread}]]
+    }
+  }
+  rule scan_chains [expr {[llength $scan_flops] > 0 && [llength $chains] == 16 && ![llength $problems]}] \
+    "[llength $chains] chains over [llength $scan_flops] scan flops, lengths [lmap entry $chains { lindex $entry 2 }] [join [lrange $problems 0 5] {; }]"
+}
+
+if {[catch check_floorplan message]} {
+  puts "FAIL check_floorplan: $message"
+  exit 1
+}
+if {$failures} {
+  puts "check_floorplan: $failures rule(s) failed"
+  exit 1
+}
+puts "check_floorplan: all rules passed"
+exit 0
