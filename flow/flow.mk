@@ -53,3 +53,7 @@ flow-check: $(FLOW_CHECK_ODB)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# PLACED TIMING BY UNIT
+place-timing: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing

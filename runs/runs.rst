@@ -1,0 +1,44 @@
+==========
+Flow runs
+==========
+
+Each row is one run of the flow on the full design at 889 ps. Timing is at the slow corner with the flow's
+constraints and placement parasitics, before the clock tree (ideal clocks). Hold is at the fast corner before any
+hold repair. Area is the standard-cell and macro area after the last stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells at synthesis
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - first integration
+     - detailed placement
+     - 119,727
+     - -417.5
+     - -48.3
+     - -12.5
+     - not routed
+     - not routed
+     - 28,646
+     - `r01_r02_first_placement.rst`
+   * - r02
+     - replicated flops kept through synthesis
+     - detailed placement
+     - 125,198
+     - -416.0
+     - -12.5
+     - -12.5
+     - not routed
+     - not routed
+     - 29,871
+     - `r01_r02_first_placement.rst`

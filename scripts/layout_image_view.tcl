@@ -1,0 +1,19 @@
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+
+# PLACEMENT VIEW
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1000.0}] $::env(IMAGE_FILE)
