@@ -5,6 +5,7 @@
     "rtl/alpha_gen.sv",
     "rtl/bilinear.sv",
     "rtl/blend.sv",
+    "rtl/carry_save_sum.sv",
     "rtl/cdc_bridge.sv",
     "rtl/cdc_sync.sv",
     "rtl/cherimoya_tvc.sv",
@@ -12,6 +13,7 @@
     "rtl/coord_fifo.sv",
     "rtl/coord_gen.sv",
     "rtl/coord_path.sv",
+    "rtl/difference.sv",
     "rtl/homography_interp.sv",
     "rtl/host_interface.sv",
     "rtl/matcher.sv",

@@ -18,7 +18,8 @@ fill of `tile_cache`, and the order in which requests meet is fixed as below.
    * - tile beat with no request outstanding
      - Accepted and dropped through `tile_tlast`.
    * - tile beat while a request is outstanding but its fill is not yet allowed
-     - Held off with `tile_tready` low until the entry that needs it reaches the head.
+     - Held in the tile input register until the entry that needs it reaches the head. A second beat waits in the
+       skid entry, and `tile_tready` is low while the skid entry is full.
    * - coordinate push during the restart of a frame
      - Ignored until the first entry with `frame_start` is pushed.
    * - `coord_pop` and a fill for the entry at the head

@@ -66,7 +66,45 @@ beats. Ten stages lie between admission (edge 1) and the FIFO write (edge 11), a
 at one edge can be used for an admission at the second edge after it, which gives 10 + 2 = 12. With `out_tready`
 high one beat is admitted and one leaves every cycle. After a stall of any length the FIFO is empty again by the
 time the first beat admitted after the stall arrives, so the latency returns to 12 edges. `out_tready` only drives
-the FIFO read pointer, the port register and the credit counter.
+the FIFO read select, the port register and the credit counter.
+
+Port timing
+-----------
+
+The vehicle, output and tile streams leave only part of the period to the unit (400, 400 and 445 ps of 889 ps), so
+every input port goes into a flop, or passes at most two gate levels before one, and every output port comes from a
+flop. The port handshakes are ANDed with `rst_n` as described under Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registered in
+     - Note
+   * - `veh_tdata`, `veh_tlast`, `veh_tuser`
+     - input buffer entries
+     - `veh_tvalid` only gates the entry clock enables and selects the next `veh_tready`
+   * - `veh_tready`
+     - `veh_ingest`
+     - high when the buffer will have a free entry
+   * - `tile_tdata`, `tile_tlast`
+     - tile input register or its skid entry
+     - one multiplexer in front of the input register
+   * - `tile_tready`
+     - `tile_cache`
+     - high while the skid entry will be empty
+   * - `treq_data`, `treq_valid`
+     - request port register, backed by one skid entry
+     - `treq_ready` only steers the port and skid registers
+   * - `out_tdata`, `out_tlast`, `out_tuser`, `out_tvalid`
+     - output port register
+     - `out_tready` only selects between values prepared from registers
+
+The tile input register and the skid entry let `tile_tready` come from a flop without losing a beat. A beat taken
+at the port waits in the input register until the receiver is ready for it, and a second beat waits in the skid
+entry. `tile_tready` is low only while the skid entry is full, so the stream still runs at one beat a cycle. The
+request side works the same way. A request accepted on `treq_ready` is counted as outstanding one edge later, and
+one accepted on the edge of a flush or a failed tile is counted as stale.
 
 Frame geometry
 --------------
@@ -126,14 +164,15 @@ rows) and compares them with the future tags, the tags the slots will hold once 
 filled. The missing tiles of one entry form a group: base tile, a 4-bit mask and the entry's index. The group queue
 holds 16 groups, and the coordinate FIFO must not hold more entries than that. A tile column or row at or beyond
 `cfg_src_tiles_x` or `cfg_src_tiles_y` is never requested. The sender issues the tiles of each group in order
-(mask bit order {row, column}) on `treq_data` = {tile row, tile column}.
+(mask bit order {row, column}) on `treq_data` = {tile row, tile column}. The request port register is backed by
+one skid entry, so up to two requests can wait for `treq_ready`.
 
 The entry index of the head of the coordinate FIFO is counted at admission. When the oldest group's index equals it,
 admission stops and the fill of that group is allowed. Because admission has already stopped, no bank read can be
-left in flight when the first fill beat is written two edges later. `tile_tready` is high during a fill, and each
-beat is registered and written into its bank at the next edge. The slot tag is cleared at the first beat and set
-when beat 255 arrives with `tile_tlast`. When every tile of the group is filled the group is retired and admission
-resumes at the next edge.
+left in flight when the first fill beat is written two edges later. The receiver takes one beat a cycle from the
+tile input register during a fill, and each beat is registered again and written into its bank at the next edge.
+The slot tag is cleared at the first beat and set when beat 255 arrives with `tile_tlast`. When every tile of the
+group is filled the group is retired and admission resumes at the next edge.
 
 Error and flush handling:
 
@@ -141,7 +180,8 @@ Error and flush handling:
   pulses, the slot stays invalid, the remaining beats of a long tile are dropped through `tile_tlast`, every other
   outstanding request becomes stale, and the sender starts again from the failed tile.
 - `frame_restart` and `cfg_comp_enable` = 0 flush the cache: the group queue is emptied, the future tags are set to
-  the resident tags, and every outstanding request, including one waiting on `treq_valid`, becomes stale. A fill in
+  the resident tags, and every outstanding request, including the requests still waiting in the port register and
+  its skid entry, becomes stale. A fill in
   progress is abandoned and its slot left invalid.
 - Stale tiles are accepted and dropped, one per `tile_tlast`. A fill only takes the tile of the oldest non-stale
   request, so a fill never takes another request's tile.
@@ -174,67 +214,86 @@ All values are unsigned unless stated. The weights are wx = u[7:2] and wy = v[7:
    sample = (64 top + (bottom - top) wy + 2048) >> 12          sum 22 bits
 
 `top` and `bottom` are exact, so the only rounding is the final one, half up. The result is at most 1023 without
-saturation. In the RTL each lerp is split over its two stages by the low and high three bits of the weight and is
-formed as 64 a + b w - a w, with intermediate sums of 18 bits (horizontal) and 24 bits (vertical), signed. With
-trailer sample t, vehicle component w and alpha (8 bits):
+saturation. In the RTL the first stage of each lerp registers the difference (b - a, or bottom - top) as a two's
+complement number, and the second stage adds 64 a and the six partial products of the difference and the weight in
+one carry-save tree with a prefix adder. Because every lerp result is non-negative and fits its tree, the trees
+work modulo 2^16 (horizontal) and 2^22 (vertical, rounding constant included) and need no sign bit. With trailer
+sample t, vehicle component w and alpha (8 bits):
 
 .. code-block:: text
 
    scale  = alpha + alpha[7]                                  0 to 256, 9 bits
-   result = (256 w + (t - w) scale + 128) >> 8                21-bit signed sum, shift is floor
+   result = (256 w + (t - w) scale + 128) >> 8                sum 18 bits, shift is floor
 
-The RTL adds the products of the low five bits of `scale` in stage 9 and of the high four bits in stage 10. Alpha 0
+Stage 9 registers t - w and `scale`, and stage 10 adds the nine partial products to 256 w + 128 in one carry-save
+tree modulo 2^18. The constant 128 sits in the empty low byte of 256 w, so it costs no extra row. Alpha 0
 returns the vehicle component exactly and alpha 255 returns the trailer sample exactly. The result always lies
 between t and w, so it is within 0 to 1023 and the saturation to 10 bits required of the formats never engages.
 
 Fanout
 ------
 
-No register in the path from the coordinate head to the output drives more than 24 leaf pins, counted through
-buffers and inverters. Where one would, it is replicated in the RTL and each copy carries the `keep` attribute.
+No register in the path from the coordinate head to the output should drive more than 24 leaf pins, counted through
+buffers and inverters. Where one would, it is replicated in the RTL. The `keep` attribute sits on the `always_ff`
+block of each copy, because on the register declaration alone it does not stop synthesis from merging copies that
+share their input.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Leaf pins without copies
      - Copies
-     - Pins per copy
-   * - row select, one-hot, per pixel and tap row (4 lines)
-     - 120 per line
-     - 5 per line, 80 flops
-     - 24
-   * - column select, one-hot, per tap (4 lines)
-     - 30 per line
-     - 2 per line, 64 flops
-     - 15
-   * - horizontal weight, per pixel (stage 4)
-     - 120 per low bit
-     - 6 (one per tap row and component), 72 flops
-     - 20
-   * - horizontal weight high bits (stage 5)
-     - 120 per bit
-     - 12 (one per lerp), 36 flops
-     - 20
-   * - vertical weight, low and high bits (stages 6 and 7)
-     - 96 per bit
-     - 12 (one per product), 72 flops
+     - Data pins per copy
+   * - input buffer read pointer, data half
+     - 6
+     - 10 bits
+   * - cache flush
      - 16
-   * - alpha scale, per pixel (stage 8) and high bits (stage 9)
-     - 60 per bit
-     - 6 (one per component), 78 flops
-     - 20
-   * - bank read enable and address
-     - 1
-     - none
-     - 1
+     - one group of cache registers each
+   * - tile input skid select
+     - 12
+     - 11 bits
+   * - request skid select
+     - 2
+     - 16 bits
+   * - group queue fill select, one-hot, current and next group
+     - 4 x 16 flops
+     - 12 bits
+   * - group queue send select, one-hot
+     - 16 flops
+     - 18 bits
+   * - lookahead tile parity
+     - 2 per axis
+     - 2 candidates
+   * - row select, one-hot, per pixel and tap row (4 lines)
+     - 5 per line
+     - 24 pins
+   * - column select, one-hot, per tap (4 lines)
+     - 2 per line
+     - 15 pins
+   * - horizontal weight (stages 4 and 5)
+     - 6 per pixel at stage 4, one per lerp at stage 5
+     - one 16-bit product row per bit
+   * - vertical weight (stages 6 and 7)
+     - one per component and pixel
+     - one 22-bit product row per bit
+   * - alpha scale (stage 9)
+     - one per component and pixel
+     - one 18-bit product row per bit
+   * - FIFO write valid (stage 10)
+     - 3
+     - 12 enables, 12 pointer flops, count
+   * - output FIFO read select, one-hot
+     - 3 x 12 flops
+     - 21 bits
    * - local reset
-     - about 150
-     - 7 (four in the cache, three for the rest)
+     - 9 (four in the cache, five for the rest)
      - at most 24
 
-The pin counts assume one multiplier row (10 or 16 AND pins) per weight bit and product. They are design figures
-and must be confirmed by the post-placement fanout report.
+The Yosys netlist of the unit (before placement) has 5,041 flops, of which four drive more than 24 leaf pins. They
+are cache flush copies with 29 pins each. The coordinate head input drives at most 6 leaf pins per bit in the
+unit. These figures must be confirmed by the post-placement fanout
+report.
 
 Reset
 -----
@@ -249,7 +308,7 @@ Rate and tile traffic
 ---------------------
 
 With tiles resident the path sustains one beat (two pixels) a cycle. A miss costs the fill of the tile, 256 cycles
-at one beat a cycle, plus about four cycles to stop admission and resume, because the request is sent ahead but the
+at one beat a cycle, plus about five cycles to stop admission, pass the tile input register and resume, because the request is sent ahead but the
 tile is only written once its entry reaches the head.
 
 For the reference warp we take a 1:1 horizontal walk over a 1024-pixel line (512 beats), with the source line
@@ -277,8 +336,8 @@ fall below this figure.
 Cell estimate
 -------------
 
-The first synthesis of the unit (Yosys, ASAP7 LVT, before timing repair) gives the figures below. The arithmetic
-of the bilinear filter and blend and the 512-bit window with its reorder dominate.
+Synthesis of the unit with Yosys to ASAP7 LVT gives the figures below. The arithmetic of the bilinear filter and
+blend, the 512-bit window with its reorder and the output FIFO dominate.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +345,10 @@ of the bilinear filter and blend and the 512-bit window with its reorder dominat
    * - Item
      - Count
    * - standard cells
-     - 29,546
+     - 24,234
    * - flops
-     - 4,587
+     - 5,041
    * - clock gates
-     - 41
+     - 43
    * - tile bank macros
      - 4
