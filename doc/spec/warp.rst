@@ -96,9 +96,11 @@ in the order h00 .. h22, one read per cycle, and computes for each
    h_i = L_i + \lfloor ((H_i - L_i) f + 32) / 64 \rfloor
 
 with L = H[b], H = H[b+1], b = ``angle_used[9:6]`` and f = ``angle_used[5:0]``.
-At bin 15 the fraction is taken as 0. The difference is 33 bits, the product
-by f is one 33 x 6 multiplier shared by the nine coefficients, and the result
-always lies between L and H, so it fits 32 bits. The pipeline is read, data
+At bin 15 the fraction is taken as 0. The difference is 33 bits, and the
+product by f is shared by the nine coefficients. The difference is split at
+bit 17 into an unsigned low part and a signed high part, each multiplied by its
+own copy of f in a 6-row tree, and the four rows are added modulo 2^39 in the
+rounding stage. The result always lies between L and H, so it fits 32 bits. The pipeline is read, data
 registered, difference, product rows, rounding and sum. The nine coefficients
 are held in clock-gated registers and are complete 15 cycles after the latch.
 
@@ -120,6 +122,11 @@ multiplier is needed for them:
 N_u and N_v are in units of 2^-24 pixel and D in units of 2^-36, so
 u = 2^20 N_u / D in Q12.8. The sums stay below 2^45 in magnitude for every
 register value.
+
+The two operands of each accumulator adder (accumulator or line base, point
+step or line step) are registered every cycle, and the sum is loaded on a gated
+clock. Advances are at least 7 cycles apart and the operands settle 2 cycles
+after an advance, so the operand select is off the adder path.
 
 Each point then goes through these steps.
 
@@ -266,12 +273,18 @@ cycles after it is issued. It is issued only while the FIFO holds fewer than 11
 entries, as if all 5 stages were full, so at most 15 entries are ever held and
 the FIFO never overflows. One entry a cycle is sustained with ``coord_pop``
 every cycle. A full FIFO gives the tile cache up to 15 beats of lookahead
-through ``coord_push``. The read pointer and the head state are kept in 25
-copies, one for each 4-bit slice of the entry, to keep the select fanout down.
+through ``coord_push``.
+
+The read side is split into 9 slices of 11 bits. Every slice has its own
+one-hot read pointer, its own copy of the head state and its own copy of the
+push strobe, and it loads its part of the head register. The write pointer is
+one-hot as well. The entry count that the issue logic compares is registered
+from the next-state values, so the comparison starts at a flop.
 
 The 8-entry point queue between ``point_generator`` and the linear steps is
 clock-gated in the same way. A line starts by taking two points from it and
-every later segment takes one.
+every later segment takes one. Its one-hot read pointer is kept in 6 copies,
+each of which selects 8 bits of the head point and of the point after it.
 
 Frame sequencing
 ----------------
@@ -350,35 +363,86 @@ shares ``rst_n``, starts from the same point.
 Size and timing
 ---------------
 
-The quick unit synthesis (ASAP7 LVT, SS corner, 889 ps, no wires) gives these
-counts after mapping.
+The quick unit synthesis (ASAP7 LVT, SS corner, 889 ps, 27 ps uncertainty, 5%
+derate, no wires) gives these results for ``coord_path`` with the 16-word FIFO.
+Its repair step inserts no buffers before placement.
 
-==================================== ======= ============================================
-block                                cells   main contents
-==================================== ======= ============================================
-``homography_interp``                2,500   9 gated coefficient registers, 33 x 6 product
-``point_generator``                  8,900   accumulators, shifters, 24 x 24 multiplier
-``coord_fifo``                       8,200   32 x 99 gated storage, head register, slices
-``coord_gen`` steps, clamp, queue    4,300   point queue, step registers, four clamps
-``alpha_gen``                        3,700   prefetch, two 11 x 16 ramp products
-``coord_path``                       27,600  about 3,200 flops and 49 clock gates
-==================================== ======= ============================================
+====================================== ===========
+result                                 value
+====================================== ===========
+cells after mapping                    23,000
+flops                                  5,500
+clock gates                            52
+worst setup slack (before repair)      +75 ps
+largest fanout of a flop               27 leaf pins
+====================================== ===========
 
-This is well above the 7,500 cells first planned for the three units. The
-table is from the first build with 32 FIFO words. The FIFO was then cut to 16
-words, which is estimated to save about 4,000 cells and matches the 16 miss
-groups that the tile cache can queue. The 16-word storage is 1,584 flops, and the 48-bit sums, the shifters and the
-multiplier tree of the exact points take most of the rest. After the repair
-step of the quick check the worst setup slack is +1 ps, against an aim of
-+100 ps for a check without wires. The worst paths are the 48-bit accumulator
-adders behind their operand select and the issue logic of the linear steps.
+The 16-word storage is 1,584 flops, and the 48-bit sums, the shifters and the
+multiplier tree of the exact points take most of the rest. We aim for +100 ps
+in this check because placement adds wires, so 25 ps are still missing. The
+worst paths now run from the frame latch decode through the flush, whose nets
+are not buffered in this check, into the issue logic of the linear steps. The next endpoints (entry index, silhouette table address) are on
+the same paths, within 15 ps.
 
 Wide adders are parallel-prefix adders, and the internal wires of the adders
 and multiplier trees are kept through synthesis. Without that the logic
 optimiser rebuilds them as ripple-carry chains, which miss the clock period
-by about 400 ps. Selects that would fan out to hundreds of pins (slot,
-boundary, shift amount, read pointer, line and segment starts) are kept as
-several register copies.
+by about 400 ps.
+
+Wide registers with a load strobe (point queue, windows, reciprocals, error
+term, accumulators, line bases, step, delta and held endpoint registers,
+silhouette entry and line registers, angle bin and fraction) are on gated
+clocks, so the strobe drives one clock-gate pin instead of a multiplexer per
+bit.
+
+Fanout
+~~~~~~
+
+No flop may drive more than 24 leaf pins, counted through buffers and
+inverters. Selects that would exceed this are kept as register copies. Synthesis
+merges identical flops that are written in the same process, so every copy is
+written in its own process with the ``keep`` attribute.
+
+=============================== ====== ==================================================
+register                        copies use of each copy
+=============================== ====== ==================================================
+FIFO read pointer (one-hot)     9      one 11-bit slice of the head register
+FIFO head state (valid, stored) 9      one slice
+FIFO push strobe                14     control, 4 groups of 4 storage words, 9 slices
+point queue read pointer        6      8 bits of the head point and of the next point
+line start                      20     control, count, 12 endpoint selects, 6 read groups
+segment start                   15     control, 8 start selects of 7 bits, 6 read groups
+coordinate start                26     walk, line and segment starts, slot counters,
+                                       last point copies, 18 accumulator loads of 8 bits
+advance                         1 + 3  walk, accumulator gates, last point copies
+last point of a line            37     frame walk, 36 operand selects of 4 bits
+slot counter                    5      control, 2 for operand a, 2 for operand b
+boundary                        5      3 window clock gates, window valid, point push
+shift amount                    18     8 bits of one of the three shifters
+numerator sign                  4      12 bits of one magnitude
+seed table index                4      2 or 3 bits of the seed
+product sign                    3 + 42 one per row, then bits 0 to 4 singly and 5-bit groups
+degenerate flag (window 2)      2      u and v
+angle fraction                  2      low and high product tree
+silhouette feather              8      2 bits of the slope
+ramp slope                      2      one pixel
+line read request               2      control and table address
+frame begin                     2      ``homography_interp`` and ``alpha_gen``
+=============================== ====== ==================================================
+
+The start of coordinate generation (SETUP with the matrix complete) is
+registered from the next state of the frame sequence and of the matrix done
+flag, so it leaves flops in the cycle it used to be decoded.
+
+The FIFO and point queue are emptied without touching their read pointers. A
+flush moves the write pointer onto the read pointer, which keeps the flush off
+the pointer copies. The line start, segment start and last point copies are not
+cleared by a flush either, because the next start sets them before they are
+used.
+
+In the quick check the only flops above the limit are 10 multiplier operand
+registers of the exact points (25 to 27 leaf pins). Each bit feeds one row or
+one column of the 24 x 24 tree, so a fix needs the tree split in two.
 
 Verification
 ------------
