@@ -30,8 +30,8 @@ port                                    dir    use
 ``coef_rd_en``                          out    coefficient read, one per cycle
 ``coef_rd_bin[3:0]``                    out    bin b of the read
 ``coef_rd_index[3:0]``                  out    coefficient i of the read (row-major h00 .. h22)
-``coef_rd_low[31:0]``                   in     H[b][i], the cycle after ``coef_rd_en``
-``coef_rd_high[31:0]``                  in     H[min(b+1, 15)][i], the cycle after ``coef_rd_en``
+``coef_rd_low[31:0]``                   in     H[b][i], two cycles after ``coef_rd_en``
+``coef_rd_high[31:0]``                  in     H[min(b+1, 15)][i], two cycles after ``coef_rd_en``
 ``angle[9:0]``, ``angle_valid``         in     latest finished tracking pass
 ``pass_done``                           in     one-cycle pulse when a new angle appears
 ``angle_used[9:0]``                     out    angle latched for the frame being prepared or composited
@@ -330,23 +330,23 @@ Latency and blanking
 
 From the cycle of ``frame_end_admitted`` (or ``frame_restart``, or the first
 enabled cycle after idle), the first entry of the new frame is at the FIFO head
-54 cycles later. The time is fixed, because the latch realigns the slot
+55 cycles later. The time is fixed, because the latch realigns the slot
 counter.
 
 ======================================== =======
 step                                     cycles
 ======================================== =======
-latch to matrix complete                 15
+latch to matrix complete                 16
 start to first point in W0               4
 first point through W0, W1, W2           21
 second point (a line starts with two)    7
 entry pipeline and FIFO head             7
-total                                    54
+total                                    55
 ======================================== =======
 
 The minimum vertical blanking is therefore 64 cycles from the admission of the
 last beat of frame N to the first beat of frame N+1 offered on the vehicle
-port, which leaves 10 cycles of margin. With that blanking the first beat sees
+port, which leaves 9 cycles of margin. With that blanking the first beat sees
 no added latency, and the rest of the frame follows at one entry a cycle.
 
 Reset
@@ -455,7 +455,7 @@ exact points with rational arithmetic, and fixed values of the interpolation,
 the clamp, the ramp and the marks.
 
 The unit testbench drives ``coord_path`` from a command list. It answers the
-coefficient reads one cycle after ``coef_rd_en``, writes the silhouette table
+coefficient reads two cycles after ``coef_rd_en``, writes the silhouette table
 through the write port, pulses ``pass_done``, ``frame_end_admitted``,
 ``frame_restart`` and ``rst_n``, pops at full rate and with random gaps, and
 compares every popped entry and the push tap with the model. It checks
