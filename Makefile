@@ -9,6 +9,9 @@ export FLOW_HOME
 
 .PHONY: model vectors vectors-check lint bench mutants early ci signoff
 
+include flow/flow.mk
+.DEFAULT_GOAL := bench
+
 # MODEL AND VECTORS
 model:
 	$(PYTHON) -m model.registers
@@ -35,12 +38,10 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j $(NUM_CORES) --out build/signoff/mutants
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
-
-include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place flow-check flow-clean
+.PHONY: synth floorplan place flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -47,6 +47,8 @@ flow-check: $(FLOW_CHECK_ODB)
 	  CHECK_OUTLINE=$(FLOW_REPORTS)/floorplan_outline.txt \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_)' $(FLOW_REPORTS)/check_floorplan.log; exit $$status
+
+fanout-check: $(FLOW_CHECK_ODB)
 	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_fanout.tcl > $(FLOW_REPORTS)/check_fanout.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Flops|  )' $(FLOW_REPORTS)/check_fanout.log; exit $$status

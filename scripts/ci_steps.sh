@@ -22,10 +22,11 @@ step() {
 step model make model
 step vectors make vectors-check
 step bench make bench
-grep -h "^SIGNOFF\|FAIL\|FIGURE" build/signoff/bench/*.log 2>/dev/null | head -20
+step mutants make mutants NUM_CORES=8
+grep -h "^figures\|^SIGNOFF\|survivor" build/ci/bench.log build/ci/mutants.log | head -20
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step place make place
+step place make place NUM_CORES=8
 step floorplan make flow-check
 step early make early
 tail -n 3 build/ci/early.log
