@@ -42,3 +42,14 @@ hold repair. Area is the standard-cell and macro area after the last stage reach
      - not routed
      - 29,871
      - `r01_r02_first_placement.rst`
+   * - r03
+     - `a903671`: pixel and coordinate paths retimed, coefficient read registered, `OFFSET_RANGE` 2
+     - detailed placement
+     - 120,924 (62,638 logic, 19,080 flops, 39,206 buffers and ties)
+     - -22.0
+     - -0.12
+     - -12.6
+     - not routed
+     - not routed
+     - 26,518
+     - `r03_placement.rst`

@@ -2,9 +2,13 @@ include = "signoff/cherimoya_tvc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database that layout and timing checks read; -D stage=3_place judges a placed database while working.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/cherimoya_tvc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"
+odb = "build/flow/results/asap7/cherimoya_tvc/base/$stage.odb"
 gds = "build/flow/results/asap7/cherimoya_tvc/base/6_final.gds"
 
 # MODES
