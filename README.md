@@ -5,28 +5,29 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: not signed off.** The design is placed but not yet routed, and setup timing after placement is not met.
-The table below gives each target against the latest measured figure and the run that made it.
+**Status: not signed off.** The design is placed but not yet routed. After placement, setup at the slow corner is
+22 ps short with ideal clocks (run r03, commit `a903671`), inside the placement target of 45 ps. The table below
+gives each target against the latest measured figure and the run that made it.
 
-<img src="runs/images/r02_place.png" width="260" alt="placement of run r02">
+<img src="runs/images/r03_place.png" width="260" alt="placement of run r03">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload` (commit of this README) |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload` |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, commit `a903671` |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, commit `a903671` |
 | Frames bit-exact against the model | all runs | 12 of 12 runs pass | `scripts/run_bench.sh`, `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | bar met, 6 survivors listed | `make mutants` |
-| Setup at SS with OCV, after placement | WNS >= 0 | -416 ps | r02 |
-| Hold at SS and FF | WNS >= 0 | -12.5 ps before hold repair | r02 |
+| Setup at SS with OCV, after placement | WNS >= 0 | -22.0 ps (TNS -0.12 ns, ideal clocks) | r03 |
+| Hold at SS and FF | WNS >= 0 | -12.6 ps before hold repair | r03 |
 | Clock insertion / skew | 350 ps / 80 ps | no tree yet | |
 | SLVT share | at most 25% | not measured yet | |
-| Utilization at floorplan | 54% | 54.1% | r02 |
-| Core aspect, height over width | 1.4 | 1.400 | r02 |
-| Flops on the warp and blend path over 24 sinks | none | 273 | r01 |
+| Utilization at floorplan | 54% | 54.1% | r03 |
+| Core aspect, height over width | 1.4 | 1.399 (182.0 x 254.6 um) | r03 |
+| Flops on the warp and blend path over 24 sinks | none | 163, worst 40 | r03 |
 | Static IR drop per rail | at most 2% | not measured yet | |
-| Cells | about 50,000 (estimate) | 125,198 at synthesis | r02 |
+| Cells | about 50,000 (estimate) | 120,924 at synthesis, 81,718 without buffers and ties | r03 |
 
 Flat timing across a hierarchy does not apply: the block is flat, with no hardened partition.
 
