@@ -3,6 +3,7 @@
   "files": [
     "rtl/ahb_slave.sv",
     "rtl/alpha_gen.sv",
+    "rtl/at_least.sv",
     "rtl/bilinear.sv",
     "rtl/blend.sv",
     "rtl/carry_save_sum.sv",

@@ -103,17 +103,26 @@ register.
 stage contents
 ===== ================================================================================
 0     input register, geometry check, line buffer read of word b/2 (every beat)
-1     luma partial sums
+1     luma as a carry-save pair
 2     luma, registered line buffer words, line buffer write on odd beats
 3     Sobel window of three rows, columns 4b-2 to 4b+3
 4     column sums t + 2m + b and differences b - t
-5     absolute gradients for centres 4b-1 to 4b+2
+5     gradients for centres 4b-1 to 4b+2, bin positions and row write condition
 6     edge bits, OR-pooling, patch row write request
 ===== ================================================================================
 
 A beat b of line y computes the centres of row y-1, at columns 4b-1 to 4b+2. So
 column N-1 and row N-1 are never computed, which matches the border rule and
 removes any flush at the end of a line or frame.
+
+The luma weights are split into ten shifted terms and one constant, which
+stage 1 reduces to a carry-save pair and stage 2 adds. A negative gradient leaves stage 5 as its
+ones' complement and a sign bit. The edge test |Gx| + |Gy| > threshold is then
+the carry out of |Gx| + |Gy| + ~threshold on a parallel-prefix tree, with the
+two missing 1s as carry inputs, so stage 6 has no negation and no separate
+compare. The bin position of each centre and the row write condition depend
+only on the beat position, so they are registered in stage 5 and the pooling
+register sees no shifter.
 
 A line buffer word holds eight luma pixels (pixel p at bits [8p+7:8p], word a
 covers columns 8a to 8a+7). Both buffers are read at word b/2 on every beat.
@@ -183,19 +192,21 @@ stage work
 read  template store and patch read (macro access)
 word  256-bit template word and 64-bit patch row registered (four copies of the row)
 count 4 x (2R+1) ANDs of 64 bits, each reduced to a carry-save pair and a spare bit
-add   score accumulate, score = head + sum + carry + spare bit
+add   score accumulate, head + sum + carry + spare bit kept as a carry-save pair
 ===== ===================================================================================
 
 The count stage uses nine seven-to-three counters and a carry-save tree, which
-leave two 7-bit vectors. The count of bit 63 is not compressed. It enters the
-accumulate adder as its carry input, which saves one level in the count stage.
-The accumulate stage has one carry-save step and one 13-bit carry-propagate
-adder. Each lane and
-offset keeps its four template groups in a four-entry rotation that advances
-once per count. The group being counted is always at the head, and the new
-score enters at the tail. The first row (cycles 0 to 3) adds 0 instead of the
-head. After 256 counts the entry g of each rotation holds the score of template
-4g+j.
+leave two 7-bit vectors. The count of bit 63 is not compressed. It takes the
+free carry position of the accumulate step, which saves one level in the count
+stage.
+The accumulate stage has only one carry-save step. Each lane and offset keeps
+its four template groups in a four-entry rotation that advances once per
+count. The group being counted is always at the head, and the new score enters
+at the tail as a carry-save pair. A 13-bit adder resolves the tail on its way
+to entry 2, so the adder is outside the accumulate loop and has a whole cycle.
+The first row (cycles 0 to 3) adds 0 instead of the head. After 256 counts
+entry g of each rotation holds the score of template 4g+j, and the score of
+group 3 is the output of the tail adder.
 
 The pass starts in the cycle after ``frame_done``. The first template read
 comes one cycle after the last patch write, and the scores are final three
@@ -252,6 +263,12 @@ L > U, q = 0                 as above                                (b, 0)
 divisor 0                    0                                       (b, 0)
 ============================ ======================================= =====================
 
+The compares of the peak search are carry trees for a + ~b + 1, which carries
+when a >= b, and the divider subtracts on a parallel-prefix adder. The compare
+of L and U is registered with the neighbours. In the setup cycle the four
+differences L - U, U - L, H[b] - U and H[b] - L are formed at once, and the
+registered compare only selects.
+
 Each quotient comes from a restoring divider that produces one bit a cycle for
 six cycles. The divisor is 0 only when every score is 0, and the angle is then 0.
 At b = 15 the upper neighbour is 0, so U >= L only with L = 0 and a fraction of
@@ -301,14 +318,15 @@ group                                           enable
 =============================================== =======================================
 input data (96 bits)                            beat accepted
 frame threshold, compare threshold (11 bits)    first beat in stage 0, stage 5
-luma partial sums, luma                         beat in stage 0, stage 1
+luma carry-save pair, luma                      beat in stage 0, stage 1
 line buffer words (128 bits)                    even beat in stage 1
 line gather register (32 bits)                  even beat in stage 2
 Sobel window, column sums, gradients            beat in stages 2, 3, 4
+bin positions and row write condition           beat in stage 5
 pooling register, patch write data              beat in stage 6 or final row
 template word, patch row copies                 pass read data valid
 carry-save pairs                                template word valid
-score accumulators                              count valid
+score accumulators and carry-save tail          count valid
 candidate scores, per-template maxima           offset and bin search
 best bin, neighbours, divider registers         bin search, neighbour fetch, divide
 =============================================== =======================================
@@ -324,17 +342,17 @@ involve them are estimates.
 ============== ======= ================
 OFFSET_RANGE   cells   worst slack (ps)
 ============== ======= ================
-2              17,814  +143
-4              25,225  +114
-6              32,474  +126
+2              18,334  +227
+4              25,298  +194
+6              32,124  +173
 ============== ======= ================
 
-At R = 4 the matcher holds about 16,000 of the cells, the tracker about 4,800
-and the peak finder about 3,700, and about 4,400 cells are flip-flops. Each
-step of R adds about 3,600 cells, nearly all in the AND-popcount array and the
-accumulators. The worst paths are the divider step of the peak finder, the luma
-partial sums of the tracker and the popcount of the matcher's count stage. The pass stays at 256 cycles for every
-``OFFSET_RANGE``.
+Placement adds about 150 ps of wire delay to the long paths of the full
+design, so we keep the unit check at +180 ps or better at the R used at the
+top level (R = 2). Each step of R adds about 3,400 cells, nearly all in the
+AND-popcount array and the accumulators. The worst paths are the popcount of
+the matcher's count stage and the vertical gradient of the tracker. The pass
+stays at 256 cycles for every ``OFFSET_RANGE``.
 
 Reference model
 ---------------
