@@ -35,6 +35,7 @@ class Device:
         self.template_staging = [0] * 8
         self.silhouette_staging = 0
         self.hstatus = 0
+        self.flushes = 0
         self.core_reset()
 
     # RESETS
@@ -86,6 +87,8 @@ class Device:
             self.ctrl = data & registers.WRITE_MASK[registers.CTRL]
             if self.comp_enable and not was_enabled:
                 self._start_frame()
+            if was_enabled and not self.comp_enable:
+                self.flushes += 1
             if not self.comp_enable:
                 self.frame_entries = None
                 self.frame_open = False
@@ -196,6 +199,7 @@ class Device:
         if tuser:
             if self.frame_open:
                 self.event("early_frame_start")
+                self.flushes += 1
                 self._start_frame()
             self.frame_open = True
             self.synced = True
