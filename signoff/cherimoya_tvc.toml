@@ -40,3 +40,43 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_cdc_bridge.request", "u_host.u_cdc_bridge.acknowledge"]
+reason = "the bridge's four-phase request and acknowledge, each through a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage_first"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters only the two-flop reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_host.hresetn_registered", "u_reset.stage_second"]
+modes = ["func"]
+reason = "each domain's reset is copied into the other domain through a two-flop cdc_sync, for the bridge's reset rules"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb_slave.bridge_addr", "u_host.u_ahb_slave.bridge_write", "u_host.u_cdc_bridge.held_wdata"]
+reason = "address, write flag and write data are held on hclk while the request is high and captured on clk only when the synchronised request is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_reg_file.access_rdata", "u_host.u_reg_file.access_error"]
+reason = "read data and error are held on clk while the acknowledge is high and taken on hclk only when the synchronised acknowledge arrives"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["treq_data[5]", "treq_data[6]", "treq_data[7]", "treq_data[8]", "treq_data[9]", "treq_data[10]", "treq_data[11]", "treq_data[12]", "treq_data[13]", "treq_data[14]", "treq_data[15]", "treq_data[25]", "treq_data[26]", "treq_data[27]", "treq_data[28]", "treq_data[29]", "treq_data[30]", "treq_data[31]"]
+reason = "the request word's 16-bit column and row fields carry a tile column below 32 and a tile row below 512, so their upper bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] (a transfer or not) is read"
