@@ -233,8 +233,9 @@ between t and w, so it is within 0 to 1023 and the saturation to 10 bits require
 Fanout
 ------
 
-No register in the path from the coordinate head to the output should drive more than 24 leaf pins, counted through
-buffers and inverters. Where one would, it is replicated in the RTL. The `keep` attribute sits on the `always_ff`
+No register in the path from the coordinate head to the output may drive more than 24 leaf pins after placement,
+counted through buffers and inverters. The scan input of the next flop in the chain is one of them, so the functional
+load of a flop must stay at 23 pins or fewer. Where it would not, the register is replicated in the RTL. The `keep` attribute sits on the `always_ff`
 block of each copy, because on the register declaration alone it does not stop synthesis from merging copies that
 share their input.
 
@@ -248,7 +249,7 @@ share their input.
      - 6
      - 10 bits
    * - cache flush
-     - 16
+     - 20
      - one group of cache registers each
    * - tile input skid select
      - 12
@@ -263,11 +264,14 @@ share their input.
      - 16 flops
      - 18 bits
    * - lookahead tile parity
-     - 2 per axis
-     - 2 candidates
+     - 4 per axis
+     - one candidate
+   * - request sender loaded flag
+     - 2
+     - control, sender register loads
    * - row select, one-hot, per pixel and tap row (4 lines)
-     - 5 per line
-     - 24 pins
+     - 6 per line
+     - 20 pins
    * - column select, one-hot, per tap (4 lines)
      - 2 per line
      - 15 pins
@@ -275,11 +279,11 @@ share their input.
      - 6 per pixel at stage 4, one per lerp at stage 5
      - one 16-bit product row per bit
    * - vertical weight (stages 6 and 7)
-     - one per component and pixel
-     - one 22-bit product row per bit
+     - one per component and pixel at stage 6, two at stage 7
+     - 11 bits of a 22-bit product row per bit
    * - alpha scale (stage 9)
-     - one per component and pixel
-     - one 18-bit product row per bit
+     - two per component and pixel
+     - 9 bits of an 18-bit product row per bit
    * - FIFO write valid (stage 10)
      - 3
      - 12 enables, 12 pointer flops, count
@@ -290,8 +294,9 @@ share their input.
      - 9 (four in the cache, five for the rest)
      - at most 24
 
-The Yosys netlist of the unit (before placement) has 5,041 flops, of which four drive more than 24 leaf pins. They
-are cache flush copies with 29 pins each. The coordinate head input drives at most 6 leaf pins per bit in the
+The Yosys netlist of the unit (before placement) has 5,156 flops. Four of them drive 24 leaf pins (tile row and
+column of the lookahead stage, FIFO write valid copy 1 and local reset copy 3), and the last two load only output
+FIFO logic. The coordinate head input drives at most 6 leaf pins per bit in the
 unit. These figures must be confirmed by the post-placement fanout
 report.
 

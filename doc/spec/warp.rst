@@ -374,7 +374,7 @@ cells after mapping                    23,000
 flops                                  5,500
 clock gates                            52
 worst setup slack (before repair)      +75 ps
-largest fanout of a flop               27 leaf pins
+largest fanout of a flop               23 leaf pins
 ====================================== ===========
 
 The 16-word storage is 1,584 flops, and the 48-bit sums, the shifters and the
@@ -398,8 +398,10 @@ bit.
 Fanout
 ~~~~~~
 
-No flop may drive more than 24 leaf pins, counted through buffers and
-inverters. Selects that would exceed this are kept as register copies. Synthesis
+No flop may drive more than 24 leaf pins after placement, counted through
+buffers and inverters. The scan input of the next flop is one of them, so the
+functional load of a flop must stay at 23 pins or fewer. Selects that would
+exceed this are kept as register copies. Synthesis
 merges identical flops that are written in the same process, so every copy is
 written in its own process with the ``keep`` attribute.
 
@@ -410,7 +412,7 @@ FIFO read pointer (one-hot)     9      one 11-bit slice of the head register
 FIFO head state (valid, stored) 9      one slice
 FIFO push strobe                14     control, 4 groups of 4 storage words, 9 slices
 point queue read pointer        6      8 bits of the head point and of the next point
-line start                      20     control, count, 12 endpoint selects, 6 read groups
+line start                      32     control, count, 24 endpoint selects, 6 read groups
 segment start                   15     control, 8 start selects of 7 bits, 6 read groups
 coordinate start                26     walk, line and segment starts, slot counters,
                                        last point copies, 18 accumulator loads of 8 bits
@@ -423,8 +425,9 @@ numerator sign                  4      12 bits of one magnitude
 seed table index                4      2 or 3 bits of the seed
 product sign                    3 + 42 one per row, then bits 0 to 4 singly and 5-bit groups
 degenerate flag (window 2)      2      u and v
+multiplier operand half         2 + 2  one 12 x 12 tree each, for a and for b
 angle fraction                  2      low and high product tree
-silhouette feather              8      2 bits of the slope
+silhouette feather              16     one bit of the slope
 ramp slope                      2      one pixel
 line read request               2      control and table address
 frame begin                     2      ``homography_interp`` and ``alpha_gen``
@@ -440,9 +443,10 @@ the pointer copies. The line start, segment start and last point copies are not
 cleared by a flush either, because the next start sets them before they are
 used.
 
-In the quick check the only flops above the limit are 10 multiplier operand
-registers of the exact points (25 to 27 leaf pins). Each bit feeds one row or
-one column of the 24 x 24 tree, so a fix needs the tree split in two.
+The exact point product is built from four 12 x 12 trees whose twelve output
+rows are merged to three before the product register. This adds two carry-save
+levels to that stage. In the quick check no flop drives more than 23 leaf pins
+(degenerate flags 23, multiplier operand copies at most 21).
 
 Verification
 ------------
