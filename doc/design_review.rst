@@ -58,7 +58,7 @@ architecture gets a row here too.
      - high
      - `hresetn` is a synchronous input that resets the `hclk` side directly, `hreadyout` is 1 in reset, and only
        the core-domain copy is synchronised.
-     - bench runs `reset_fabric`, `reset_core`: a write and a read in the first cycle after each reset ends
+     - bench runs `reset_host`, `reset_core`: a write and a read in the first cycle after each reset ends
    * - DR-7
      - A vehicle frame of 1025 lines against 1024 programmed empties the coordinate FIFO, `veh_tready` stays low and
        the resynchronising `tuser` never arrives. An early `tuser` composites the next frame out of place.
@@ -100,14 +100,14 @@ architecture gets a row here too.
        derate in LVT.
      - medium
      - Popcount to carry-save in one stage, accumulate in the next.
-     - placed timing at the slow corner through the matcher (run records)
+     - placed timing at the slow corner through the matcher: no failing matcher endpoint in r03
    * - DR-13
      - Each parity select of the reorder reaches 512 select pins, tap selects 120 to 480, each weight bit 66, each
        alpha bit 33. Buffering does not help under a count through buffers, and synthesis merges plain copies.
      - medium
      - Replicated registers kept through synthesis in the RTL, at most 24 leaf pins each, included in the cell
        estimate.
-     - post-placement fanout report (run records)
+     - post-placement fanout report: 163 flops over 24 in r03, open (run records)
    * - DR-14
      - Trunk of about 165 um (55 ps) plus about 300 ps for a 52,000-cell LVT tree gives about 355 ps against 350.
      - medium

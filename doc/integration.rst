@@ -61,6 +61,6 @@ BUFx2 and each output to see 5 fF.
 Hand-off views
 ==============
 
-`make handoff` writes the GDS, LEF, Liberty (slow and fast corner), the final netlist, the SPEF and the SDC of each
-mode into `build/handoff/`. The Liberty views are written one corner per session, so the fast view carries the fast
-clock-to-output figures.
+The hand-off views (GDS, LEF, Liberty for the slow and fast corners, the final netlist, the SPEF and the SDC of
+each mode) are written from the routed database. The block is not routed yet, so none is available. The Liberty
+views will be written one corner per session, so that the fast view carries the fast clock-to-output figures.
