@@ -53,3 +53,14 @@ hold repair. Area is the standard-cell and macro area after the last stage reach
      - not routed
      - 26,518
      - `r03_placement.rst`
+   * - r04
+     - `568f5bc`: tracking margin, fanout replicas sized to 23 loads
+     - detailed placement
+     - 122,787 (62,460 logic, 19,430 flops, 40,897 buffers and ties)
+     - -7.6
+     - -0.12
+     - -12.3
+     - not routed
+     - not routed
+     - 26,593
+     - `r04_placement.rst`
