@@ -27,3 +27,8 @@ foreach {unit count} $counts {
 # WORST PATHS
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+
+# WORST PATH OF EACH UNIT
+foreach {unit count} $counts {
+  report_checks -path_delay max -to [get_pins -hierarchical $unit.*/D] -format end -group_path_count 3
+}

@@ -78,7 +78,7 @@ on the placed database. It needs the tools below on the PATH and `FLOW_HOME` poi
 | `tb/` | top-level testbench, vector generator and generated vectors |
 | `tests/cases/` | the test cases the vectors are generated from |
 | `flow/` | ORFS configuration, constraints by mode and the flow hooks |
-| `scripts/` | own checks and helper scripts |
+| `scripts/` | own checks and flow scripts |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | the plan (specification), interface, integration notes and design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
