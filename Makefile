@@ -43,6 +43,12 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
+# FULL SIGN-OFF
+# Rebuilds every result from the committed files to GDS, then runs the sign-off command and our own checks.
+# It takes hours and runs outside CI.
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff_steps.sh
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci_steps.sh

@@ -69,5 +69,15 @@ export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
 
+# CLOCK TREE
+# The tree is built from SLVT buffers and repaired after its constraints are read again (clock_tree_repair.tcl).
+export PRE_CTS_TCL  = $(FLOW_SOURCE_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/clock_tree_repair.tcl
+export CLOCK_TREE_SDC = $(FLOW_SOURCE_DIR)/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 50
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE_DIR)/final_report_pre.tcl

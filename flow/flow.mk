@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place flow-check fanout-check place-timing flow-clean
+.PHONY: synth floorplan place cts grt route finish gds flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -39,6 +39,36 @@ place: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
+cts: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+grt: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+
+route: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
 # CHECKS AFTER PLACEMENT
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -59,3 +89,21 @@ flow-clean:
 # PLACED TIMING BY UNIT
 place-timing: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
+
+# CLOCK TREE AND THRESHOLD REPORTS
+# Neither target lists the database as a prerequisite, so a missing stage fails the report instead of running it.
+.PHONY: clock-report slvt-share
+
+CLOCK_REPORT_STAGE ?= 4_cts
+CLOCK_REPORT_ODB   ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).odb
+
+clock-report:
+	CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) $(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_REPORT_STAGE)
+
+SLVT_SHARE_STAGE ?= 4_cts
+SLVT_SHARE_ODB   ?= $(FLOW_RESULTS)/$(SLVT_SHARE_STAGE).odb
+
+slvt-share:
+	cd $(FLOW_REPOSITORY) && SLVT_SHARE_ODB=$(SLVT_SHARE_ODB) \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/slvt_share.tcl

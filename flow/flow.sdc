@@ -22,3 +22,6 @@ port_budget hclk 1250 $scan_hclk_inputs $scan_hclk_outputs
 # TEST CONTROLS
 # The scan enable and test mode only change between tests, so they are given no budget of their own here.
 port_budget clk 0 $test_inputs {}
+# Both are static within a mode, and sign-off times their setup in the shift mode at 10 ns. Here their
+# setup would only send repair after paths that never switch at speed; their hold is still repaired.
+set_false_path -setup -from $test_inputs

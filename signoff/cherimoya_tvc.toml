@@ -1,4 +1,4 @@
-include = "signoff/cherimoya_tvc.limits.toml"
+include = ["signoff/cherimoya_tvc.limits.toml", "signoff/cherimoya_tvc.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,42 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+cores=${NUM_CORES:-8}
+results=build/flow/results/asap7/cherimoya_tvc/base
+mkdir -p build/full
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > build/full/$name.log 2>&1; then
+    echo "=== $name: PASS"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAIL (last lines of build/full/$name.log)"
+    tail -n 20 build/full/$name.log
+    failed=$((failed + 1))
+  fi
+}
+
+# FLOW TO GDS
+step flow make gds NUM_CORES=$cores
+
+# SIGN-OFF COMMAND
+step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --out build/signoff/full
+tail -n 3 build/full/signoff.log
+
+# OWN CHECKS
+step floorplan make flow-check NUM_CORES=$cores
+step fanout make fanout-check NUM_CORES=$cores
+step clock_tree make clock-report CLOCK_REPORT_STAGE=6_final NUM_CORES=$cores
+step slvt_share make slvt-share SLVT_SHARE_STAGE=6_final
+step scan_shift scripts/scan_shift.sh $results/6_final.odb
+step four_state scripts/four_state.sh
+grep -h "^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/clock_tree.log build/full/slvt_share.log \
+  build/full/scan_shift.log build/full/four_state.log
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
