@@ -35,7 +35,7 @@ lint:
 
 # SIGN-OFF GROUPS
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(NUM_CORES) --out build/signoff/mutants

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place cts grt route finish gds flow-check fanout-check place-timing flow-clean
+.PHONY: synth floorplan place cts grt route finish gds views flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -68,6 +68,21 @@ gds: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
+# takes the slow corner's clock to output.
+FLOW_VIEWS = $(FLOW_REPOSITORY)/build/views
+
+views: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(FLOW_RESULTS)/cherimoya_tvc_slow.lib $(FLOW_VIEWS)/
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(FLOW_RESULTS)/cherimoya_tvc_fast.lib $(FLOW_RESULTS)/cherimoya_tvc.lef $(FLOW_VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
+	cp $(FLOW_REPOSITORY)/flow/func.sdc $(FLOW_REPOSITORY)/flow/shift.sdc $(FLOW_REPOSITORY)/flow/constraints_common.tcl $(FLOW_VIEWS)/
+	ls -l $(FLOW_VIEWS)
 
 # CHECKS AFTER PLACEMENT
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb

@@ -26,10 +26,38 @@ proc macro_size {name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Places a macro by the lower left corner of its outline, given in core coordinates.
+# Places a macro by the lower left corner of its outline, given in core coordinates. The SRAM pins are M4
+# squares of one wire width, so the outline is moved down until the pins' centres sit on M4 tracks; off track,
+# the detailed router finds no path to them.
 proc put_macro {name x y orientation} {
   global core_x core_y
-  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+  set block [ord::get_db_block]
+  set master [[$block findInst $name] getMaster]
+  set m4 [[[ord::get_db] getTech] findLayer M4]
+  lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+  set pin_center ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $m4} {
+          set pin_center [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+    }
+    if {$pin_center ne ""} {
+      break
+    }
+  }
+  if {$pin_center eq ""} {
+    error "no M4 signal pin on [$master getName]"
+  }
+  set y_dbu [ord::microns_to_dbu [expr {$core_y + $y}]]
+  set y_dbu [expr {$y_dbu - (($y_dbu + $pin_center - $track_origin) % $track_step)}]
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [ord::dbu_to_microns $y_dbu]] \
     -orientation $orientation -exact
 }
 

@@ -3,8 +3,9 @@ Flow runs
 ==========
 
 Each row is one run of the flow on the full design at 889 ps. Timing is at the slow corner with the flow's
-constraints and placement parasitics, before the clock tree (ideal clocks). Hold is at the fast corner before any
-hold repair. Area is the standard-cell and macro area after the last stage reached.
+constraints and the parasitics of the last stage reached: placement estimates with ideal clocks up to r04, global
+route estimates with the built tree from r05. Hold is at the fast corner, before any hold repair up to r04 and
+after the flow's repair from r05. Area is the standard-cell and macro area after the last stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +65,14 @@ hold repair. Area is the standard-cell and macro area after the last stage reach
      - not routed
      - 26,593
      - `r04_placement.rst`
+   * - r05
+     - `f2e6c5e` (the r04 netlist): first clock trees
+     - global route (detailed routing as a path-finder)
+     - 122,787
+     - +0.03
+     - 0.0
+     - +7.1
+     - 0
+     - see the record
+     - see the record
+     - `r05_clock_tree.rst`

@@ -23,6 +23,7 @@ step() {
 
 # FLOW TO GDS
 step flow make gds NUM_CORES=$cores
+step views make views NUM_CORES=$cores
 
 # SIGN-OFF COMMAND
 step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --out build/signoff/full

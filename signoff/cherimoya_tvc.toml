@@ -70,6 +70,13 @@ scheme = "qualified"
 from = ["u_host.u_reg_file.access_rdata", "u_host.u_reg_file.access_error"]
 reason = "read data and error are held on clk while the acknowledge is high and taken on hclk only when the synchronised acknowledge arrives"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan, and the 16 chains are stitched after global placement and regrouped by clock net after the tree"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
