@@ -9,8 +9,9 @@ Clocks
 ======
 
 - `clk` (1.125 GHz) enters at the southwest corner of the block from the SoC clock spine. The block's own insertion
-  delay from the `clk` pin to its registers and macros is at most 350 ps with at most 80 ps of skew at the slow
-  corner. The figures of the current database are in the run records.
+  delay from the `clk` pin to its registers and macros is specified at most 350 ps with at most 80 ps of skew at
+  the slow corner. The r06 database misses both (447 ps and 102 ps, mean arrival about 383 ps), so the SoC must
+  budget its own latency against those figures until the tree is rebuilt.
 - `hclk` (400 MHz) enters on the south edge beside the AHB pins. It is asynchronous to `clk`, and the block has its
   own synchronisers, so the SoC needs no relation between the two.
 - In scan shift both clocks are driven from their own pins at 10 ns.
@@ -61,6 +62,14 @@ BUFx2 and each output to see 5 fF.
 Hand-off views
 ==============
 
-The hand-off views (GDS, LEF, Liberty for the slow and fast corners, the final netlist, the SPEF and the SDC of
-each mode) are written from the routed database. The block is not routed yet, so none is available. The Liberty
-views will be written one corner per session, so that the fast view carries the fast clock-to-output figures.
+`make views` writes the hand-off views of the routed database to `build/views`: the GDS, the abstract LEF, Liberty
+timing models for the slow and fast corners (each written in a session of its own, so that the fast view carries
+the fast clock-to-output), the final netlist, the SPEF and the SDC of each mode with the shared part they source.
+The views of run r06 were written this way. Note the following:
+
+- The Liberty models are written with the flow's constraints, which set a BUFx2 driving cell on every input and a
+  BUFx4 on the clocks. The driver's delay is then counted into the model's arcs, so hold read at the top from the
+  model is slightly optimistic. A model written without `set_driving_cell` has not been made.
+- The mode SDCs count port budgets from the mean clock arrival with the sign-off command's helper
+  (`at_mean_arrival`), which the integrator's timing setup must provide or replace by the block's figures.
+- r06 is not signed off: the open items are listed in the README and the r06 run record.

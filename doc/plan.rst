@@ -219,6 +219,10 @@ At the planned 7,300 um2 of standard cells this is 36,900 um2, about 162 um wide
 fits the 166.6 um silhouette table upright and gives the west edge room for its 329 pins. The outline is fixed at
 RTL freeze and then locked as width and height. The measured figures are in the run records.
 
+At RTL freeze (`60ffb9a`, run r06) the synthesised netlist has 12,533 um2 of standard cells, and the core is
+182.25 x 255.15 um (die 186.59 x 259.50 um) at 54.0%. This is the outline to lock. Until the lock holds it, the flow
+derives it from the utilization, and `CORE_WIDTH` and `CORE_HEIGHT` give it directly once it is locked.
+
 Regions
 -------
 
@@ -299,6 +303,13 @@ The insertion delay limit of 350 ps is split between the trunk and the tree:
 Skew must stay at or below 80 ps. The far sinks are the matcher, the template store, the blend and the output
 stage. Port registers are placed beside their pins and land within 5% of the period (44 ps) of the mean clock
 arrival. `hclk` enters on the south edge beside the AHB pins and serves only the AHB side of the bridge.
+
+As built in r06, the tree builder places the root near the centre and the trunk is its root wire, cut into 60 um
+stretches by repeaters and routed with double width and spacing. The builder makes one tree for the clock gates and
+one for the ungated registers, and matches them at the gates with delay buffers. Each macro gets its own buffer
+beside its clock pins, driven from the tree buffer above the nearest register leaf. The scan chains are regrouped by
+clock net after the tree, so that few chain links cross branches. This tree misses both limits (471.6 ps insertion,
+102.6 ps skew; the trunk alone takes 132 ps). The run records give the causes and the next fixes.
 
 Power grid and IR drop
 ======================

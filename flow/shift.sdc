@@ -7,11 +7,14 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_case_analysis 1 [get_ports scan_en]
 # The reset_sync bypass is on, so rst_n reaches the core directly during test.
 set_case_analysis 1 [get_ports test_mode]
+# The chains shift with the core out of reset, so the tester holds rst_n high. Through the bypass it would
+# otherwise reach the stream handshakes as a data input held to the core period.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] constraints_common.tcl]
 
 # CORE CLOCK PORTS
-port_budget clk 3000 [concat $roi_inputs $veh_inputs $out_inputs $tile_inputs $scan_clk_inputs $test_inputs] \
+port_budget clk 3000 [concat $roi_inputs $veh_inputs $out_inputs $tile_inputs $scan_clk_inputs $test_inputs [get_ports rst_n]] \
   [concat $roi_outputs $veh_outputs $out_outputs $tile_outputs $scan_clk_outputs]
 
 # FABRIC CLOCK PORTS

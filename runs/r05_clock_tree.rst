@@ -102,4 +102,17 @@ Diagnosis
 - A designed trunk of BUFx16f repeaters placed on a straight route, and gates split so that no gated branch needs
   more than one level below its gate, are the next fixes. Neither is in the frozen flow.
 
-Not run in r05: detailed routing was started as a path-finder only; its results are not recorded here.
+Detailed routing
+================
+
+Detailed routing stopped in its first iteration, 9.6 minutes in, on the pins of the two mirrored tile banks on
+the west edge::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_pixel.g_bank\[0\].u_bank.read_data\[61\] in worker of routeBox ( 15960 39900 ) ( 19950 43890 ).
+   Failed to find a path between pin u_pixel.g_bank\[1\].u_bank.u_macro/wd_in[98] and source aps:
+
+Every SRAM pin is an M4 square one wire wide (24 nm), and the M4 tracks run at 12 + 48k nm. The floorplan placed
+the macros exactly at y = 22,410 nm, which put every pin centre 42 nm off its track, so no wire could land on a
+pin. The west banks failed first only because their tiles are routed first. The macro placement now moves each
+macro down to the nearest position with its pins on track (r06: 0 of 2,299 pins off track). Nothing after
+detailed routing ran in r05.

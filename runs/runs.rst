@@ -4,7 +4,7 @@ Flow runs
 
 Each row is one run of the flow on the full design at 889 ps. Timing is at the slow corner with the flow's
 constraints and the parasitics of the last stage reached: placement estimates with ideal clocks up to r04, global
-route estimates with the built tree from r05. Hold is at the fast corner, before any hold repair up to r04 and
+route estimates with the built tree in r05, and the sign-off run's own extraction for r06. Hold is at the fast corner, before any hold repair up to r04 and
 after the flow's repair from r05. Area is the standard-cell and macro area after the last stage reached.
 
 .. list-table::
@@ -67,12 +67,23 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
      - `r04_placement.rst`
    * - r05
      - `f2e6c5e` (the r04 netlist): first clock trees
-     - global route (detailed routing as a path-finder)
+     - detailed routing, stopped by DRT-0255 (pins off track)
      - 122,787
      - +0.03
      - 0.0
      - +7.1
      - 0
-     - see the record
-     - see the record
+     - not routed
+     - 28,587 at global route
      - `r05_clock_tree.rst`
+   * - r06
+     - `60ffb9a`: frozen RTL, macros on the M4 tracks
+     - GDS, whole sign-off run (OPEN)
+     - 122,827
+     - -19.7
+     - -0.06
+     - -21.3 (SS), -12.4 (FF)
+     - 0
+     - 12 (rect-only, trunk)
+     - 27,821
+     - `r06_full_pass.rst`

@@ -12,7 +12,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# Routing is shown only where asked for, since on a placed database it is empty.
+if {![info exists ::env(IMAGE_ROUTING)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]

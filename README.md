@@ -5,51 +5,55 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: not signed off.** The design is placed but not yet routed. After placement, setup at the slow corner is
-7.6 ps short with ideal clocks (run r04, commit `568f5bc`), inside the placement target of 45 ps. The table below
-gives each target against the latest measured figure and the run that made it.
+**Status: not signed off.** The RTL is frozen at `60ffb9a`, and run r06 took it from synthesis to a routed GDS. The
+whole sign-off run on that database ends OPEN: every check passes but routing, slack, electrical, clocks, IR and
+rtl, each listed in `signoff/pending` with its figure. The table below gives each target against the latest
+measured figure and the run that made it.
 
-<img src="runs/images/r04_place.png" width="260" alt="placement of run r04">
+<img src="runs/images/r06_final.png" width="260" alt="routed layout of run r06">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, commit `568f5bc` |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, commit `568f5bc` |
-| Frames bit-exact against the model | all runs | 12 of 12 runs pass | `scripts/run_bench.sh`, `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | bar met, 6 survivors listed | `make mutants` |
-| Setup at SS with OCV, after placement | WNS >= 0 | -7.6 ps (TNS -0.12 ns, ideal clocks) | r04 |
-| Hold at SS and FF | WNS >= 0 | -12.3 ps before hold repair | r04 |
-| Clock insertion / skew | 350 ps / 80 ps | no tree yet | |
-| SLVT share | at most 25% | not measured yet | |
-| Utilization at floorplan | 54% | 54.1% | r04 |
-| Core aspect, height over width | 1.4 | 1.399 (182.2 x 254.9 um) | r04 |
-| Flops on the warp and blend path over 24 sinks | none | 11, worst 57 | r04 |
-| Static IR drop per rail | at most 2% | not measured yet | |
-| Cells | about 50,000 (estimate) | 122,787 at synthesis, 81,890 without buffers and ties | r04 |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, `60ffb9a` |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, `60ffb9a` |
+| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on both netlists (gatesim) | `make bench`, r06 sign-off |
+| Coverage | 90% lines and branches | pass | r06 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | pass, 3 survivors listed | r06 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | -19.7 ps on 5 endpoints (func) | r06 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | -21.3 ps at SS, -12.4 ps at FF, 1 to 3 endpoints | r06 sign-off |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps | 447.0 ps / 102.1 ps routed (471.6 / 102.6 after the tree) | r06, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | 3 of 662 over, worst 57.7 ps | r06 sign-off |
+| SLVT share | at most 25% | 15.4% of 88,875 cells, routed | r06, `make slvt-share` |
+| Utilization at floorplan | 54% | 54.0% (182.25 x 255.15 um) | r06, `make flow-check` |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r06, `make fanout-check` |
+| Routing, DRC, LVS | clean | 12 rect-only markers on the trunk; DRC and LVS pass | r06 sign-off |
+| Static IR drop per rail | at most 2% | 2.60% VDD, 3.67% VSS | r06 sign-off |
+| Power, sustained workload | | 82.4 mW | r06 sign-off |
+| Scan shift through all 16 chains | passes | passes on the routed database | r06, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes | `scripts/four_state.sh` |
+| Cells | about 50,000 (estimate) | 122,827 at synthesis, 82,000 without buffers and ties | r06 |
 
 Flat timing across a hierarchy does not apply: the block is flat, with no hardened partition.
 
 ## Known weaknesses
 
-- The block holds about 2.4 times the estimated cell count, mostly in flops (19,000), replicated registers for the
+- The block holds about 2.4 times the estimated cell count, mostly in flops (19,500), replicated registers for the
   fanout rule and kept adder structures. `OFFSET_RANGE` is at its smallest allowed value, 2.
-- The fanout rule is not met yet (see the table). Replicas are sized to 23 functional loads, so the scan input of
-  the next flop in the chain is the 24th sink.
+- The clock tree misses insertion and skew. The trunk takes 114 ps routed against its 70 ps budget, and the tree
+  builder pads every branch with delay buffers to match its tree of clock gates to its register tree. A pass that
+  moved the gates up the tree made the spread worse and was dropped (r05 record).
+- The trunk's double-width rule leaves 12 rect-only markers. The routed ECO that restores the default width and
+  also repairs the last setup and hold misses and buffers the scan ports did not route (r06 record), so its script
+  is kept but the route stage does not run it.
+- The rtl proof leaves 26 registers that differ from the RTL, all fed by bits that synthesis removed; the bench and
+  gate-level simulation agree, but unreachability was not proved.
 - Three mutants survive the bench: extra tile-bank reads in cycles with nothing admitted (no output changes), an
   inverted product bit below the rounding point of the exact-point multiplier, and a stuck carry in the matcher
   that wraps to the same 12-bit score. The bars are met.
-- A few lines stay uncovered (line and branch coverage 99.6% and 98.8%): the alpha saturation, which no input
-  reaches, the `reset_sync` bypass in the functional mode, frame heights over 1024, an angle in bin 15 used by a
-  frame, and an AHB coefficient read that collides with the coefficient port.
-- Verilator once mis-simulated a clock-gated register that read a select updated on the same edge; that register
-  now uses a plain enable. The other gated registers follow the same pattern and pass, but gate-level simulation
-  has not been run yet.
-- Not written yet: the scan shift simulation through every chain and the four-state Icarus run of the control
-  outputs after reset. The RTL compiles in Icarus.
-- The quick unit timing check (no wires) shows +52 ps on the coordinate path and +77 ps on the pixel path against
-  an aim of +100 ps.
+- IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch), which leaves the
+  northwest register file 44 um from a VSS bump.
 
 ## Test command
 
@@ -58,8 +62,9 @@ bash .ci/run
 ```
 
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
-`signoff` groups lock, design and bench, the flow through placement, the floorplan check and the early sign-off run
-on the placed database. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+`signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
+the early sign-off run on the placed database. The full flow to GDS with the whole sign-off run and our own checks
+is `make signoff`; it takes about three hours on 14 cores and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
@@ -93,5 +98,9 @@ on the placed database. It needs the tools below on the PATH and `FLOW_HOME` poi
 | `make mutants` | `signoff` mutants |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each restarts from the saved database of the stage before |
 | `make place-timing` | placed timing by unit |
-| `make flow-check` | floorplan and fanout checks on the placed database |
+| `make cts`, `make grt`, `make route`, `make finish`, `make gds` | the later flow stages |
+| `make flow-check`, `make fanout-check` | floorplan and fanout checks on the placed database |
+| `make clock-report`, `make slvt-share` | insertion, skew and SLVT share of a stage's database |
 | `make early` | `signoff run --early` on the placed database |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and our own checks |
