@@ -84,9 +84,17 @@ iterations with 9 markers, all rect-only shapes on the trunk's double-width nets
 M5. The fill, the final report and the GDS then ran on that database. The flow's final report gives -19.7 ps of
 setup and -57 ps of TNS with the functional constraints of the flow.
 
-The whole sign-off run on this database (`build/signoff/full`, 10 cores, about 25 minutes) passes design, bench,
-coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, antenna, power, DRC, LVS,
-corners, parasitics, constrained, exceptions and goals. These stay open, each listed in `signoff/pending`:
+The whole sign-off run on this database (`signoff run ... -j 10 --record`, 28 minutes) ends OPEN. It passes lock,
+design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, power, DRC,
+LVS, corners, parasitics, SDC, constrained, exceptions and goals; antenna is not applicable (the kit has no antenna
+rules). Its figures are in `runs/signoff.csv`. The last lines::
+
+   PASS  drc          3 of 3 items passed, 1286 s
+   OPEN  routing      5 of 7 items passed, 1332 s
+   OPEN  rtl          5 of 6 items passed, 1696 s
+   SIGNOFF OPEN cherimoya_tvc (not signed off): 22 passed; open: rtl, routing, ir, slack, clocks, electrical
+
+These stay open, each listed in `signoff/pending`:
 
 .. list-table::
    :header-rows: 1
