@@ -121,3 +121,53 @@ architecture gets a row here too.
        upright with its pins on their usual layer, and the west edge gets room for its 329 pins. The reading is
        stated in the specification and the outline is locked as width and height.
      - floorplan check, which measures height over width
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements raised four more cases. Each was turned into a directed
+bench part and run on the design as it stood (RTL `60ffb9a`) before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Result
+     - Fix
+     - Covered by
+   * - DR-16
+     - An early `veh_tuser` flushes the cache while the DMA has accepted a request but sent no beat. The restarted
+       frame requests another tile and opens its fill, and the old tile's 256 beats, which arrive first, would be
+       written as the new tile. The tail of an overlong tile, arriving after the retry request, is the same case.
+     - already handled
+     - None. Every request accepted before a flush or a failed tile is counted as stale, and stale tiles are
+       dropped through `tile_tlast` before a fill takes a beat (DR-9).
+     - bench part `tile_cancel` of run `tile_errors`
+   * - DR-17
+     - A bilinear tap at the source's right or bottom edge (u = 1279.5 on a 1280-pixel source) lies in a tile
+       column that does not exist, so the request hangs the stream or reads unrelated memory, and on a 4096-pixel
+       source it wraps to column 0.
+     - already handled
+     - None. `cfg_src_tiles_x` and `cfg_src_tiles_y` give the source size, every coordinate is clamped to one
+       pixel inside the last column and line before tiles are formed, and a tile at or beyond the size is never
+       requested. The interface now states that the DMA needs no padding.
+     - bench part `source_edge` of run `geometry`, with the DMA model rejecting any request outside the source
+   * - DR-18
+     - Tile tags held only the tile column and row and survived the frame boundary, so a new trailer image was
+       never fetched for tiles that stayed resident, and the trailer view froze. A flush reloaded the same tags.
+     - fixed
+     - The cache drops its tags when the last entry of a frame is admitted and at every flush, so each frame
+       fetches its tiles afresh. The resident tags are gone. The DMA may switch source buffers once the last
+       vehicle beat of a frame has been accepted.
+     - bench part `source_change` of run `silhouette`, which fails on `60ffb9a` and passes after the fix
+   * - DR-19
+     - A reset of one domain clears bridge data that the other domain is still sampling. The held address and data
+       have no reset, so `hresetn` was safe, but `rst_n` cleared the error flag of a finished access while its
+       acknowledge was still crossing, so a refused silhouette write could be answered OKAY.
+     - fixed
+     - Only the request, the acknowledge and control state are reset. The error flag holds through a core reset,
+       like the read data, which never had a reset.
+     - bench part `reset_bridge` of run `reset_both`, a sweep of the reset against the transfer, which fails on
+       `60ffb9a` and passes after the fix

@@ -25,6 +25,14 @@ Resets
 - `hresetn` is synchronous to `hclk`, as AHB-Lite expects.
 - Each reset alone, their minimum lengths and the first access after each are given in the interface document.
 
+Tile DMA
+========
+
+- The DMA answers tile requests in order, from the trailer source image in memory. The block fetches every tile
+  again in each vehicle frame, so the source buffer may change between frames. It must not change while a frame is
+  being fetched. Switching once the last vehicle beat of a frame has been accepted is safe.
+- Every requested tile lies inside the programmed source size, so the DMA needs no padding or range check.
+
 Placement and pins
 ==================
 

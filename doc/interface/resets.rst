@@ -35,7 +35,8 @@ While the core reset is asserted:
 - CTRL, FRAME_SIZE, SRC_SIZE, ROI_CFG and the STATUS sticky bits return to their reset values, and the template and
   silhouette staging registers are cleared;
 - the coefficient registers, the template store and the silhouette table keep their contents;
-- the `clk` half of the bridge is idle with its acknowledge low;
+- the `clk` half of the bridge is idle with its acknowledge low, and the read data and error flag of the last access
+  keep their values;
 - every AHB access except HSTATUS gets ERROR without waiting, and HSTATUS `core_reset_seen` is set.
 
 The `hclk` domain sees the core reset through a two-flop `cdc_sync`. An AHB address phase sampled at the first or
@@ -44,7 +45,8 @@ the fourth edge on accesses are served. Counted from the pin, an access is serve
 cycles (12.7 ns) have passed since `rst_n` rose.
 
 A transfer that is waiting for the core when the core reset is asserted gets ERROR, unless the core's acknowledge
-has already reached the `hclk` side, in which case it gets its normal response. A write answered with ERROR in this
+has already reached the `hclk` side, in which case it gets its normal response, with its own read data and error
+flag, because the core reset does not clear them. A write answered with ERROR in this
 way can still have taken effect in a coefficient register or in the template store or silhouette table.
 
 The DMA channel that serves the tile ports must be reset with `rst_n`. This is an integration requirement, because
@@ -59,7 +61,8 @@ in the first cycle after the reset if the core is still in reset. `hresetn` is r
 synchroniser on `clk`, and this copy resets the `clk` half of the bridge, which then takes no new request and drops its acknowledge. A template or silhouette commit
 that the core has already started keeps its request until the port answers, because the port does not allow a
 request to be withdrawn, and its result is discarded. The core registers, the staging registers and the memories
-keep their contents.
+keep their contents. The held address, write flag and write data have no reset, so the `clk` half never captures
+a mix of old and cleared bits.
 
 A transfer in flight gets no response, since the bus itself is in reset. Its effect on the core depends on how far
 it got. If the `clk` half had taken the request before it saw the reset (up to 1 `hclk` cycle and 3 `clk` cycles after

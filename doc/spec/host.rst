@@ -60,6 +60,11 @@ only while the request is low and the `clk` half is not taking a request. The re
 `reg_file` flops that change only when an access is done, before the acknowledge rises. Neither data path has a
 synchroniser, because the handshake qualifies it.
 
+None of these data flops has a reset. Only the request, the acknowledge and the control state are reset, so a
+reset of one domain never changes data that the other domain may still be sampling. `hresetn` leaves the held
+address and write data in place while the `clk` half can still take the request, and `rst_n` leaves the read data
+and error flag in place while the acknowledge is still crossing to the `hclk` half.
+
 A transfer goes through these steps:
 
 #. In the first data-phase cycle the `hclk` half loads the write data and, at the same edge, raises the request if

@@ -171,18 +171,26 @@ The entry index of the head of the coordinate FIFO is counted at admission. When
 admission stops and the fill of that group is allowed. Because admission has already stopped, no bank read can be
 left in flight when the first fill beat is written two edges later. The receiver takes one beat a cycle from the
 tile input register during a fill, and each beat is registered again and written into its bank at the next edge.
-The slot tag is cleared at the first beat and set when beat 255 arrives with `tile_tlast`. When every tile of the
-group is filled the group is retired and admission resumes at the next edge.
+A tile whose beat 255 arrives with `tile_tlast` is complete. When every tile of the group is filled the group is
+retired and admission resumes at the next edge.
+
+The future tags are dropped when the last entry of a frame is admitted (`frame_end_admitted`), so every frame
+fetches its tiles afresh and reads the source image that the DMA serves for that frame. No entry of the next frame
+can be in the lookahead at that edge, because the coordinate path only starts the next frame at the same latch.
+A frame that reads a still image therefore costs one fill per tile and frame. The DMA must answer every request of
+a frame from one source image. It may switch source buffers once the last vehicle beat of a frame has been
+accepted, because every tile of that frame has been filled by then and the first request of the next frame follows
+`frame_end_admitted`. Stale requests answered from the new buffer are dropped anyway.
 
 Error and flush handling:
 
 - A tile whose `tile_tlast` comes before beat 255, or whose beat 255 has no `tile_tlast`, fails. `ev_tile_tlast_error`
   pulses, the slot stays invalid, the remaining beats of a long tile are dropped through `tile_tlast`, every other
   outstanding request becomes stale, and the sender starts again from the failed tile.
-- `frame_restart` and `cfg_comp_enable` = 0 flush the cache: the group queue is emptied, the future tags are set to
-  the resident tags, and every outstanding request, including the requests still waiting in the port register and
-  its skid entry, becomes stale. A fill in
-  progress is abandoned and its slot left invalid.
+- `frame_restart` and `cfg_comp_enable` = 0 flush the cache: the group queue is emptied, the future tags are
+  dropped, and every outstanding request, including the requests still waiting in the port register and its skid
+  entry, becomes stale. A fill in progress is abandoned. The restarted frame requests every tile again, so it never
+  reads a tile of the abandoned frame.
 - Stale tiles are accepted and dropped, one per `tile_tlast`. A fill only takes the tile of the oldest non-stale
   request, so a fill never takes another request's tile.
 - Beats that arrive with no request outstanding are dropped through `tile_tlast`.
@@ -249,7 +257,7 @@ share their input.
      - 6
      - 10 bits
    * - cache flush
-     - 20
+     - 12
      - one group of cache registers each
    * - tile input skid select
      - 12
@@ -304,7 +312,7 @@ Reset
 -----
 
 `rst_n` is synchronous. While it is low `veh_tready` and `tile_tready` are low, `treq_valid` and `out_tvalid` are
-low, every beat in flight is dropped, the credits return to 12, the slot tags are invalid and the lookahead waits
+low, every beat in flight is dropped, the credits return to 12, the future tags are invalid and the lookahead waits
 for a frame start push. The DMA channel must be reset with `rst_n`, because the cache forgets its outstanding
 requests. The unit registers `rst_n` into local copies, so its reset takes effect one edge after `rst_n` is sampled
 low and ends one edge after it is sampled high. A reset of two cycles is enough.

@@ -13,7 +13,8 @@ sequences the frames.
 
 The pixel path pops one entry per admitted vehicle beat. It never waits for the
 coordinate path once a frame has started, as long as the output width is at
-least 210 pixels and the vertical blanking meets the minimum below.
+least 210 pixels and the vertical blanking meets the minimum below. It can still
+wait for tile fills, which the pixel path specification covers.
 
 Interface
 ---------
@@ -344,10 +345,25 @@ entry pipeline and FIFO head             7
 total                                    55
 ======================================== =======
 
-The minimum vertical blanking is therefore 64 cycles from the admission of the
-last beat of frame N to the first beat of frame N+1 offered on the vehicle
-port, which leaves 9 cycles of margin. With that blanking the first beat sees
-no added latency, and the rest of the frame follows at one entry a cycle.
+The minimum vertical blanking for the coordinate path is therefore 64 cycles
+from the admission of the last beat of frame N to the first beat of frame N+1
+offered on the vehicle port, which leaves 9 cycles of margin. With that
+blanking the coordinates add no latency to the first beat, and the rest of the
+frame follows at one entry a cycle.
+
+The tile cache drops its tags at every frame end, so the tiles of the first
+entry must also be filled during the blanking. The first request is accepted
+60 cycles after the last beat of frame N is admitted, and a DMA that answers
+each tile after L cycles delivers n tiles by 60 + n (256 + L). With two cycles
+to retire the group and the two spare cycles of the 14-cycle limit, the first
+beat meets the limit when the blanking is at least
+
+   B = 59 + n (256 + L) cycles,
+
+where n (1 to 4) is the number of tiles that the first entry reads. With n = 4
+and L = 20 this is 1163 cycles, which the bench confirms to the cycle (the
+``tracking`` run). Later beats of the frame that read a tile not yet filled in
+this frame wait for its fill, as any miss does.
 
 Reset
 ~~~~~

@@ -1,0 +1,76 @@
+=========
+Testbench
+=========
+
+The top-level testbench (`cherimoya_tvc_tb`) drives the block at its ports only, so the same runs serve the RTL and
+both netlists. Each run is a program generated from a case file in `tests/cases` by `tb/gen_vectors.py`, which
+computes every expected output, AHB response and tile request with the reference model. The bench executes the
+program against the block, an AHB-Lite master and a tile DMA model, and compares every output beat, every bus
+response and the order of the tile requests. The DMA model flags any request for a tile outside the programmed
+source. A run ends with `BENCH PASS` only when nothing differed.
+
+`scripts/run_bench.sh` builds the bench with Verilator and runs all of them. The sign-off command runs the same list
+on the RTL, on both netlists and for coverage and mutants. It takes at most 12 runs, so a directed case can follow a
+related run in the same program as a second part (the `then` entry of a case file). Both resets are asserted between
+the parts, the memories and coefficients keep their contents as the model has them, and the second part's source
+images are stored after the first part's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - `frames`
+     - Tracking then compositing. The angle of ROI frame N warps vehicle frame N + 1, with compositing switched
+       off and on once between frames.
+   * - `backpressure`
+     - Random `out_tready` and input gaps, then a long stall after which the latency must return to its minimum.
+   * - `tile_miss`
+     - Warps that walk many tiles and cross tile rows inside a beat in both directions, with DMA latency and gaps.
+       Prints the rate with misses and the tile traffic.
+   * - `workload`
+     - Sustained full-rate frames whose tiles are filled in the blanking before them. Prints the output rate and
+       the latency, and gives the activity for power.
+   * - `reset_core`
+     - `rst_n` alone in mid-traffic at the minimum length, with bus accesses during and after it, and swept over a
+       bridge transfer.
+   * - `reset_host`
+     - `hresetn` alone in mid-transfer while frames run, and swept over a bridge transfer. The access in the first
+       cycle after it is served.
+   * - `reset_both`
+     - Both resets together from a random point in traffic, released in either order. Then the `reset_bridge`
+       part.
+   * - `geometry`
+     - Frames one line long and one line short, a late and an early `tlast`, each followed by a good frame, a
+       height written in mid-frame, geometry fields out of range and lines narrower than 8 pixels. Then the
+       `source_edge` part.
+   * - `peaks`
+     - Directed ROI frames for best bin 0, best bin 15, an all-zero patch and tied scores.
+   * - `silhouette`
+     - Writes into the live copy fail and change nothing. A copy switch in the last line takes effect at the next
+       frame. Then the `source_change` part.
+   * - `tracking`
+     - Back-to-back ROI frames, back-to-back vehicle frames at the minimum blanking with the latency limit on
+       every beat including the first, a late pass, and ROI frames with k of 1, 2 and 5.
+   * - `tile_errors`
+     - `rst_n` in mid-tile, a short tile and a long tile, each followed by good frames. Then the `tile_cancel`
+       part.
+   * - part `source_edge`
+     - Warps whose visible pixels map onto and past every edge of a 10-tile and a 32-tile wide source. Taps past an
+       edge must be clamped, never requested and never wrapped (DR-17).
+   * - part `reset_bridge`
+     - `rst_n` in 125 ps steps over a refused SILHOUETTE write and two reads, and `hresetn` over coefficient writes
+       that change every bit. Each transfer gets its own response or ERROR, and a write lands whole or not at all
+       (DR-19).
+   * - part `source_change`
+     - A new trailer image in every vehicle frame under a magnifying warp over 2 x 2 tiles, then a frame restarted
+       by an early `veh_tuser` after the image changed (DR-18).
+   * - part `tile_cancel`
+     - An early `veh_tuser` while the DMA holds an accepted request with no beat sent, whose tile then arrives
+       during the restarted frame's fill, and an overlong tile whose tail follows the retry request (DR-16).
+
+The parts `source_change` (in run `silhouette`) and `reset_bridge` (in run `reset_both`) fail on RTL `60ffb9a`,
+before the fixes of DR-18 and DR-19, and pass after them. `tile_cancel` passes on both. `source_edge` passes on both
+when its tile requests are predicted with the tag rule of each RTL. With the current prediction it fails on
+`60ffb9a` at the request order, as every run with more than one frame does.
