@@ -39,10 +39,12 @@ proc loads_of {net} {
 
 # TRUNK
 # The trunk runs from the clk port at the southwest corner to the tree's root buffers near the sink centroid.
-# Its wire is cut into stretches of at most 60 um, and its nets get double width and double spacing. The
-# trunk is the clk port's net and every net behind a wire repeater on it.
+# Its wire is cut into stretches of at most 60 um, and its nets get double spacing, and double width on M6
+# and M7. Double width on M4 and M5 left rect-only markers where the wide wire meets the port and the
+# repeaters' pins (r06), so those layers keep the default width. The trunk is the clk port's net and every
+# net behind a wire repeater on it.
 repair_clock_nets -max_wire_length 60
-create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set ::clock_trunk_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {

@@ -149,6 +149,18 @@ proc output_net {inst pin} {
   return $net
 }
 
+proc port_buffer_at {bterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -160,13 +172,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set head [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $head
   }
+  set port_buffer NULL
   foreach iterm [$head getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set head [output_net $inst Y]
+      set port_buffer $inst
       break
     }
   }
+
+  # A scan input that the RTL leaves unread gets no port buffer from the flow, so one is added here and
+  # placed at the pin for the legaliser to move.
+  if {$port_buffer eq "NULL"} {
+    set port_buffer [port_buffer_at $scan_in "scan_in_buffer_$chain"]
+    [$port_buffer findITerm A] connect $head
+  }
+  set head [output_net $port_buffer Y]
 
   set previous $head
   foreach flop $flops {
@@ -206,7 +227,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$port_net ne "NULL"} {
       $scan_out disconnect
     }
-    $scan_out connect $previous
+    set port_buffer [port_buffer_at $scan_out "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
   }
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
     foreach iterm [$old_net getITerms] {
