@@ -23,7 +23,7 @@ images are stored after the first part's.
      - What it drives and checks
    * - `frames`
      - Tracking then compositing. The angle of ROI frame N warps vehicle frame N + 1, with compositing switched
-       off and on once between frames.
+       off and on once between frames. Then the `exact_points` part.
    * - `backpressure`
      - Random `out_tready` and input gaps, then a long stall after which the latency must return to its minimum.
    * - `tile_miss`
@@ -46,7 +46,13 @@ images are stored after the first part's.
        height written in mid-frame, geometry fields out of range and lines narrower than 8 pixels. Then the
        `source_edge` part.
    * - `peaks`
-     - Directed ROI frames for best bin 0, best bin 15, an all-zero patch and tied scores.
+     - Directed ROI frames for best bin 0, best bin 15, an all-zero patch and tied scores. Then stripes at k = 1,
+       which set every bit of the last patch row, and a frame at k = 0, which must clear that row again. The upper
+       neighbour of its peak has row 63 set, so a stale row would move the angle. Last, stripe frames at k = 0
+       against drawn templates. The stripes set every patch bit inside the border, so each template scores its
+       own bit count, and one template scores one more from offset -1 on than at -2 (2046 then 2047 and 2048 then
+       2049 at bin 9, 2046 then 2047 at bin 1). The neighbours are set so that the fraction shows which score was
+       kept. Every pass in this run gives an angle that differs from the one before.
    * - `silhouette`
      - Writes into the live copy fail and change nothing. A copy switch in the last line takes effect at the next
        frame. Then the `source_change` part.
@@ -68,9 +74,39 @@ images are stored after the first part's.
        by an early `veh_tuser` after the image changed (DR-18).
    * - part `tile_cancel`
      - An early `veh_tuser` while the DMA holds an accepted request with no beat sent, whose tile then arrives
-       during the restarted frame's fill, and an overlong tile whose tail follows the retry request (DR-16).
+       during the restarted frame's fill, and an overlong tile whose tail follows the retry request (DR-16). Last,
+       an early `veh_tuser` while the DMA holds `treq_ready` low, so the request for the abandoned frame's tile
+       still sits in the port register. It is accepted after the flush, and its tile must be dropped.
+   * - part `exact_points`
+     - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
+       exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
+       the source origin, and a negative tie must round up like a positive one.
 
 The parts `source_change` (in run `silhouette`) and `reset_bridge` (in run `reset_both`) fail on RTL `60ffb9a`,
-before the fixes of DR-18 and DR-19, and pass after them. `tile_cancel` passes on both. `source_edge` passes on both
-when its tile requests are predicted with the tag rule of each RTL. With the current prediction it fails on
-`60ffb9a` at the request order, as every run with more than one frame does.
+before the fixes of DR-18 and DR-19, and pass after them. `tile_cancel` passes on both up to its last step, which
+waits for a request that `60ffb9a` never makes, because its cache keeps the tile of the frame before instead of
+requesting it again. `source_edge` passes on both when its tile requests are predicted with the tag rule of each
+RTL. With the current prediction it fails on `60ffb9a` at the request order, as every run with more than one frame
+does.
+
+Mutants
+=======
+
+The sign-off mutants check leaves two survivors, and neither can change an output at any port:
+
+- `coord_pop` stuck at 1 in the tile-bank read enable of `veh_ingest` adds reads in cycles where the head of the
+  coordinate FIFO has a nonzero alpha but is not admitted. The bank address is registered in every cycle and the
+  fetch pipeline never stalls, so the data of an extra read only reaches stages that carry no valid beat. Every
+  admitted beat with a nonzero alpha makes its own read, and a beat with both alphas 0 needs none, because the
+  blend then returns the vehicle pixel. A fill write in the same cycle still takes the bank's address and write
+  enable.
+- Bit 7 of `partial_carry` stuck at 1 in the matcher's accumulator for lane 3 at offset +2. A template row shifted
+  by two keeps at most 62 bits, so neither carry-save term of the row count has bit 6 set and the true carry into
+  bit 7 is always 0. The stuck bit adds exactly 128 at each of the 64 accumulate steps of a group, 2^13 in all,
+  which the 13-bit score drops. The peak finder reads the scores only in the cycles after `scores_valid`, and the
+  next pass starts at the next `frame_done`, at least 1024 cycles later.
+
+The drawn-template and patch-row frames of `peaks`, the held request in `tile_cancel` and the ties of
+`exact_points` catch mutants that the other runs miss: compare-tree carries in the peak finder, a lost final patch
+write at k = 0, a stale-request flag that is never set, and an inverted bit 14 or 15 in the first row of the
+exact-point multiplier, which a negative tie shows at once.

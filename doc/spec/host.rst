@@ -113,11 +113,12 @@ The read port answers `coef_rd_en` in the next cycle with
 
 The first stage selects coefficient `coef_rd_index` in the two bins `coef_rd_bin` and `coef_rd_bin` + 1, and the
 second stage picks the two words by bin. This needs about half the area of two full 144-way selections. The selects
-are one-hot and qualified per bin, so each select net drives the 32 bits of one bin only. The port request is
-registered before the selects, because the reader sits across the die, so both outputs are flops that change only
-two cycles after `coef_rd_en`. An index above 8 reads as 0. An AHB coefficient read drives the
-first stage from one-hot registers of its own bin and index in cycles without `coef_rd_en`, and takes the OR of the
-16 bin words, of which only its own is not zero.
+are one-hot and qualified per bin, so each select net drives the 32 bits of one bin only. The 144 selects are
+flops, loaded with the decoded port request, because the reader sits across the die, so both outputs are flops
+that change only two cycles after `coef_rd_en`. An index above 8 reads as 0. An AHB coefficient read loads the
+selects of its own bin and index in cycles without `coef_rd_en`, and takes the OR of the 16 bin words, of which
+only its own is not zero. With the selects registered, only the word selection and the OR of the bins lie between
+flops on either read (the AHB read missed setup by 20 ps in r06 and 13 ps in r07 with the decode after the flops).
 
 Staging
 -------

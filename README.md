@@ -20,7 +20,7 @@ measured figure and the run that made it.
 | Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, `60ffb9a` |
 | Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on both netlists (gatesim) | `make bench`, r06 sign-off |
 | Coverage | 90% lines and branches | pass | r06 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | pass, 3 survivors listed | r06 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | `make mutants` |
 | Setup at SS, extracted, 5% OCV | WNS >= 0 | -19.7 ps on 5 endpoints (func) | r06 sign-off |
 | Hold at SS, TT and FF | WNS >= 0 | -21.3 ps at SS, -12.4 ps at FF, 1 to 3 endpoints | r06 sign-off |
 | Clock insertion / skew, slow corner | 350 ps / 80 ps | 447.0 ps / 102.1 ps routed (471.6 / 102.6 after the tree) | r06, `make clock-report` |
@@ -49,9 +49,9 @@ Flat timing across a hierarchy does not apply: the block is flat, with no harden
   is kept but the route stage does not run it.
 - The rtl proof leaves 26 registers that differ from the RTL, all fed by bits that synthesis removed; the bench and
   gate-level simulation agree, but unreachability was not proved.
-- Three mutants survive the bench: extra tile-bank reads in cycles with nothing admitted (no output changes), an
-  inverted product bit below the rounding point of the exact-point multiplier, and a stuck carry in the matcher
-  that wraps to the same 12-bit score. The bars are met.
+- Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
+  admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
+  the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
 - IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch), which leaves the
   northwest register file 44 um from a VSS bump.
 
