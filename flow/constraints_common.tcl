@@ -5,8 +5,12 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports {clk hclk}]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hclk}]
+# The hand-off timing models are written without driving cells, because a model counts the driver's delay
+# into every arc, which makes hold at the top look better than it is.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports {clk hclk}]]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hclk}]
+}
 set_load 5 [all_outputs]
 
 # DERATES

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place cts grt route eco-route finish gds views flow-check fanout-check place-timing flow-clean
+.PHONY: synth floorplan place cts grt route eco-route finish gds views power-sources flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -79,15 +79,18 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
-# takes the slow corner's clock to output.
+# takes the slow corner's clock to output. The timing views come from the functional constraints without
+# driving cells (views.tcl), the abstract from the flow's own step.
 FLOW_VIEWS = $(FLOW_REPOSITORY)/build/views
 
 views: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FLOW_VIEWS)
 	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(FLOW_RESULTS)/cherimoya_tvc_slow.lib $(FLOW_VIEWS)/
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/cherimoya_tvc_fast.lib $(FLOW_RESULTS)/cherimoya_tvc.lef $(FLOW_VIEWS)/
+	cp $(FLOW_RESULTS)/cherimoya_tvc.lef $(FLOW_VIEWS)/
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEWS_SDC=$(FLOW_REPOSITORY)/flow/func.sdc VIEWS_DIR=$(FLOW_VIEWS) || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
 	cp $(FLOW_REPOSITORY)/flow/func.sdc $(FLOW_REPOSITORY)/flow/shift.sdc $(FLOW_REPOSITORY)/flow/constraints_common.tcl $(FLOW_VIEWS)/
 	ls -l $(FLOW_VIEWS)
@@ -105,6 +108,12 @@ fanout-check: $(FLOW_CHECK_ODB)
 	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_fanout.tcl > $(FLOW_REPORTS)/check_fanout.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Flops|  )' $(FLOW_REPORTS)/check_fanout.log; exit $$status
+
+# BUMP FEED POINTS
+# The drop analysis feeds each rail at its M9 straps under the bumps, so the table follows the floorplan's grid.
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	cd $(FLOW_REPOSITORY) && SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/cherimoya_tvc.power.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

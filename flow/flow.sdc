@@ -19,6 +19,14 @@ port_budget clk 445 $scan_clk_inputs $scan_clk_outputs
 port_budget hclk 1250 $ahb_inputs $ahb_outputs
 port_budget hclk 1250 $scan_hclk_inputs $scan_hclk_outputs
 
+# SCAN INPUT HOLD
+# A chain's first flop can sit on any branch of the tree, later than the mean arrival of the port registers that
+# the input budget counts from, and routing still moves its clock after the last hold repair (r07: -20.6 ps at
+# the fast corner from scan_in[10] in the final report). The flow repairs these 16 inputs against 40 ps of extra
+# hold, which sign-off does not ask.
+set_input_delay {*}[at_mean_arrival clk] -min -40 $scan_clk_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min -40 $scan_hclk_inputs
+
 # TEST CONTROLS
 # The scan enable and test mode only change between tests, so they are given no budget of their own here.
 port_budget clk 0 $test_inputs {}

@@ -12,12 +12,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-# M8 and M9 carry the current from the bumps across the die, so they are as dense as their rules allow: 1.8 um
-# stays below the width that asks for double cuts, and 1.2 um clears the wide-metal spacing. At 1.6 um every
-# 10.8 um the northwest corner dropped 3.7% on VSS (r06).
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+# M8 and M9 carry the current from the bumps across the die, so they are as dense as their rules allow: just
+# under the 2 um maximum width, which asks for double cuts, and just over the 1 um wide-metal spacing. The
+# northwest corner dropped 3.7% on VSS with 1.6 um every 10.8 um (r06) and 2.2% with 1.8 um every 6 um (r07).
+add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.02 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.02 -pitch 6.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
