@@ -184,6 +184,9 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT REGISTERS NEAR THE MEAN
+source [file join [file dirname $::env(CLOCK_TREE_SDC)] port_registers.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_clock_skew -setup
 report_clock_latency -clocks clk

@@ -4,7 +4,7 @@ Flow runs
 
 Each row is one run of the flow on the full design at 889 ps. Timing is at the slow corner with the flow's
 constraints and the parasitics of the last stage reached: placement estimates with ideal clocks up to r04, global
-route estimates with the built tree in r05, and the sign-off run's own extraction for r06. Hold is at the fast corner, before any hold repair up to r04 and
+route estimates with the built tree in r05, and the sign-off run's own extraction from r06. Hold is at the fast corner, before any hold repair up to r04 and
 after the flow's repair from r05. Area is the standard-cell and macro area after the last stage reached.
 
 .. list-table::
@@ -87,3 +87,14 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
      - 12 (rect-only, trunk)
      - 27,821
      - `r06_full_pass.rst`
+   * - r07
+     - `fc3de44`: tiles fetched every frame, bridge error flag kept through a core reset
+     - GDS, whole sign-off run (FAIL on two stale pending rows)
+     - 122,924
+     - -12.7
+     - -0.03
+     - -11.8 (FF)
+     - 0
+     - 0
+     - 27,780
+     - `r07_review_fixes.rst`
