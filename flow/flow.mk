@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place cts grt route eco-route finish gds views power-sources flow-check fanout-check place-timing flow-clean
+.PHONY: synth floorplan place cts grt route finish gds views power-sources flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -56,14 +56,6 @@ route: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# ROUTED ECO
-# Trunk width, scan port buffers and the last timing repair on the routed database; see eco_route.tcl. Its
-# detailed routing did not converge on r06, so the route stage does not run it.
-eco-route:
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -414,6 +414,11 @@ proc check_floorplan {} {
     "M8 and M9 hold [dict get $supply_top M8] and [dict get $supply_top M9] supply shapes and no signal, supply pins on '$pin_layers' [join [lrange $top_signals 0 4] {; }]"
 
   # SCAN CHAINS
+  # A chain passes through a buffer or inverter only where that cell is the net's single load, as behind a
+  # scan port or a repair buffer.
+  proc input_count {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  }
   set scan_flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -440,7 +445,7 @@ proc check_floorplan {} {
           lappend flops $inst
           break
         }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 2} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [input_count $net] == 1} {
           set next [$inst findITerm Y]
         }
       }
