@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place cts grt route finish gds views power-sources flow-check fanout-check place-timing flow-clean
+.PHONY: synth floorplan place cts grt route eco finish gds views power-sources flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -63,10 +63,21 @@ finish: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-gds: $(FLOW_RESULTS)/6_final.odb
+# ROUTED ECO
+# Slew misses left after routing are cleared by swapping drivers to their SLVT twins (eco_slew.tcl), judged with
+# the final SPEF. Every footprint stays, so the final database keeps its wires and is edited in place, with the
+# database before it kept beside it. The GDS is streamed after it.
+eco: $(FLOW_RESULTS)/6_2_eco.done
+
+$(FLOW_RESULTS)/6_2_eco.done: $(FLOW_RESULTS)/6_final.odb
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_before_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_2_eco_slew CORNERS=slow
+	touch $@
+
+gds: $(FLOW_RESULTS)/6_2_eco.done
 	$(ORFS) do-gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_2_eco.done
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS

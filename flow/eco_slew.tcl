@@ -1,0 +1,83 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The fix keeps every cell's footprint: the driver of a net whose loads see too slow an edge is swapped to its
+# SLVT twin, which leaves placement and routing as they are (r08: two pins at 322.7 and 320.3 ps against 320,
+# both behind one INVx4).
+# The target leaves 20 ps under the sign-off limit for the difference between this extraction and sign-off's.
+set slew_target 300
+set_max_transition $slew_target [current_design]
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set swapped {}
+set swapped_names [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set pins [slew_violators]
+  puts "Round $round: [llength $pins] pins over $slew_target ps"
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin_name $pins {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "no instance for $pin_name"
+    }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "no driver on [$net getName]"
+    }
+    if {[dict exists $swapped_names [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+      puts "No faster twin of $master ([$driver getName]) for $pin_name"
+      continue
+    }
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master eq "NULL"} {
+      error "no master $faster"
+    }
+    $driver swapMaster $faster_master
+    dict set swapped_names [$driver getName] 1
+    lappend swapped "[$driver getName] $master -> $faster"
+  }
+}
+puts "Drivers swapped: [llength $swapped]"
+foreach line $swapped {
+  puts "  $line"
+}
+if {[llength [slew_violators]]} {
+  error "pins still over $slew_target ps after the swaps"
+}
+report_worst_slack -max
+report_worst_slack -min
+# FINAL VIEWS OF THE DATABASE
+# The GDS is streamed from the DEF, so the DEF and the netlist are written again as the final report writes them.
+# The wires are untouched, so the SPEF stands.
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
