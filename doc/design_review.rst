@@ -94,7 +94,8 @@ architecture gets a row here too.
      - high
      - Each bump is modelled as a 16 um pad on the M9 straps with a 50 um pitch per rail, and M8 and M9 are
        widened over the banks.
-     - sign-off IR check with these sources (open until the first routed run)
+     - sign-off IR check with these sources: r08 passes VSS (1.93%) with the mesh widened over the whole core, VDD
+       open at one row segment (2.65%)
    * - DR-12
      - Clock to Q at fanout 36, AND, a five-level 4:2 reduction and a 13-bit accumulate total about 925 ps with
        derate in LVT.
@@ -107,13 +108,13 @@ architecture gets a row here too.
      - medium
      - Replicated registers kept through synthesis in the RTL, at most 24 leaf pins each, included in the cell
        estimate.
-     - post-placement fanout report: 163 flops over 24 in r03, open (run records)
+     - post-placement fanout report: none over 24 in r06, 2 in r08 (coefficient port request registers), open
    * - DR-14
      - Trunk of about 165 um (55 ps) plus about 300 ps for a 52,000-cell LVT tree gives about 355 ps against 350.
      - medium
      - SLVT clock buffers (about 700 cells, inside the SLVT cap), clock wire RC estimated on M5 and M6, separate
        trunk and tree budgets.
-     - insertion and skew report after the tree at the slow corner (open until the first tree run)
+     - insertion and skew report at the slow corner: r08 routed 426.3 ps insertion (open), 78.3 ps skew
    * - DR-15
      - Read as width to height, 162 x 227 um is 0.71:1, and the silhouette table would fit lying down.
      - medium

@@ -73,11 +73,9 @@ Hand-off views
 `make views` writes the hand-off views of the routed database to `build/views`: the GDS, the abstract LEF, Liberty
 timing models for the slow and fast corners (each written in a session of its own, so that the fast view carries
 the fast clock-to-output), the final netlist, the SPEF and the SDC of each mode with the shared part they source.
-The views of run r06 were written this way. Note the following:
+The timing models are written from the functional constraints without driving cells, so no driver delay is
+counted into their arcs. The views of run r08 were written this way, after its ECO. Note the following:
 
-- The Liberty models are written with the flow's constraints, which set a BUFx2 driving cell on every input and a
-  BUFx4 on the clocks. The driver's delay is then counted into the model's arcs, so hold read at the top from the
-  model is slightly optimistic. A model written without `set_driving_cell` has not been made.
 - The mode SDCs count port budgets from the mean clock arrival with the sign-off command's procedure
   (`at_mean_arrival`), which the integrator's timing setup must provide or replace by the block's figures.
-- r06 is not signed off: the open items are listed in the README and the r06 run record.
+- r08 is not signed off: the open items are listed in the README and the r08 run record.

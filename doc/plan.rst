@@ -220,7 +220,8 @@ fits the 166.6 um silhouette table upright and gives the west edge room for its 
 RTL freeze and then locked as width and height. The measured figures are in the run records.
 
 At RTL freeze (`60ffb9a`, run r06) the synthesised netlist has 12,533 um2 of standard cells, and the core is
-182.25 x 255.15 um (die 186.59 x 259.50 um) at 54.0%. This is the outline to lock. Until the lock holds it, the flow
+182.25 x 255.15 um (die 186.59 x 259.50 um) at 54.0%. This is the outline to lock. The fixes of the second plan
+review (RTL `b61a8ad`, run r08) give 12,531 um2 and the same outline. Until the lock holds it, the flow
 derives it from the utilization, and `CORE_WIDTH` and `CORE_HEIGHT` give it directly once it is locked.
 
 Regions
@@ -304,12 +305,15 @@ Skew must stay at or below 80 ps. The far sinks are the matcher, the template st
 stage. Port registers are placed beside their pins and land within 5% of the period (44 ps) of the mean clock
 arrival. `hclk` enters on the south edge beside the AHB pins and serves only the AHB side of the bridge.
 
-As built in r06, the tree builder places the root near the centre and the trunk is its root wire, cut into 60 um
-stretches by repeaters and routed with double width and spacing. The builder makes one tree for the clock gates and
-one for the ungated registers, and matches them at the gates with delay buffers. Each macro gets its own buffer
-beside its clock pins, driven from the tree buffer above the nearest register leaf. The scan chains are regrouped by
-clock net after the tree, so that few chain links cross branches. This tree misses both limits (471.6 ps insertion,
-102.6 ps skew; the trunk alone takes 132 ps). The run records give the causes and the next fixes.
+As built in r08, the tree builder places the root near the centre and the trunk is its root wire, cut into 60 um
+stretches by repeaters and routed with double spacing, and double width on M6 and M7. The builder makes one tree for
+the clock gates and one for the ungated registers, and matches them at the gates with delay buffers. Each macro gets
+its own buffer beside its clock pins, driven from the tree buffer above the nearest register leaf. The scan chains
+are regrouped by clock net after the tree, so that few chain links cross branches. A last pass moves each port
+register that arrives more than 22 ps late up its branch, and gives each one that arrives more than 22 ps early a
+buffer of its own, because the repeaters on long branch nets made the far port registers late (r07). Routed, this
+tree meets skew (78.3 ps) and the port register rule (worst 28.3 ps) but misses insertion (426.3 ps; the trunk
+alone takes 109 ps). The run records give the causes.
 
 Power grid and IR drop
 ======================
@@ -338,7 +342,12 @@ by the specification:
 The drop is judged with the supply fed where the SoC's bumps land, not along whole straps. We assume a 50 um bump
 pitch for each rail, with the VDD and VSS arrays offset by half a pitch, each bump a 16 um pad on the M9 straps under
 it. At 0.7 V the total current is about 68 mA, about 6 mA for each of the twelve bumps per rail that fall on the
-core. M8 and M9 are widened over the tile banks, where the density is highest.
+core.
+
+As built in r08, M7 straps of 0.544 um stand every 5.4 um per rail pair, and M8 and M9 straps are 1.98 um wide every
+6 um, across the whole core rather than over the tile banks only. The corner farthest from a VSS bump set the drop
+with narrower straps (3.67% in r06, 2.18% in r07) and passes with these (1.93%). The workload draws 82.8 mW, of
+which 60 mW is the macros' stated power.
 
 Vt use
 ======

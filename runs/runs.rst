@@ -98,3 +98,14 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
      - 0
      - 27,780
      - `r07_review_fixes.rst`
+   * - r08
+     - `b61a8ad`: coefficient selects registered
+     - GDS after one routed ECO, whole sign-off run
+     - 122,337
+     - +13.4
+     - 0.0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 27,589
+     - `r08_closure.rst`

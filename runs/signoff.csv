@@ -1,16 +1,16 @@
 name,figure,value
 cherimoya_tvc,bench_latency_cycles,12
 cherimoya_tvc,bench_out_pixels_per_cycle,2
-cherimoya_tvc,cell_area_um2,15052.2
+cherimoya_tvc,cell_area_um2,14994.8
 cherimoya_tvc,core_area_um2,46501.1
-cherimoya_tvc,die_area_um2,48420.8
+cherimoya_tvc,die_area_um2,48416.7
 cherimoya_tvc,excepted_endpoints,358
 cherimoya_tvc,exceptions,11
-cherimoya_tvc,hold_slack_ns,-0.021343
+cherimoya_tvc,hold_slack_ns,0.003496
 cherimoya_tvc,max_delays_ns,0.889
 cherimoya_tvc,period_ns,0.889
-cherimoya_tvc,power_mw,82.3915
-cherimoya_tvc,setup_slack_ns,-0.01968
-cherimoya_tvc,synth_cells,122818
-cherimoya_tvc,timed_endpoints,81091
-cherimoya_tvc,wire_length_um,523631
+cherimoya_tvc,power_mw,82.7616
+cherimoya_tvc,setup_slack_ns,0.013439
+cherimoya_tvc,synth_cells,122328
+cherimoya_tvc,timed_endpoints,81339
+cherimoya_tvc,wire_length_um,521195
