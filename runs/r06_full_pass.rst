@@ -128,7 +128,8 @@ this run: `rst_n` reached the stream handshakes through the reset bypass and was
 ECO attempts
 ============
 
-`flow/eco_route.tcl` works on the routed database before fill. Two forms were tried and neither was kept:
+`flow/eco_route.tcl` (removed after r07, when the flow took over its trunk and scan port fixes) worked on the routed
+database before fill. Two forms were tried and neither was kept:
 
 - Trunk nets only, back to the default width with double spacing. Detailed routing stopped with DRT-1231 on three
   untouched pins that had lost their access points, once after fill and once before it, and once more with the
