@@ -13,7 +13,13 @@ source. A run ends with `BENCH PASS` only when nothing differed.
 on the RTL, on both netlists and for coverage and mutants. It takes at most 12 runs, so a directed case can follow a
 related run in the same program as a second part (the `then` entry of a case file). Both resets are asserted between
 the parts, the memories and coefficients keep their contents as the model has them, and the second part's source
-images are stored after the first part's.
+images are stored after the first part's. A part marked `keep_tables` loads no coefficients or silhouette lines and
+works with those of the run before it, which saves about 3,300 `clk` cycles of bus time.
+
+Most of the simulated time of a tracking run is bus time, because every AHB transfer crosses into `clk` and back
+(about 20 `clk` cycles). The template store is therefore loaded in a greedy word order in which each next word
+shares the most staging slices with the one before, and only the slices that change are written. A full store then
+takes about 880 writes instead of 1,218 in address order.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +40,10 @@ images are stored after the first part's.
        the latency, and gives the activity for power.
    * - `reset_core`
      - `rst_n` alone in mid-traffic at the minimum length, with bus accesses during and after it, and swept over a
-       bridge transfer.
+       bridge transfer. Then the `reset_random` part.
    * - `reset_host`
      - `hresetn` alone in mid-transfer while frames run, and swept over a bridge transfer. The access in the first
-       cycle after it is served.
+       cycle after it is served. Then the `reset_transfer` part.
    * - `reset_both`
      - Both resets together from a random point in traffic, released in either order. Then the `reset_bridge`
        part.
@@ -77,6 +83,17 @@ images are stored after the first part's.
        during the restarted frame's fill, and an overlong tile whose tail follows the retry request (DR-16). Last,
        an early `veh_tuser` while the DMA holds `treq_ready` low, so the request for the abandoned frame's tile
        still sits in the port register. It is accepted after the flush, and its tile must be dropped.
+   * - part `reset_random`
+     - Six resets at their minimum lengths (`rst_n` alone, `hresetn` alone and both, twice each) at random beats of
+       frames with random input gaps, random `out_tready` and DMA gaps. A coefficient write is cut by each reset and
+       reads back as its old or new value. The access in the first `hclk` cycle after each reset is a read the
+       first time and a write the second. It gets ERROR after `rst_n`, its normal response after `hresetn`, and
+       after both resets HSTATUS reads 1 while every other access gets ERROR. The frame after each reset is checked.
+   * - part `reset_transfer`
+     - A coefficient read cut by `rst_n` at each of 28 `clk` offsets from its address phase, by `hresetn` at each of
+       12 `hclk` offsets and by both resets at their minimum lengths at each of 12 `hclk` offsets. A cut read that
+       gets OKAY must carry its own data. The read of another coefficient in the first cycle after the reset must
+       return that coefficient (or ERROR while the core is seen in reset), and never the data of the cut read.
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
@@ -88,6 +105,70 @@ waits for a request that `60ffb9a` never makes, because its cache keeps the tile
 requesting it again. `source_edge` passes on both when its tile requests are predicted with the tag rule of each
 RTL. With the current prediction it fails on `60ffb9a` at the request order, as every run with more than one frame
 does.
+
+Run times
+=========
+
+The sign-off command adds up the wall times of the 12 runs and asks for less than 40 s. Wall time follows the load
+of the machine, so we compare the simulated time of each run, which does not change from one machine to another.
+Three changes shorten the runs without leaving out a case or a check:
+
+- the greedy template order, in `frames`, `workload`, `peaks` and `tracking`;
+- `tile_miss` frames of 6 lines instead of 8 under the same warps, which cut its tile requests from 222 to 171 and
+  leave the line and branch coverage as it was with 8 lines (4 lines lost a branch of `window_axis`);
+- `keep_tables` in the two new reset parts, which saves about 3 us in each. The parts add 11 us between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Simulated before (us)
+     - Simulated after (us)
+   * - `frames`
+     - 45
+     - 39
+   * - `backpressure`
+     - 14
+     - 14
+   * - `tile_miss`
+     - 69
+     - 53
+   * - `workload`
+     - 39
+     - 33
+   * - `reset_core`
+     - 12
+     - 18
+   * - `reset_host`
+     - 9
+     - 14
+   * - `reset_both`
+     - 52
+     - 52
+   * - `geometry`
+     - 33
+     - 33
+   * - `peaks`
+     - 55
+     - 41
+   * - `silhouette`
+     - 22
+     - 22
+   * - `tracking`
+     - 65
+     - 59
+   * - `tile_errors`
+     - 27
+     - 27
+   * - Total
+     - 442
+     - 405
+
+With three runs in parallel on a shared machine (load average about 7), the 12 runs took 48.0 s and 47.5 s in all
+before these changes, and 39.0 s and 44.1 s after them, so the 40 s limit is met only on a quiet machine. What
+remains is mostly bus time, about 17,000 `clk` cycles of setup in each of the four tracking runs and 483 resets of
+the `reset_bridge` sweep, and the 43,520 tile beats of `tile_miss`.
 
 Mutants
 =======
