@@ -3,27 +3,232 @@ Integration notes
 =================
 
 Cherimoya-TVC is delivered as one flat hard macro, `cherimoya_tvc`, for a single instance on the SoC that feeds the
-rear-view display. These notes list what the SoC team needs to place, connect and time it.
+rear-view display. The outline is 186.584 x 259.490 um and is locked. Signals use M1 to M7 inside the block, and M8
+and M9 carry only the power mesh. The SoC routes nothing across the block.
+
+Each measured figure below names the run that made it, and most come from r08. The next run changes the macro
+orientations and the clock distribution, so its clock, IR and power figures will differ from r08's. They go into
+the empty "next run" columns once that run is recorded.
+
+Pins
+====
+
+Pins sit on the west, east and south edges, and the north edge has none. Pins on the west and east edges use M4 and
+M6, and pins on the south edge use M5 and M7. Both clock pins are on M5. Positions are in um along the edge from the
+southwest corner, as placed in r08 (final database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 16 26
+
+   * - Edge
+     - Interface
+     - Pins
+     - Position (um)
+     - Neighbour on the SoC
+   * - West
+     - ROI stream
+     - 100
+     - 155.7 to 251.8
+     - ISP
+   * - West
+     - tile request and tile stream
+     - 165
+     - 77.9 to 150.4
+     - tile DMA
+   * - West
+     - vehicle view, and `rst_n` at 71.2
+     - 65
+     - 13.0 to 72.6
+     - ISP, reset controller
+   * - East
+     - composited view
+     - 64
+     - 26.0 to 61.1
+     - display pipe
+   * - South
+     - `clk`
+     - 1
+     - 3.0
+     - clock spine
+   * - South
+     - scan ports, `scan_en`, `test_mode`
+     - 34
+     - 15.0 to 65.3
+     - test controller
+   * - South
+     - `hclk`
+     - 1
+     - 70.9
+     - fabric clock
+   * - South
+     - AHB-Lite with `hresetn`
+     - 91
+     - 74.7 to 143.3
+     - fabric
+
+The pin regions are set as fractions of the edge length, so they stay where they are as long as the outline does.
+
+Macros
+======
+
+The nine memories sit inside the outline and do not show in the abstract. They are listed because their
+orientation moves the clock and IR figures. Positions are the lower left corners of the r08 final database in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Memory
+     - Position, r08
+     - Orientation, r08
+     - Orientation, next run
+   * - `u_pixel.g_bank[0]`
+     - tile bank, 256 x 128
+     - (2.16, 22.37)
+     - MY
+     - MY
+   * - `u_pixel.g_bank[1]`
+     - tile bank, 256 x 128
+     - (2.16, 110.69)
+     - MY
+     - R180
+   * - `u_pixel.g_bank[2]`
+     - tile bank, 256 x 128
+     - (42.88, 22.37)
+     - R0
+     - R0
+   * - `u_pixel.g_bank[3]`
+     - tile bank, 256 x 128
+     - (42.88, 110.69)
+     - R0
+     - MX
+   * - `u_coord.u_alpha.u_table`
+     - silhouette table, 2048 x 39
+     - (164.08, 22.37)
+     - R0
+     - MX
+   * - `u_tracking.u_template_store`
+     - template store, 256 x 256
+     - (114.83, 173.28)
+     - R0
+     - MX
+   * - `u_tracking.u_line_far`
+     - line buffer, 128 x 64
+     - (2.16, 223.68)
+     - MY
+     - MY
+   * - `u_tracking.u_line_near`
+     - line buffer, 128 x 64
+     - (30.52, 223.68)
+     - R0
+     - R0
+   * - `u_tracking.u_edge_patch`
+     - edge patch, 64 x 64
+     - (43.20, 229.30)
+     - MY
+     - MY
 
 Clocks
 ======
 
-- `clk` (1.125 GHz) enters at the southwest corner of the block from the SoC clock spine. The block's own insertion
-  delay from the `clk` pin to its registers and macros is specified at most 350 ps with at most 80 ps of skew at
-  the slow corner. The r06 database misses both (447 ps and 102 ps, mean arrival about 383 ps), so the SoC must
-  budget its own latency against those figures until the tree is rebuilt.
-- `hclk` (400 MHz) enters on the south edge beside the AHB pins. It is asynchronous to `clk`, and the block has its
-  own synchronisers, so the SoC needs no relation between the two.
-- In scan shift both clocks are driven from their own pins at 10 ns.
+`clk` (1.125 GHz, 889 ps) and `hclk` (400 MHz) are asynchronous to each other. The block synchronises every crossing
+itself, so the SoC needs no relation between them. In scan shift both clocks are driven from their own pins at
+10 ns.
+
+The insertion delay runs from the clock pin to the clock pins of the registers and macros. The figures are late
+arrivals of the rising edge at the slow corner, with the parasitics extracted from the routed database, as the
+project's clock report gives them. The trunk runs from the pin to the root buffers of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - r08
+     - next run
+   * - `clk` sinks
+     -
+     - 19,498 (12 of them macro pins)
+     -
+   * - `clk` trunk
+     - 70 ps
+     - 109.4 ps
+     -
+   * - `clk` insertion, min / mean / max
+     - max 350 ps
+     - 348.0 / 380.4 / 426.3 ps
+     -
+   * - `clk` skew
+     - 80 ps
+     - 78.3 ps
+     -
+   * - `clk` port registers, mean arrival
+     -
+     - 408.1 ps (tree stage estimate)
+     -
+   * - `clk` port registers, worst distance from that mean
+     - 44 ps
+     - 28.3 ps of 661 registers
+     -
+   * - `hclk` sinks
+     -
+     - 97
+     -
+   * - `hclk` trunk
+     -
+     - 30.3 ps
+     -
+   * - `hclk` insertion, min / mean / max
+     -
+     - 149.9 / 153.6 / 156.6 ps
+     -
+   * - `hclk` skew
+     -
+     - 6.7 ps
+     -
+
+The `clk` insertion of r08 misses its limit by 76 ps, so the SoC spine must be balanced against the measured
+figure, not against 350 ps. The port budgets count from the mean arrival at the port registers. The routed mean of
+the port registers was not reported in r08, only the distance of each register from it.
+
+In r08 the trunk runs from the pin through four repeaters (`wire6538`, `wire6537`, `wire6553`, `wire6552`) to the
+root buffer `clkbuf_0_clk` at (85.5, 130.1) um, near the centre of the core. The next run replaces this
+distribution, so the figures above describe r08 only.
 
 Resets
 ======
 
-- `rst_n` is asynchronous at the pin and is synchronised inside the block. The DMA channel that serves the tile
-  request port and the tile stream must be reset with `rst_n`, so that no tile of an old request arrives after the
-  block leaves reset.
-- `hresetn` is synchronous to `hclk`, as AHB-Lite expects.
-- Each reset alone, their minimum lengths and the first access after each are given in the interface document.
+The block has one active-low reset per clock domain and no flop with an asynchronous reset, so both clocks must run
+while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the pin
+     - Minimum length
+   * - `rst_n`
+     - asynchronous, synchronised inside the block
+     - 16 `clk` cycles (14.2 ns)
+   * - `hresetn`
+     - synchronous to `hclk`, as AHB-Lite expects
+     - 6 `hclk` cycles (15 ns)
+
+We expect this sequence at power-up:
+
+#. Start both clocks and assert both resets for at least their minimum lengths.
+#. Release the resets in either order. An access in the first `hclk` cycle after `hresetn` rises is taken.
+   Accesses other than HSTATUS get ERROR until the core is seen out of reset, which takes 3 `clk` and 4 `hclk`
+   cycles (12.7 ns) after `rst_n` rises.
+#. Write FRAME_SIZE, SRC_SIZE and ROI_CFG, all 144 COEF registers, the template store and the silhouette copy to
+   be used. The coefficients, templates and silhouette lines hold unknown values after power-up and keep their
+   contents through both resets.
+#. Write CTRL to switch compositing and tracking on.
+
+The DMA channel that serves the tile request port and the tile stream must be reset with `rst_n`, so that no tile
+of an old request arrives after the block leaves reset. The Resets section of the interface document gives each
+reset alone, both together and in mid-transfer.
 
 Tile DMA
 ========
@@ -32,50 +237,178 @@ Tile DMA
   again in each vehicle frame, so the source buffer may change between frames. It must not change while a frame is
   being fetched. Switching once the last vehicle beat of a frame has been accepted is safe.
 - Every requested tile lies inside the programmed source size, so the DMA needs no padding or range check.
+  SRC_SIZE must be written only while compositing is off.
 
-Placement and pins
-==================
+Port budgets
+============
+
+The budgets are the external delays that the block is built and signed off against, counted from the mean clock
+arrival at the block's own port registers. The SoC side of a path may use up to the budget, and the minimum external
+delay is 0 on every port. Each input is assumed to be driven by a BUFx2 (the clocks by a BUFx4) and each output to
+see 5 fF. Timing uses 27 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and nets (10% on the
+memories).
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Interface
-     - Neighbour on the SoC
-   * - West
-     - ROI stream (north part), tile request and tile stream (middle), vehicle view (south part)
-     - ISP and DMA
-   * - East
-     - composited view
-     - display pipe
-   * - South
-     - AHB-Lite, `hclk`, `hresetn`, scan
-     - fabric, test controller
-   * - Southwest corner
-     - `clk`, `rst_n`
-     - clock spine, reset controller
+   * - Interface
+     - Ports
+     - Clock
+     - Budget, input and output
+   * - ROI stream
+     - `roi_*`
+     - `clk`
+     - 356 ps
+   * - vehicle view and composited view
+     - `veh_*`, `out_*`
+     - `clk`
+     - 400 ps
+   * - tile request and tile stream
+     - `treq_*`, `tile_*`
+     - `clk`
+     - 445 ps
+   * - AHB-Lite
+     - `h*` except `hclk`, `hresetn` included
+     - `hclk`
+     - 1.25 ns
+   * - scan chains 0 to 14, scan enable
+     - `scan_in[14:0]`, `scan_out[14:0]`, `scan_en`
+     - `clk`
+     - 445 ps
+   * - scan chain 15
+     - `scan_in[15]`, `scan_out[15]`
+     - `hclk`
+     - 1.25 ns
+   * - core reset
+     - `rst_n`
+     - none
+     - at most 889 ps to the synchroniser, no hold check
+   * - every port in scan shift
+     - all
+     - both, 10 ns
+     - 3 ns
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the power mesh, and the block's supply pins are its M9
-straps. The SoC grid must land its VDD and VSS bumps (or its own straps) on those M9 straps. The IR figures assume
-bumps at a 50 um pitch per rail, each a 16 um pad, with the two rails offset by half a pitch.
+`scan_en` and `test_mode` are held at 0 in functional mode. Every path between the two clock domains is bounded by
+889 ps.
 
-Port timing
-===========
+Scan
+====
 
-The external delays that the block is built against are the specification's port budgets, counted from the mean
-clock arrival at the block's port registers: 356 ps for the ROI stream, 400 ps for the vehicle view and the output,
-445 ps for the tile request and the tile stream, and 1.25 ns for AHB-Lite. Each input is assumed to be driven by a
-BUFx2 and each output to see 5 fF.
+The block has 16 scan chains from `scan_in[i]` to `scan_out[i]`. Chains 0 to 14 hold the `clk` flops (1,299 each,
+1,300 in chain 14), and chain 15 holds the 97 `hclk` flops. All 19,583 flops are on a chain, and every chain shifts
+its data uninverted (scan shift simulation of r08).
+
+In shift mode `scan_en` and `test_mode` are 1, `rst_n` is held high, and both clocks run at 10 ns from their pins.
+`scan_en` selects the scan input of every flop and also drives the test enable of every clock gate, so the gates are
+open. `test_mode` bypasses the core reset synchroniser, so `rst_n` drives the core reset directly. Only shift is
+constrained and checked. No capture pattern has been run.
+
+Supply and IR drop
+==================
+
+The block's supply pins are its M9 straps, 1.98 um wide over the whole core height (y from 2.15 to 257.32 um), each
+rail every 6 um with the two rails interleaved 3 um apart. The westmost strap is VSS at x = 3.17 um and the eastmost
+is VSS at x = 183.17 um, which gives 30 VDD and 31 VSS straps. The SoC grid must land its VDD and VSS bumps, or its
+own straps, on them.
+
+The IR figures assume bumps at a 50 um pitch per rail, each a 16 um pad on the M9 straps under it, with the VSS array
+offset by half a pitch in both directions. On the locked outline this gives 20 VDD bumps centred on a 50 um grid
+from (25, 25) um and 15 VSS bumps from (50, 50) um, which the sign-off power configuration lists as source points.
+Bumps placed differently make the figures below invalid.
+
+The block's limit is a static drop of 2% of the 0.7 V supply per rail, measured from those bump points to the cells.
+In the SoC this drop adds to the drops of the package, the bumps and the SoC grid, so the SoC budget must keep at
+least this share for the block, and the measured share until the block meets its limit. Power is taken at the
+sustained workload, with the activity of the bench run `workload` and the memories' power as the specification
+fixes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - r08
+     - next run
+   * - static drop, VDD
+     - 2% (14 mV)
+     - 2.65% (18.5 mV), one row segment beside the northwest register files
+     -
+   * - static drop, VSS
+     - 2% (14 mV)
+     - 1.93%
+     -
+   * - power at the sustained workload
+     -
+     - 82.8 mW
+     -
 
 Hand-off views
 ==============
 
-`make views` writes the hand-off views of the routed database to `build/views`: the GDS, the abstract LEF, Liberty
-timing models for the slow and fast corners (each written in a session of its own, so that the fast view carries
-the fast clock-to-output), the final netlist, the SPEF and the SDC of each mode with the shared part they source.
-The timing models are written from the functional constraints without driving cells, so no driver delay is
-counted into their arcs. The views of run r08 were written this way, after its ECO. Note the following:
+`make views` builds the hand-off views of the routed database into `build/views`. They are built, not committed,
+and each run rebuilds them from its own database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the final database, after the routed ECO
+   * - LEF
+     - abstract with the outline, the signal pins, the M9 supply straps and the obstructions on M1 to M9
+   * - Liberty, slow, typical and fast
+     - timing model of each corner, each written in a session of its own
+   * - netlist
+     - final Verilog netlist
+   * - SPEF
+     - extracted parasitics, one file per corner
+   * - SDC, `func` and `shift`
+     - the constraints of each mode with the shared part they source
+
+The timing models are written from the functional constraints without driving cells, so no driver delay is counted
+into their arcs, and they carry the clock latency from the clock pins. The views of r08 were written after its ECO.
+They hold the slow and fast Liberty models and one SPEF, and the typical model and the SPEF per corner come with
+the next run. Note the following:
 
 - The mode SDCs count port budgets from the mean clock arrival with the sign-off command's procedure
-  (`at_mean_arrival`), which the integrator's timing setup must provide or replace by the block's figures.
-- r08 is not signed off: the open items are listed in the README and the r08 run record.
+  (`at_mean_arrival`), which the SoC timing setup must provide or replace by the block's figures.
+- The obstructions of the r08 abstract cover y from 0 to 257.411 um, because they are drawn over the occupied area.
+  The top 2.08 um of the outline holds no shape of the block but is not blocked, so the SoC must treat the whole
+  outline as blocked.
+- The views are of a database that is not signed off. The open items are listed below.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run)
+     - Effect on integration
+   * - static IR drop on VDD
+     - 2.65% against 2%, one row segment (r08)
+     - the SoC budget must hold 2.65% for the block on VDD until it is fixed
+   * - clock insertion of `clk`
+     - 426.3 ps against 350 ps, trunk 109.4 ps (r08)
+     - the spine is balanced against the measured figures
+   * - early clock latency
+     - the STA latency report in the same r08 log gives 297.4 ps early and 426.3 ps late for `clk`, against the
+       348.0 ps minimum of the clock report. The difference was not looked into.
+     - hold at the SoC level is judged with the timing models, not with the table above
+   * - clock distribution and macro orientations
+     - redesigned for the next run
+     - every clock, IR and power figure of r08 is replaced
+   * - hand-off views
+     - no typical Liberty model and one SPEF (r08)
+     - typical timing and per-corner extraction of the block wait for the next run
+   * - abstract obstructions
+     - end 2.08 um below the top edge (r08)
+     - the SoC keeps its routing out of the whole outline
+   * - rtl proof
+     - 26 of 20,260 registers differ from the RTL (r08)
+     - none known. The bench passes on both netlists, but the difference was not proved unreachable.
+   * - fanout
+     - 2 flops over 24 leaf pins, `coef_rd_bin[3]` (69) and `coef_rd_en` (28) (r08)
+     - none. Timing passes with them. They need replicas in the RTL.

@@ -182,8 +182,22 @@ Pixel and tile formats
 
 .. include:: interface/resets.rst
 
-.. include:: interface/contention_tracking.rst
+Shared resources
+================
+
+Several registers and memories are reached from two sides, the bus through the clock-domain bridge and a unit of
+the core, or two units of the core. For each of them the tables below give what happens when requests meet, or
+state that the order is free. Cycles are `clk` cycles. A bus write takes effect in the `clk` cycle in which
+`reg_file` performs it, which is before the bus response, so software can place its writes relative to frames but
+not to single cycles.
+
+The last column names the bench run, or the part of a run as the Testbench document lists it, that exercises each
+rule. Where it says none, no bench case checks the rule, and the outcome is read from the RTL only.
+
+.. include:: interface/contention_host.rst
 
 .. include:: interface/contention_warp.rst
+
+.. include:: interface/contention_tracking.rst
 
 .. include:: interface/contention_pixel.rst
