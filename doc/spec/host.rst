@@ -47,8 +47,10 @@ A transfer that fails any check goes straight to the two-cycle ERROR response. H
 address, `hwrite` and `hwdata` to the bridge, and `hreadyout` stays low until the bridge answers. The slave then
 drives OKAY with the read data, or the two ERROR cycles.
 
-`hrdata`, `hreadyout` and `hresp` come straight from flops, so the 1.25 ns output budget is met with the whole
-cycle to spare. `hwdata` is registered in the first data-phase cycle.
+`hrdata`, `hreadyout` and `hresp` come straight from flops, so the 1.25 ns output budget is met with the whole cycle
+to spare. The data-phase state is coded so that `hresp` is bit 2 and `hreadyout` bit 1 of the state register (READY
+010, START 000, WAIT 001, first ERROR 100, second ERROR 110), so neither output needs a flop of its own. `hwdata` is
+registered in the first data-phase cycle.
 
 Clock-domain bridge
 ===================
@@ -113,12 +115,15 @@ The read port answers `coef_rd_en` in the next cycle with
 
 The first stage selects coefficient `coef_rd_index` in the two bins `coef_rd_bin` and `coef_rd_bin` + 1, and the
 second stage picks the two words by bin. This needs about half the area of two full 144-way selections. The selects
-are one-hot and qualified per bin, so each select net drives the 32 bits of one bin only. The 144 selects are
-flops, loaded with the decoded port request, because the reader sits across the die, so both outputs are flops
-that change only two cycles after `coef_rd_en`. An index above 8 reads as 0. An AHB coefficient read loads the
-selects of its own bin and index in cycles without `coef_rd_en`, and takes the OR of the 16 bin words, of which
-only its own is not zero. With the selects registered, only the word selection and the OR of the bins lie between
-flops on either read (the AHB read missed setup by 20 ps in r06 and 13 ps in r07 with the decode after the flops).
+are one-hot and qualified per bin, so each select net drives the 32 bits of one bin only. The 144 selects are flops,
+loaded with the decoded port request, because the reader sits across the die, so both outputs are flops that change
+only two cycles after `coef_rd_en`. An index above 8 reads as 0. The request arrives as register copies from
+`homography_interp`: `coef_rd_en` twice (the port selects and port read, and the AHB qualifiers) and `coef_rd_bin`
+four times, copy k feeding the selects of bins 4k to 4k + 3, so that no request flop drives more than 24 leaf pins.
+An AHB coefficient read loads the selects of its own bin and index in cycles without `coef_rd_en`, and takes the OR
+of the 16 bin words, of which only its own is not zero. With the selects registered, only the word selection and the
+OR of the bins lie between flops on either read (the AHB read missed setup by 20 ps in r06 and 13 ps in r07 with the
+decode after the flops).
 
 Staging
 -------

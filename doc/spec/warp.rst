@@ -139,6 +139,9 @@ Each point then goes through these steps.
 3. Seed. A 128-entry table indexed by d[22:16] gives
    seed[i] = floor((floor(2^18 / (257 + 2i)) + 1) / 2), 9 bits, and
    r0 = seed << 15. This is the reciprocal of the interval centre rounded to 9 bits.
+   Every seed lies between 257 (i = 127) and 510 (i = 0), so bit 8 is always set.
+   Only bits 7 to 0 are registered, and the leading one and the 15 zero bits of
+   r0 are put in at the multiplier operand.
 4. Newton step, twice. e = floor((2^48 - 1 - d r) / 2^24), the 24 upper bits of the
    one's complement of the 48-bit product, and r' = min(floor(r e / 2^23), 2^24 - 1).
    Both products are 24 x 24 bits. The reciprocal r is Q1.23 and approximates
@@ -150,6 +153,11 @@ Steps 4 and 5 take six products. They share one 24 x 24 multiplier with three
 stages: operand select, partial products reduced to three rows, and final sum.
 A negative numerator enters the multiplier as its magnitude, and the final sum
 inverts the three rows and adds 3, which gives exactly the negated product.
+The sign of a saturated numerator is bit 47 of its shifted accumulator, and it
+is registered only in the numerator sign copies. The staging register keeps
+the 24 low bits, and the magnitude, the sign stage and the windows take the
+sign from copy 0, so that no flop holds a second copy of it outside the table
+of copies below.
 
 Schedule
 ~~~~~~~~
@@ -229,6 +237,16 @@ x = 10, 11, 12, 13, 14, and 255, 191, 128, 64, 0 at x = 46 .. 50.
 The ramp uses per pixel two 17-bit subtractions, one compare, the clamp and an
 11 x 16 product, in five pipeline stages that run beside the coordinate
 stages. There is no per-pixel divider.
+
+Registers hold only the bits that the arithmetic reaches:
+
+- The low five bits of 32x are zero, so 32x <= left + right holds exactly when
+  x <= (left + right) >> 5. The line registers keep those 12 bits of the sum.
+- c <= 16 x 127 = 2032 and K <= 65280, so c K < 2^27.
+- The 11-row carry-save tree of c K leaves its carry row zero in bits 0 to 5
+  and 27, and its sum row zero in bits 26 and 27, for every c and K. Bits 0 to
+  5 of the sum row therefore never carry into the rounding. The two ramp
+  registers hold sum row bits 6 to 25 and carry row bits 6 to 26.
 
 Prefetch and copy select
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,12 +455,17 @@ last point of a line            37     frame walk, 36 operand selects of 4 bits
 slot counter                    5      control, 2 for operand a, 2 for operand b
 boundary                        5      3 window clock gates, window valid, point push
 shift amount                    18     8 bits of one of the three shifters
-numerator sign                  4      12 bits of one magnitude
-seed table index                4      2 or 3 bits of the seed
+numerator sign                  4      12 bits of one magnitude (copy 0 of each
+                                       numerator also its sign and increment)
+seed table index                6      2 bits (7:6, 5:4) or 1 bit of the seed, and
+                                       copy 5 also d[22:16] of W0
 product sign                    3 + 42 one per row, then bits 0 to 4 singly and 5-bit groups
 degenerate flag (window 2)      2      u and v
 multiplier operand half         2 + 2  one 12 x 12 tree each, for a and for b
-angle fraction                  2      low and high product tree
+angle fraction                  4      low product tree, high product columns
+                                       0-7, 8-14 and 15-21
+coefficient read request        2      port selects and port read, AHB selects
+coefficient read bin            4      bin selects of 4 bins each
 silhouette feather              16     one bit of the slope
 ramp slope                      2      one pixel
 line read request               2      control and table address
