@@ -38,8 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set macro_masters [lsort -unique $macro_masters]
 
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+# The macro grid claims the outline only, so the core M5 straps run through the halo up to the macro edge. With
+# the row halo here, the core straps stopped just short of the first rail past the halo, and pdngen dropped that
+# rail's via stacks (PDN-0195). A VDD rail below the edge patch was left 15.6 um from a stack (r08).
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
