@@ -55,6 +55,9 @@ proc put_macro {name x y orientation} {
   if {$pin_center eq ""} {
     error "no M4 signal pin on [$master getName]"
   }
+  if {$orientation in {MX R180}} {
+    set pin_center [expr {[$master getHeight] - $pin_center}]
+  }
   set y_dbu [ord::microns_to_dbu [expr {$core_y + $y}]]
   set y_dbu [expr {$y_dbu - (($y_dbu + $pin_center - $track_origin) % $track_step)}]
   place_macro -macro_name $name -location [list [expr {$core_x + $x}] [ord::dbu_to_microns $y_dbu]] \
@@ -95,17 +98,20 @@ if {$south_strip < 2 * $row_height} {
 }
 
 # TILE BANKS
-# The left pair is mirrored so that its pins face east, the right pair faces west across the tile channel.
+# The left pair is mirrored so that its pins face east, the right pair faces west across the tile channel. The
+# clock pin sits at the top of the pin edge, so the upper banks are also flipped upside down and the four bank
+# clock pins meet at the gap between the rows.
 set upper_bank_y [expr {$south_strip + $bank_height + 2 * $halo}]
 set right_column_x [expr {$bank_width + $tile_channel}]
 put_macro [lindex $banks 0] 0 $south_strip MY
-put_macro [lindex $banks 1] 0 $upper_bank_y MY
+put_macro [lindex $banks 1] 0 $upper_bank_y R180
 put_macro [lindex $banks 2] $right_column_x $south_strip R0
-put_macro [lindex $banks 3] $right_column_x $upper_bank_y R0
+put_macro [lindex $banks 3] $right_column_x $upper_bank_y MX
 
 # SILHOUETTE TABLE
+# Flipped upside down so that its clock pin is at the south end, toward the clock port.
 set table_x [expr {$core_width - $table_width}]
-put_macro $silhouette $table_x $south_strip R0
+put_macro $silhouette $table_x $south_strip MX
 
 # TRACKER REGISTER FILES
 # The line buffers face each other across the tracker logic, and the edge patch faces east to the matcher.
@@ -116,9 +122,10 @@ put_macro [lindex $line_buffers 1] $second_buffer_x [expr {$core_height - $buffe
 put_macro $edge_patch $patch_x [expr {$core_height - $patch_height}] MY
 
 # TEMPLATE STORE
-# Its pins face west to the matcher, which fills the space back to the edge patch.
+# Its pins face west to the matcher, which fills the space back to the edge patch. It is flipped upside down so
+# that its clock pin is at the south end.
 set store_x [expr {$table_x - $table_channel - $store_width}]
-put_macro $template_store $store_x [expr {$core_height - $store_height}] R0
+put_macro $template_store $store_x [expr {$core_height - $store_height}] MX
 
 # OVERLAP CHECK
 set placed [concat $banks $line_buffers [list $edge_patch $template_store $silhouette]]

@@ -189,10 +189,24 @@ proc check_floorplan {} {
   set east_banks {}
   foreach bank $banks {
     set box [$bank getBBox]
-    if {[$bank getOrient] eq "MY" && [near [um [$box xMin]] $x0 $edge]} {
+    if {[$bank getOrient] in {MY R180} && [near [um [$box xMin]] $x0 $edge]} {
       lappend west_banks $bank
-    } elseif {[$bank getOrient] eq "R0"} {
+    } elseif {[$bank getOrient] in {R0 MX}} {
       lappend east_banks $bank
+    }
+  }
+
+  # The upper bank of each column is flipped in y, so that the four clock pins meet between the two rows.
+  set flipped 1
+  foreach column [list $west_banks $east_banks] {
+    foreach bank $column {
+      set upper 0
+      foreach other $column {
+        if {[[$other getBBox] yMin] < [[$bank getBBox] yMin]} {
+          set upper 1
+        }
+      }
+      set flipped [expr {$flipped && ($upper == ([$bank getOrient] in {R180 MX}))}]
     }
   }
   set facing 1
@@ -210,24 +224,24 @@ proc check_floorplan {} {
     set eastmost [expr {max($eastmost, [um [[$bank getBBox] xMax]] - $x0)}]
   }
   set low [expr {$lowest < 0.25 * $core_height && $eastmost < 0.6 * $core_width}]
-  rule macro_tile_banks [expr {[llength $banks] == 4 && [llength $west_banks] == 2 && [llength $east_banks] == 2 && $facing && $low}] \
-    "[llength $banks] banks, [llength $west_banks] mirrored on the west edge, [llength $east_banks] R0 facing them, southwest to centre $low"
+  rule macro_tile_banks [expr {[llength $banks] == 4 && [llength $west_banks] == 2 && [llength $east_banks] == 2 && $facing && $low && $flipped}] \
+    "[llength $banks] banks, [llength $west_banks] mirrored on the west edge, [llength $east_banks] facing them, southwest to centre $low, upper banks flipped in y $flipped"
 
   set tables [expr {[dict exists $macros fakeram7_2048x39] ? [dict get $macros fakeram7_2048x39] : {}}]
   set table_ok [expr {[llength $tables] == 1}]
   foreach table $tables {
     set box [$table getBBox]
-    set table_ok [expr {$table_ok && [$table getOrient] eq "R0" && [near [um [$box xMax]] $x1 $edge] &&
+    set table_ok [expr {$table_ok && [$table getOrient] eq "MX" && [near [um [$box xMax]] $x1 $edge] &&
                         [um [$box yMin]] - $y0 < $core_height / 3.0}]
   }
-  rule macro_silhouette_table $table_ok "R0 on the east edge, starting in the lower third"
+  rule macro_silhouette_table $table_ok "MX on the east edge, starting in the lower third"
 
   set stores [expr {[dict exists $macros fakeram7_256x256] ? [dict get $macros fakeram7_256x256] : {}}]
   set store_ok [expr {[llength $stores] == 1}]
   foreach store $stores {
-    set store_ok [expr {$store_ok && [near [um [[$store getBBox] yMax]] $y1 $edge]}]
+    set store_ok [expr {$store_ok && [$store getOrient] eq "MX" && [near [um [[$store getBBox] yMax]] $y1 $edge]}]
   }
-  rule macro_template_store $store_ok "on the north edge"
+  rule macro_template_store $store_ok "MX on the north edge"
 
   set register_files {}
   foreach name {fakeregfile_128x64 fakeregfile_64x64} {
@@ -243,14 +257,14 @@ proc check_floorplan {} {
   }
   rule macro_register_files $northwest "line buffers and edge patch against the north edge, west half"
 
-  # Pins face the logic: a mirrored SRAM has them on its east side, an unmirrored one on its west side.
+  # Pins face the logic: an SRAM mirrored in x (MY, R180) has them on its east side, the others on the west.
   set all_macros [concat {*}[dict values $macros]]
   set blocked {}
   foreach inst $all_macros {
     set box [$inst getBBox]
     switch [$inst getOrient] {
-      R0 { set pin_x [um [$box xMin]]; set direction -1 }
-      MY { set pin_x [um [$box xMax]]; set direction 1 }
+      R0 - MX { set pin_x [um [$box xMin]]; set direction -1 }
+      MY - R180 { set pin_x [um [$box xMax]]; set direction 1 }
       default { lappend blocked "[$inst getName] orientation [$inst getOrient]"; continue }
     }
     set space [expr {$direction < 0 ? $pin_x - $x0 : $x1 - $pin_x}]
@@ -412,6 +426,84 @@ proc check_floorplan {} {
   set pin_layers [lsort -unique $pin_layers]
   rule routing_layers [expr {![llength $top_signals] && [dict get $supply_top M8] > 0 && [dict get $supply_top M9] > 0 && $pin_layers eq "M9"}] \
     "M8 and M9 hold [dict get $supply_top M8] and [dict get $supply_top M9] supply shapes and no signal, supply pins on '$pin_layers' [join [lrange $top_signals 0 4] {; }]"
+
+  # RAILS TO STRAPS
+  # Each M2 rail reaches the M5 straps through via stacks. No point of a rail may lie further along it from a
+  # stack than one core strap pitch, so a rail end beside a macro cannot hang on its neighbours alone.
+  set strap_pitch 5.4
+  set rail_problems {}
+  set rail_summary {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      lappend rail_problems "no net $net_name"
+      continue
+    }
+    set rails {}
+    set stacks [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom in {M2 M3 M4}} {
+            set point "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+            dict set stacks $point $bottom 1
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+          lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set columns [dict create]
+    dict for {point layers} $stacks {
+      if {[dict exists $layers M2] && [dict exists $layers M3] && [dict exists $layers M4]} {
+        lassign $point x y
+        dict lappend columns $y $x
+      }
+    }
+    set worst 0
+    set far 0
+    foreach rail $rails {
+      lassign $rail x_min y_min x_max y_max
+      set y [expr {($y_min + $y_max) / 2}]
+      set reached {}
+      if {[dict exists $columns $y]} {
+        foreach x [dict get $columns $y] {
+          if {$x >= $x_min && $x <= $x_max} {
+            lappend reached $x
+          }
+        }
+      }
+      if {![llength $reached]} {
+        incr far
+        lappend rail_problems [format "%s rail at y %.3f from x %.3f to %.3f has no stack" \
+          $net_name [um $y] [um $x_min] [um $x_max]]
+        continue
+      }
+      set reached [lsort -integer $reached]
+      set distance [expr {max([lindex $reached 0] - $x_min, $x_max - [lindex $reached end])}]
+      foreach left [lrange $reached 0 end-1] right [lrange $reached 1 end] {
+        set distance [expr {max($distance, ($right - $left) / 2)}]
+      }
+      set distance [um $distance]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $strap_pitch} {
+        incr far
+        lappend rail_problems [format "%s rail at y %.3f from x %.3f to %.3f is %.2f um from a stack" \
+          $net_name [um $y] [um $x_min] [um $x_max] $distance]
+      }
+    }
+    if {![llength $rails] || ![dict size $columns]} {
+      lappend rail_problems "$net_name has [llength $rails] M2 rails and [dict size $columns] stacks to M5"
+    }
+    lappend rail_summary [format "%s %d rails, %d beyond, worst %.2f um" $net_name [llength $rails] $far $worst]
+  }
+  rule grid_rail_reach [expr {![llength $rail_problems]}] \
+    "every point of an M2 rail within $strap_pitch um of a stack to M5: [join $rail_summary {, }] [join [lrange $rail_problems 0 5] {; }]"
 
   # SCAN CHAINS
   # A chain passes through a buffer or inverter only where that cell is the net's single load, as behind a
