@@ -279,41 +279,120 @@ Pins
 Clock tree
 ==========
 
-`clk` enters at the southwest corner. A buffered trunk on M6 and M7 with a double-width, double-spacing rule carries
-it to a root near the sink centroid, and the tree is built from there with SLVT buffers. The macros' clock pins hang
-on the register tree, so the macros are clocked with their flops. Clock wires are estimated on M5 and M6.
+`clk` enters at the southwest corner and the farthest sinks, the matcher's north flops and the template store, lie
+about 365 um of Manhattan distance from the port. A route through the middle of the core is no longer than a direct
+one to those sinks, so the distribution is placed by a script (``flow/clock_tree.tcl``) from the floorplan and the
+placed cells, and the tree builder works only below it:
 
-The insertion delay limit of 350 ps is split between the trunk and the tree:
+- The port drives a spine of BUFx16f SLVT repeaters about every 150 um, east along the south strip and north to a
+  BUFx24 hub near the middle of the core.
+- The hub drives 8 BUFx24 branch buffers, one for each part of a 2 x 4 grid, each at the centre of its taps.
+- The core is cut into 4 columns and 8 rows. Each region's clock gates, register group buffers and macro buffers
+  hang on BUFx16f taps, at most 10 cells to a tap, each tap at the centre of its cells.
+- Ungated registers are split by halves into groups of at most 96, each with a BUFx4 SLVT group buffer, so that gated
+  and ungated registers sit the same number of levels below a tap and no delay buffer matches them.
+- Every clock gate is an ICGx2 SLVT. A gate with more than 128 registers behind it (the matcher's accumulator and
+  the peak finder's candidate and height gates) hangs on the nearest branch buffer.
+- Each macro's clock pins get a BUFx4 SLVT beside them on their region's tap, so the macros are clocked a little
+  ahead of their registers, which eases their 50 ps input hold.
+- Spine, hub and branch nets get a double-width rule on M6 and M7 and double spacing on M4 to M7. They are not in
+  the builder's net list, so the 60 um wire-length repair never cuts them.
+
+The tree builder gets the group nets and the clock gates' outputs. Buffers of the structure are kept out of the
+macros and their halos. Clock gates are placed by the placer among their registers, and the grid rule below gives
+every row segment between macros a strap at both ends, so a tap in such a segment adds no IR hot spot.
+
+The silhouette table and the template store are placed MX and the upper tile banks are flipped in y, so the
+fakeram clock pins at the top of their pin edges face the port and the four bank clock pins sit together.
+
+Budget
+------
+
+The insertion delay limit of 350 ps is split by the distances of this floorplan and the stages on the path to the
+latest sink:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Estimate
+     - Basis
      - Budget
-   * - Port buffer and trunk, about 165 um
-     - 55 ps
-     - 70 ps
-   * - Tree from the root, SLVT buffers, 52,000 sinks
-     - 260 ps
-     - 280 ps
-   * - Total
-     - 315 ps
-     - 350 ps
+   * - Port to the farthest tap input
+     - four buffer stages (port repeater, spine repeater, hub, branch) at about 25 ps, and 365 um of wire at about
+       0.3 ps/um on double-width M6/M7
+     - 210 ps
+   * - Tap, clock gate or group buffer, and local levels
+     - tap 25 ps, clock gate or group buffer 25 ps, two builder levels over at most 50 um 70 ps
+     - 120 ps
+   * - Margin
+     -
+     - 20 ps
 
-Skew must stay at or below 80 ps. The far sinks are the matcher, the template store, the blend and the output
-stage. Port registers are placed beside their pins and land within 5% of the period (44 ps) of the mean clock
-arrival. `hclk` enters on the south edge beside the AHB pins and serves only the AHB side of the bridge.
+A first split (130 ps to the farthest tap, 140 ps below it, 80 ps of margin) left out the delay of the trunk's own
+buffers, so its margin was not there. Only 20 ps is left, so the routed figure decides.
 
-As built in r08, the tree builder places the root near the centre and the trunk is its root wire, cut into 60 um
-stretches by repeaters and routed with double spacing, and double width on M6 and M7. The builder makes one tree for
-the clock gates and one for the ungated registers, and matches them at the gates with delay buffers. Each macro gets
-its own buffer beside its clock pins, driven from the tree buffer above the nearest register leaf. The scan chains
-are regrouped by clock net after the tree, so that few chain links cross branches. A last pass moves each port
-register that arrives more than 22 ps late up its branch, and gives each one that arrives more than 22 ps early a
-buffer of its own, because the repeaters on long branch nets made the far port registers late (r07). Routed, this
-tree meets skew (78.3 ps) and the port register rule (worst 28.3 ps) but misses insertion (426.3 ps; the trunk
-alone takes 109 ps). The run records give the causes.
+Skew must stay at or below 80 ps. Port registers must land within 5% of the period (44 ps) of their mean clock
+arrival. After the tree, a last pass moves each port register that arrives more than 22 ps late up its branch and
+gives each one that arrives more than 22 ps early a buffer of its own. `hclk` enters on the south edge beside the
+AHB pins, serves only the AHB side of the bridge and is left to the tree builder.
+
+Candidates
+----------
+
+Each candidate was built on the r08 placement and judged by the clock report at the tree stage (slow corner, late
+arrivals, clock wires estimated on single-width M5 and M6). The estimate overstates the double-width trunk, and
+r08 read 37 ps less routed than at this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - r08, builder's tree from a root at the centroid
+     - 374
+     - 407
+     - 463
+     - 89
+   * - Spine, hub, branches, one tap per region of a 4 x 4 grid, taps in the builder's list
+     - 315
+     - 370
+     - 414
+     - 98
+   * - 4 x 8 regions, taps outside the builder's list
+     - 287
+     - 353
+     - 427
+     - 140
+   * - As above, clock gates ICGx2 SLVT and group buffers BUFx4 SLVT
+     - 287
+     - 330
+     - 397
+     - 110
+   * - As above, at most 16 cells to a tap
+     - 289
+     - 324
+     - 370
+     - 81
+   * - At most 10 cells to a tap, BUFx24 hub and branches
+     - 298
+     - 333
+     - 372
+     - 74
+   * - Clock gates over 128 registers on the branch buffers
+     - 302
+     - 330
+     - 361
+     - 59
+
+With the macros oriented as above, the placement changed and the same structure read 284, 334, 378 and 94 ps, with
+the taps far from their quadrant's branch buffer 35 ps late. Eight branch buffers in place of four (the built
+structure) read 285, 321, 346 and 61 ps on that placement.
+
+In the built structure the mean path is 217 ps of trunk (68%), 25 ps of tap and 80 ps of local levels at this
+estimate, so the trunk is where the estimate and the budget differ most. The routed figures are in the run records.
 
 Power grid and IR drop
 ======================
@@ -322,8 +401,8 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and a 
 nothing else. The block's supply pins are its M9 straps. Macro grids reach the macros' M4 supply pins through M5
 straps.
 
-The static IR drop limit is 2% per rail, judged at the power of the sustained workload with the macros' power fixed
-by the specification:
+The static IR drop limit is 2% per rail, judged at the power of the sustained workload with the specification's
+power for each macro added:
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +425,61 @@ core.
 
 As built in r08, M7 straps of 0.544 um stand every 5.4 um per rail pair, and M8 and M9 straps are 1.98 um wide every
 6 um, across the whole core rather than over the tile banks only. The corner farthest from a VSS bump set the drop
-with narrower straps (3.67% in r06, 2.18% in r07) and passes with these (1.93%). The workload draws 82.8 mW, of
-which 60 mW is the macros' stated power.
+with narrower straps (3.67% in r06, 2.18% in r07) and passes with these (1.93%).
+
+VDD dropped 2.65% in r08 (18.5 mV at wire6559), at two clock trunk buffers in the top row below the edge patch's
+halo. Their rail, at y 227.07 um, runs from the near line buffer's halo (x 41.04 um) to the template store's. The two
+VDD straps on M5 that cross it below the edge patch (x 45.85 and 51.25 um) were cut by the macro grid's halo and
+ended 7 nm short of the enclosure that the rail's via stacks need, so pdngen removed both stacks (PDN-0195). The
+nearest stack left on the rail was 15.6 um from its west end. On VSS, the straps over the silhouette table started
+just above the first rail past its halo (y 191.16 um), which reached stacks at its west end only, 25.4 um from its
+east end. VSS still passed in r08 (1.93%, worst beside the far line buffer).
+
+The macro grid now claims the macro outline only, so the core straps run through the halo up to the macro edge.
+Every M2 rail must have each of its points within one core strap pitch (5.4 um) of a via stack to M5, and the
+floorplan check holds every rail to that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Rails beyond 5.4 um
+     - Farthest point from a stack
+   * - r08 floorplan
+     - 1 VDD, 328 VSS
+     - 15.61 um (VDD), 25.35 um (VSS)
+   * - Macro grid without halo, r08 synthesis
+     - none
+     - 4.81 um (VDD), 4.62 um (VSS)
+
+With the grid rebuilt this way on the routed r08 database, the sign-off drop check gives 1.37% on VDD (9.6 mV, now
+over the edge patch) and 1.93% on VSS. Its wires were not routed again around the new straps, nor checked for DRC
+or LVS, so the next full run gives the figure of record.
+
+The drop analysis takes each macro's Liberty power and adds the specification's figure for it. The Liberty views
+of the fakeram and fakeregfile macros charge 3.0 mW of internal power for each clock pin at 1.125 GHz, and the
+register files have two clock pins. So the macros count 60.0 mW instead of the 22.5 mW of the estimate, while the
+standard cells draw 22.7 mW against 25 mW, and the workload draws 82.8 mW where 48 mW was planned. The clock
+network (tree buffers and clock gates) takes 42% of the standard-cell power. All figures come from the sign-off
+power report of r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - r08 workload
+   * - Clock network
+     - 9.6 mW
+   * - Registers
+     - 10.2 mW
+   * - Other standard cells
+     - 3.0 mW
+   * - Macros, Liberty
+     - 37.5 mW
+   * - Macros, specification
+     - 22.5 mW
+   * - Total
+     - 82.8 mW
 
 Vt use
 ======

@@ -1,25 +1,58 @@
+# The clk distribution is placed here from the floorplan, down to one tap per region, and the tree builder only
+# works below the taps. hclk is left to the tree builder.
+# ORFS sources this inside a procedure, and the procedures below read these names.
+global units core keepouts columns rows region_width region_height group_limit
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um {dbu} {
+  return [expr {$dbu / double($::units)}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * $::units)}]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input"
+}
+
 # CLOCK WIRE ESTIMATE
-# The tree runs on M5 and M6, so its wires are estimated there instead of with the platform's clock average,
-# which is about 2.5 times M5's resistance.
+# Clock wires are estimated on M5 and M6 instead of with the platform's clock average, which is about 2.5
+# times M5's resistance.
 set_wire_rc -clock -layers {M5 M6}
 
 # MACRO CLOCK PINS
 # The tree builder would give the nine macros a tree of their own, clocked well before the registers. Their
-# clock pins leave the clock net here and join the register tree after it is built.
-set ::macro_clock_pins {}
-set macros 0
-foreach inst [[ord::get_db_block] getInsts] {
+# clock pins leave the clock net here and get a buffer of their own on their region's tap below.
+set macro_pins [dict create]
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  incr macros
   set pins 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getName] ne "clk"} {
       continue
     }
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    dict lappend macro_pins [$inst getName] $iterm
     $iterm disconnect
     incr pins
   }
@@ -27,4 +60,342 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "macro [$inst getName] has no pin on clk"
   }
 }
-puts "Clock pins of $macros macros held back from the tree: [llength $::macro_clock_pins]"
+puts "Clock pins of [dict size $macro_pins] macros held back from the tree"
+
+# MACRO OUTLINES
+# Buffers of the structure are kept out of the macros and their halos, so that legalizing moves them little.
+set keepouts {}
+# ORFS clears MACRO_ROWS_HALO_X before this stage, so its value (2.16 um) is repeated here.
+set halo [dbu 2.16]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc inside_keepout {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nearest point clear of every macro and halo, searched outwards along x and y in 0.5 um steps.
+proc clear_of_macros {x y} {
+  for {set step 0} {$step <= 400} {incr step} {
+    set distance [expr {$step * 500}]
+    foreach {mx my} [list [expr {$x - $distance}] $y [expr {$x + $distance}] $y $x [expr {$y - $distance}] $x [expr {$y + $distance}]] {
+      if {$mx < [$::core xMin] || $mx > [$::core xMax] || $my < [$::core yMin] || $my > [$::core yMax]} {
+        continue
+      }
+      if {![inside_keepout $mx $my]} {
+        return [list $mx $my]
+      }
+    }
+  }
+  error "no place clear of the macros within 200 um of [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+proc add_buffer {master_name name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [input_pin $inst] connect $input_net
+  [output_pin $inst] connect $net
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# REGIONS
+# The core is cut into four columns and eight rows. Each region's clock gates and register groups hang on its
+# taps, and regions with fewer than 4 of them join the nearest region that has more.
+set columns 4
+set rows 8
+set region_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set region_height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+
+proc region_of {x y} {
+  set column [expr {min($::columns - 1, max(0, int(($x - [$::core xMin]) / $::region_width)))}]
+  set row [expr {min($::rows - 1, max(0, int(($y - [$::core yMin]) / $::region_height)))}]
+  return "$column,$row"
+}
+
+# CLOCK GATES
+# Every clock gate becomes an ICGx2 SLVT, which took 22 ps off the mean insertion against the ICGx1 RVT that
+# synthesis maps. A gate with more than 128 registers behind it hangs on the nearest branch buffer instead of
+# a tap, so that its own subtree starts one level earlier.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set clk_net [$block findNet clk]
+set big_gates {}
+set gates [dict create]
+set registers [dict create]
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set region [region_of $x $y]
+  if {[string match ICG* $master]} {
+    $inst swapMaster $gate_master
+    set gated_sinks 0
+    foreach load [[[output_pin $inst] getNet] getITerms] {
+      incr gated_sinks [$load isInputSignal]
+    }
+    if {$gated_sinks > 128} {
+      lappend big_gates $iterm
+      continue
+    }
+    dict lappend gates $region $iterm
+  } elseif {[regexp {^(SDF|DFF)} $master]} {
+    dict lappend registers $region [list $iterm $x $y]
+  } else {
+    error "unexpected load [$inst getName] ($master) on clk"
+  }
+}
+
+# REGISTER GROUPS
+# Ungated registers are split by halves along the longer side until a group holds at most 96. Each group gets
+# a buffer in the place of a clock gate, so that ungated and gated registers sit the same number of levels
+# below the tap and no delay buffer is needed to match them.
+set group_limit 96
+set group_master BUFx4_ASAP7_75t_SL
+
+proc split_group {items} {
+  if {[llength $items] <= $::group_limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+
+set gate_level [dict create]
+dict for {region iterms} $gates {
+  foreach iterm $iterms {
+    dict lappend gate_level $region [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+}
+set group_count 0
+set ::clock_group_nets {}
+dict for {region items} $registers {
+  foreach group [split_group $items] {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set buffer [add_buffer $group_master "clk_group_$group_count" $x $y $clk_net]
+    set net [[output_pin $buffer] getNet]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::clock_group_nets [$net getName]
+    dict lappend gate_level $region [list [input_pin $buffer] {*}[$buffer getLocation]]
+    incr group_count
+  }
+}
+puts "Ungated registers in $group_count groups of at most $group_limit"
+
+# MACRO BUFFERS
+# Each macro gets a buffer beside its clock pins at the gate level of its region, so it is clocked a little ahead
+# of the registers there, which eases the macros' 50 ps hold on their inputs.
+dict for {inst_name iterms} $macro_pins {
+  lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] x y
+  set suffix [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+  set buffer [add_buffer BUFx4_ASAP7_75t_SL "clk_macro_$suffix" $x $y $clk_net]
+  foreach iterm $iterms {
+    $iterm connect [[output_pin $buffer] getNet]
+  }
+  lassign [$buffer getLocation] x y
+  dict lappend gate_level [region_of $x $y] [list [input_pin $buffer] $x $y]
+}
+
+# SMALL REGIONS
+set merged 1
+while {$merged} {
+  set merged 0
+  dict for {region items} $gate_level {
+    if {[llength $items] >= 4 || [dict size $gate_level] == 1} {
+      continue
+    }
+    lassign [split $region ,] column row
+    set best ""
+    dict for {other other_items} $gate_level {
+      if {$other eq $region} {
+        continue
+      }
+      lassign [split $other ,] other_column other_row
+      set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
+      if {$best eq "" || $distance < [lindex $best 0] ||
+          ($distance == [lindex $best 0] && [llength $other_items] > [llength [dict get $gate_level [lindex $best 1]]])} {
+        set best [list $distance $other]
+      }
+    }
+    dict set gate_level [lindex $best 1] [concat [dict get $gate_level [lindex $best 1]] $items]
+    dict unset gate_level $region
+    set merged 1
+    break
+  }
+}
+
+# TAPS
+# A tap is a BUFx16f at the centre of its gate-level cells. A region with more than 10 of them is split in halves
+# until each tap drives at most 10, since one tap across the crowded register file region was 60 ps slow.
+set tap_master BUFx16f_ASAP7_75t_SL
+set tap_limit 10
+set taps [dict create]
+set ::clock_tap_nets {}
+dict for {region region_items} $gate_level {
+  set saved_limit $group_limit
+  set group_limit $tap_limit
+  set parts [split_group $region_items]
+  set group_limit $saved_limit
+  set part_index 0
+  foreach items $parts {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set name "clk_tap_[string map {, _} $region]_$part_index"
+    set tap [add_buffer $tap_master $name $x $y $clk_net]
+    foreach item $items {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect [[output_pin $tap] getNet]
+    }
+    dict set taps "$region,$part_index" $tap
+    lappend ::clock_tap_nets "${name}_net"
+    puts [format "Tap %s at %.1f %.1f um: %d gate-level cells" $name {*}[lmap value [$tap getLocation] {um $value}] \
+      [llength $items]]
+    incr part_index
+  }
+}
+
+# BRANCH POINTS
+# The core is cut into 2 columns and 4 rows of branches. The taps of each hang on one BUFx24 branch buffer at the
+# centre of their bounding box, and the branch buffers on a BUFx24 hub at the centre of theirs, so that the wire
+# from the hub to every tap is about equally long. With 4 branches, one for each quadrant, a branch drove up to 15
+# taps over 60 um and its far taps came 35 ps late (skew 94 against 61 ps with 8).
+# The hub lies between the southwest port and the far northeast taps, so the far path is no longer than a
+# direct route.
+proc box_centre {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+set trunk_master BUFx24_ASAP7_75t_SL
+set branch_rows 4
+set parts [dict create]
+dict for {region tap} $taps {
+  lassign [split $region ,] column row part
+  dict lappend parts "[expr {$column * 2 / $columns}]_[expr {$row * $branch_rows / $rows}]" $tap
+}
+set branches {}
+dict for {part part_taps} $parts {
+  set branch [add_buffer $trunk_master "clk_branch_$part" {*}[box_centre $part_taps] $clk_net]
+  foreach tap $part_taps {
+    [input_pin $tap] disconnect
+    [input_pin $tap] connect [[output_pin $branch] getNet]
+  }
+  lappend branches $branch
+}
+foreach iterm $big_gates {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach branch $branches {
+    lassign [$branch getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $branch]
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[output_pin [lindex $best 1]] getNet]
+  puts "Clock gate [[$iterm getInst] getName] hangs on [[lindex $best 1] getName]"
+}
+set hub [add_buffer $trunk_master clk_hub {*}[box_centre $branches] $clk_net]
+foreach branch $branches {
+  [input_pin $branch] disconnect
+  [input_pin $branch] connect [[output_pin $hub] getNet]
+}
+
+# SPINE
+# From the port the spine runs east along the south strip and then north to the hub, with a repeater at the
+# port and about every 150 um.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [expr {[$core yMin] + [dbu 1.0]}]
+lassign [$hub getLocation] hub_x hub_y
+set corner_y $start_y
+set length [expr {abs($hub_x - $port_x) + abs($hub_y - $start_y)}]
+set stages [expr {max(1, int(ceil($length / double([dbu 150.0]))))}]
+set previous $clk_net
+set ::clock_spine {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set along [expr {$length * $stage / double($stages)}]
+  set east [expr {abs($hub_x - $port_x)}]
+  if {$along <= $east} {
+    set x [expr {$port_x + ($hub_x > $port_x ? 1 : -1) * $along}]
+    set y $start_y
+  } else {
+    set x $hub_x
+    set y [expr {$start_y + ($along - $east)}]
+  }
+  set repeater [add_buffer $tap_master "clk_spine_$stage" $x $y $previous]
+  set previous [[output_pin $repeater] getNet]
+  lappend ::clock_spine [$repeater getName]
+}
+[input_pin $hub] disconnect
+[input_pin $hub] connect $previous
+
+# CHECK
+# Only the first spine repeater may remain on the port's net.
+set port_loads [lmap iterm [$clk_net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+if {$port_loads ne [list clk_spine_0]} {
+  error "clk port still drives [llength $port_loads] pins: [lrange $port_loads 0 5]"
+}
+
+# TRUNK NETS
+# Everything from the port down to the tap inputs is the trunk. It gets double width on M6 and M7 and double
+# spacing from M4 up, and it is kept from the wire-length repair.
+set ::clock_trunk_nets [list clk]
+foreach inst [concat [lmap name $::clock_spine {$block findInst $name}] [list $hub] $branches] {
+  lappend ::clock_trunk_nets [[[output_pin $inst] getNet] getName]
+}
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+foreach name $::clock_trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "Clock trunk: [llength $::clock_trunk_nets] nets, [llength $::clock_spine] spine repeaters, [llength $branches] branches, [dict size $taps] taps"
+
+# TREE BUILDER NETS
+# The tree builder gets the tap nets, the group nets, every clock gate's output and the hclk nets.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[output_pin $inst] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+set ::clock_builder_nets [concat $::clock_group_nets $gated_nets [list hclk]]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $::clock_builder_nets { }]}"
+puts "Tree builder nets: [llength $::clock_builder_nets]"

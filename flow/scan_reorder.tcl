@@ -1,7 +1,9 @@
 # Chains were stitched by location before the tree existed, so neighbours often sit on different clock
 # branches, and each such link needs hold delay. Within each chain the flops are regrouped by the clock net
-# that drives them, groups in the order they first appear, each group in its stitched order. The last flop
-# stays last, so no chain comes to end on a synchroniser's first stage, and every length is unchanged.
+# that drives them, each group in its stitched order, and the groups run from the latest clock arrival to the
+# earliest. A link between groups then captures no later than it launches, so it needs no hold delay, while
+# shift setup has the whole 10 ns period. The last flop stays last, so no chain comes to end on a
+# synchroniser's first stage, and every length is unchanged.
 set block [ord::get_db_block]
 
 proc scan_next {net} {
@@ -48,7 +50,16 @@ for {set chain 0} {$chain < $::env(SCAN_CHAIN_COUNT)} {incr chain} {
   foreach flop [lrange $flops 0 end-1] {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set order [concat {*}[dict values $groups] [list $last]]
+  set arrivals {}
+  dict for {net members} $groups {
+    set pin [sta::find_pin "[[lindex $members 0] getName]/CLK"]
+    lappend arrivals [list $net [get_property $pin arrival_max_rise]]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+    lappend order {*}[dict get $groups [lindex $entry 0]]
+  }
+  lappend order $last
 
   foreach flops_list [list $flops $order] counter {links_before links_after} {
     for {set index 1} {$index < [llength $flops_list]} {incr index} {

@@ -2,8 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set insertion_limit 350.0
 set skew_limit 80.0
-set trunk_budget 70.0
-set tree_budget 280.0
+set trunk_budget 210.0
+set tree_budget 140.0
 
 proc stats {values} {
   set sum [tcl::mathop::+ {*}$values]
@@ -155,6 +155,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tap above a clock net, looking through buffers, inverters and clock gates. "" when the trunk comes first.
+proc tap_above {net} {
+  global tap_of_net
+  if {[info exists tap_of_net($net)]} {
+    return $tap_of_net($net)
+  }
+  set tap ""
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match clk_tap_* [$inst getName]]} {
+      set tap [$inst getName]
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && ![regexp {^clk_(spine|hub|branch)} [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+          set tap [tap_above [$iterm getNet]]
+        }
+      }
+    }
+  }
+  set tap_of_net($net) $tap
+  return $tap
+}
+
+# Clock of a tree cell, by its input pin.
+proc tree_of {name} {
+  set pin [sta::find_pin $name/A]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  return [lindex [lmap item [get_property $pin clocks] {get_name $item}] 0]
+}
+
 # CLOCK REPORT
 proc report_clock {clock} {
   global block macro_clock_pins
@@ -166,8 +199,9 @@ proc report_clock {clock} {
   }
 
   # Trunk
-  # As the tree stage defines it: the port's net and every net behind a wire repeater on it. Its delay is
-  # the latest arrival at the inputs of the cells it ends on, the tree's root buffers.
+  # As the tree stage builds it: the port's net and the nets behind the spine repeaters, the hub and the branch
+  # buffers (clk_spine_*, clk_hub, clk_branch_*). Its delay is the latest arrival at the cells it ends on, the
+  # taps and the clock gates hung on a branch.
   set pending [list [$bterm getNet]]
   set trunk {}
   set ends {}
@@ -177,8 +211,7 @@ proc report_clock {clock} {
     foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
       set output [output_of $inst]
-      if {[string match wire* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]] &&
-          $output ne "NULL" && [$output getNet] ne "NULL"} {
+      if {[regexp {^clk_(spine_[0-9]+|hub|branch_.*)$} [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend trunk [$inst getName]
         lappend pending [$output getNet]
       } else {
@@ -190,8 +223,7 @@ proc report_clock {clock} {
     error "the $clock trunk ends on no cell"
   }
   set trunk_delay [tcl::mathfunc::max {*}[lmap iterm $ends { arrival [sta_pin $iterm] $clock }]]
-  puts [format "%s trunk: %d repeaters (%s), ending on %s" $clock [llength $trunk] [join $trunk " "] \
-    [join [lmap iterm $ends { [$iterm getInst] getName }] " "]]
+  puts [format "%s trunk: %d buffers (%s), ending on %d cells" $clock [llength $trunk] [join $trunk " "] [llength $ends]]
 
   # Sinks
   set sinks {}
@@ -245,6 +277,46 @@ proc report_clock {clock} {
     }
   }
   puts [format "%-20s %6s %8.1f" skew "" [expr {$latest - $earliest}]]
+
+  # Levels
+  # Each sink's arrival is split at its tap: the trunk up to the tap's input, the tap itself, and the local
+  # levels below it (clock gates, group buffers and the builder's tree). Sinks without a tap count their whole
+  # path below the trunk as local.
+  set levels {}
+  set regions [dict create]
+  foreach entry $arrivals {
+    lassign $entry name time
+    set tap [tap_above [[sta::sta_to_db_pin [get_pins $name]] getNet]]
+    if {$tap eq ""} {
+      set tap_in $trunk_delay
+      set tap_out $trunk_delay
+      set region other
+    } else {
+      set tap_in [arrival [sta::find_pin $tap/A] $clock]
+      set tap_out [arrival [sta::find_pin $tap/Y] $clock]
+      regexp {^clk_tap_([0-9]+_[0-9]+)_} $tap -> region
+    }
+    lappend levels [list $tap_in [expr {$tap_out - $tap_in}] [expr {$time - $tap_out}]]
+    dict lappend regions $region $time
+  }
+  set shares [lmap index {0 1 2} { expr {[tcl::mathop::+ {*}[lmap level $levels {lindex $level $index}]] / [llength $levels]} }]
+  puts [format "%s mean path: trunk %.1f ps (%.0f%%), tap %.1f ps (%.0f%%), local %.1f ps (%.0f%%)" $clock \
+    [lindex $shares 0] [expr {100.0 * [lindex $shares 0] / $mean}] [lindex $shares 1] [expr {100.0 * [lindex $shares 1] / $mean}] \
+    [lindex $shares 2] [expr {100.0 * [lindex $shares 2] / $mean}]]
+  puts [format "%-20s %6s %8s %8s %8s" "$clock region" sinks min mean max]
+  foreach region [lsort [dict keys $regions]] {
+    set values [dict get $regions $region]
+    puts [format "%-20s %6d %8.1f %8.1f %8.1f" "  $region" [llength $values] {*}[stats $values]]
+  }
+
+  # Delay buffers
+  set delay_buffers 0
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]] && [tree_of [$inst getName]] eq $clock} {
+      incr delay_buffers
+    }
+  }
+  puts "$clock delay buffers added by the tree builder: $delay_buffers"
 
   # Outliers
   set arrivals [lsort -real -index 1 $arrivals]
