@@ -345,8 +345,9 @@ fixes it.
 Hand-off views
 ==============
 
-`make views` builds the hand-off views of the routed database into `build/views`. They are built, not committed,
-and each run rebuilds them from its own database.
+`make views` builds the hand-off views of the final database into `build/views`. They are built, not committed,
+and each run rebuilds them from its own database. `make views-check` checks them, and the document Hand-off views
+gives how each view is made and checked.
 
 .. list-table::
    :header-rows: 1
@@ -360,22 +361,24 @@ and each run rebuilds them from its own database.
    * - Liberty, slow, typical and fast
      - timing model of each corner, each written in a session of its own
    * - netlist
-     - final Verilog netlist
+     - final Verilog netlist, without supply ports
    * - SPEF
-     - extracted parasitics, one file per corner
-   * - SDC, `func` and `shift`
-     - the constraints of each mode with the shared part they source
+     - extracted parasitics, one file per corner (the kit has one RC model, so the three are equal)
+   * - SDC, `func` and `shift`, per corner
+     - self-contained constraints, with the port budgets counted from a named register at each corner
 
 The timing models are written from the functional constraints without driving cells, so no driver delay is counted
-into their arcs, and they carry the clock latency from the clock pins. The views of r08 were written after its ECO.
-They hold the slow and fast Liberty models and one SPEF, and the typical model and the SPEF per corner come with
-the next run. Note the following:
+into their arcs, and they carry the clock latency from the clock pins. Note the following:
 
-- The mode SDCs count port budgets from the mean clock arrival with the sign-off command's procedure
-  (`at_mean_arrival`), which the SoC timing setup must provide or replace by the block's figures.
+- Each output of a model has one clock-to-output table, the late one, which OpenSTA also uses for hold. Output
+  hold at the SoC reads 23 to 154 ps better than flat timing at the slow corner (r08 views), so the models must not
+  be used for output hold. The views check fails on this.
 - The obstructions of the r08 abstract cover y from 0 to 257.411 um, because they are drawn over the occupied area.
   The top 2.08 um of the outline holds no shape of the block but is not blocked, so the SoC must treat the whole
   outline as blocked.
+- The models carry no derates on their input arcs. The SoC timing setup must apply its own.
+- In shift mode the SoC timer needs the sequential Liberty without the clock gate's `when` condition, as sign-off
+  reads it, or the registers behind clock gates lose their clock.
 - The views are of a database that is not signed off. The open items are listed below.
 
 Open items

@@ -34,6 +34,8 @@ export SYNTH_HIERARCHICAL = 0
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical is timed after routing only (final-timing).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The core holds the synthesized cell area and the macros at 54%, with height over width 1.4. Once the

@@ -1,7 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
+source $::env(FLOW_CONSTRAINTS_DIR)/signoff_timing.tcl
 set block [ord::get_db_block]
 
 # The fix keeps every cell's footprint: the driver of a net whose loads see too slow an edge is swapped to its

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(FLOW_VERILOG_FILES),VERILOG_FILES='$(FLOW_VERILOG_FILES)') \
   $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT))
 
-.PHONY: synth floorplan place cts grt route eco finish gds views power-sources flow-check fanout-check place-timing flow-clean
+.PHONY: synth floorplan place cts grt route eco final-timing finish gds views views-check power-sources flow-check fanout-check place-timing flow-clean
 
 # STAGES
 # Each stage runs again from the saved database of the stage before it.
@@ -72,7 +72,24 @@ eco: $(FLOW_RESULTS)/6_2_eco.done
 $(FLOW_RESULTS)/6_2_eco.done: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_before_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_2_eco_slew CORNERS=slow
+	grep -q '^write_db .*/6_final.odb' $(FLOW_WORK)/logs/asap7/cherimoya_tvc/base/6_2_eco_slew.log
 	touch $@
+
+# SIGN-OFF TIMING
+# ORFS's final report times flow.sdc with both corners in one session, so its slack is the repair's view. Each
+# mode and corner is timed again here in a session of its own, as sign-off times it (signoff_timing.tcl).
+# ORFS's run target pipes the tool through tee, which hides its exit status, so each log must end in its figures.
+TIMING_MODES   = func shift
+TIMING_CORNERS = slow typical fast
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/cherimoya_tvc/base
+
+final-timing: $(FLOW_RESULTS)/6_2_eco.done
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  rm -f $(FLOW_LOGS)/6_3_timing_$${mode}_$$corner.log; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_3_timing_$${mode}_$$corner \
+	    CORNERS=$$corner TIMING_MODE=$$mode; \
+	  grep '^timing ' $(FLOW_LOGS)/6_3_timing_$${mode}_$$corner.log || exit 1; \
+	done; done
 
 gds: $(FLOW_RESULTS)/6_2_eco.done
 	$(ORFS) do-gds
@@ -81,22 +98,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_2_eco.done
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, because with both corners loaded the fast view
-# takes the slow corner's clock to output. The timing views come from the functional constraints without
-# driving cells (views.tcl), the abstract from the flow's own step.
-FLOW_VIEWS = $(FLOW_REPOSITORY)/build/views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(FLOW_VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(FLOW_RESULTS)/cherimoya_tvc.lef $(FLOW_VIEWS)/
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    VIEWS_SDC=$(FLOW_REPOSITORY)/flow/func.sdc VIEWS_DIR=$(FLOW_VIEWS) || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
-	cp $(FLOW_REPOSITORY)/flow/func.sdc $(FLOW_REPOSITORY)/flow/shift.sdc $(FLOW_REPOSITORY)/flow/constraints_common.tcl $(FLOW_VIEWS)/
-	ls -l $(FLOW_VIEWS)
+# The views and their checks are in a makefile of their own, which has no rule for the flow's results, so a
+# missing final database stops them instead of running the flow again.
+views views-check:
+	$(MAKE) --no-print-directory -f $(FLOW_REPOSITORY)/flow/views.mk $@
 
 # CHECKS AFTER PLACEMENT
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb

@@ -24,6 +24,7 @@ step() {
 # FLOW TO GDS
 step flow make gds NUM_CORES=$cores
 step views make views NUM_CORES=$cores
+step views_check make views-check NUM_CORES=$cores
 
 # SIGN-OFF COMMAND
 # The bump table is written from this run's floorplan, so a changed grid shows as a change to the committed file.

@@ -58,6 +58,9 @@ Flat timing across a hierarchy does not apply: the block is flat, with no harden
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
 - The 12 bench runs take about 50 s together on this machine, above the 40 s that the sign-off command suggests
   for all runs.
+- The timing models fail their check at every output. `write_timing_model` gives each clock-to-output arc one
+  table, the late one, which also serves hold, so the top reads output hold 23 to 154 ps better than flat timing
+  (slow corner, worst at `tile_tready`), and setup 13 to 15 ps worse. Input arcs agree to 0.01 ps.
 - IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch).
 
 ## Test command
@@ -93,6 +96,17 @@ is `make signoff`; it takes about two hours on 10 to 14 cores (r08) and runs out
 | `doc/` | the plan (specification), interface, integration notes and design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
+## Hand-off views
+
+The SoC team receives the block as GDS, a LEF abstract, the final netlist, SPEF and a Liberty timing model for each
+of the slow, typical and fast corners, and a self-contained SDC for functional and shift mode at each corner.
+`make views` writes them to `build/views` from `6_final.odb` and `6_final.gds` of `FLOW_WORK`, and never runs the
+flow. Each timing model is written in a session with only its own corner loaded, from the functional constraints
+without driving cells. `make views-check` compares the LEF with the GDS (outline, pins, layers) and with the
+netlist's ports, each timing model with flat timing of the block at its corner (setup and hold slack at 16 sampled
+ports, 2 ps tolerance), and reads each SDC in OpenSTA with the hand-off netlist, where any warning fails.
+The document Hand-off views gives how each view is made and checked.
+
 ## Make targets
 
 | Target | Does |
@@ -108,5 +122,6 @@ is `make signoff`; it takes about two hours on 10 to 14 cores (r08) and runs out
 | `make flow-check`, `make fanout-check` | floorplan and fanout checks on the placed database |
 | `make clock-report`, `make slvt-share` | insertion, skew and SLVT share of a stage's database |
 | `make early` | `signoff run --early` on the placed database |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
+| `make views` | hand-off views of the final database: GDS, LEF, netlist, and SPEF, Liberty and SDC per corner |
+| `make views-check` | LEF against GDS and netlist, Liberty against flat timing, SDC read in OpenSTA |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and our own checks |
