@@ -78,7 +78,7 @@ Constraints
 ===========
 
 The written SDC holds every constraint of its mode as plain commands (clocks, uncertainty, case analysis, derates,
-drivers, loads, port delays and exceptions), and reads without the sign-off command's helper. The port budgets
+drivers, loads, port delays and exceptions), and reads without the sign-off command's procedure. The port budgets
 count from the register nearest the mean clock arrival, named by `-reference_pin`. That register differs between
 corners, so each mode has one SDC for each corner, for example `u_coord.u_coord.start_value[18]$_DFF_P_/CLK`
 for `clk` at the slow corner and `u_coord.u_coord.queue_entry[6].word[44]$_DFF_P_/CLK` at the typical corner.
