@@ -23,13 +23,14 @@ step() {
 
 # FLOW TO GDS
 step flow make gds NUM_CORES=$cores
+step final_timing make final-timing NUM_CORES=$cores
 step views make views NUM_CORES=$cores
 step views_check make views-check NUM_CORES=$cores
 
 # SIGN-OFF COMMAND
 # The bump table is written from this run's floorplan, so a changed grid shows as a change to the committed file.
 step power_sources make power-sources
-step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --out build/signoff/full
+step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --record --out build/signoff/full
 tail -n 3 build/full/signoff.log
 
 # OWN CHECKS
