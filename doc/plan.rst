@@ -295,8 +295,9 @@ placed cells, and the tree builder works only below it:
   the peak finder's candidate and height gates) hangs on the nearest branch buffer.
 - Each macro's clock pins get a BUFx4 SLVT beside them on their region's tap, so the macros are clocked a little
   ahead of their registers, which eases their 50 ps input hold.
-- Spine, hub and branch nets get a double-width rule on M6 and M7 and double spacing on M4 to M7. They are not in
-  the builder's net list, so the 60 um wire-length repair never cuts them.
+- Spine, hub and branch nets get double width on M7 and double spacing on M4 to M7. They are not in the builder's
+  net list, so the 60 um wire-length repair never cuts them. In r09 they had double width on M6 too, which broke
+  the rule against even multiples of the M6 width (M6.W.3) at two points.
 
 The tree builder gets the group nets and the clock gates' outputs. Buffers of the structure are kept out of the
 macros and their halos. Clock gates are placed by the placer among their registers, and the grid rule below gives

@@ -373,13 +373,14 @@ if {$port_loads ne [list clk_spine_0]} {
 }
 
 # TRUNK NETS
-# Everything from the port down to the tap inputs is the trunk. It gets double width on M6 and M7 and double
-# spacing from M4 up, and it is kept from the wire-length repair.
+# Everything from the port down to the tap inputs is the trunk. It gets double width on M7 and double spacing
+# from M4 up, and it is kept from the wire-length repair. M6 keeps its own width, because the deck forbids a
+# vertical M6 wire at an even multiple of the minimum width (M6.W.3, two markers on the trunk in r09).
 set ::clock_trunk_nets [list clk]
 foreach inst [concat [lmap name $::clock_spine {$block findInst $name}] [list $hub] $branches] {
   lappend ::clock_trunk_nets [[[output_pin $inst] getNet] getName]
 }
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+create_ndr -name clock_trunk -width {M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach name $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

@@ -41,6 +41,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The core holds the synthesized cell area and the macros at 54%, with height over width 1.4. Once the
 # outline is locked, CORE_WIDTH and CORE_HEIGHT give it directly.
 CORE_MARGIN_UM = 2.16
+
+# The outline is locked at the 54% core of r08, within the die area goal of 48,417 um2. Sized from utilization,
+# r09's replicas grew it to 182.466 x 255.420 um (die 48,523 um2).
+CORE_WIDTH  ?= 182.25
+CORE_HEIGHT ?= 255.15
 ifneq ($(strip $(CORE_WIDTH)),)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell echo "$(CORE_MARGIN_UM) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_MARGIN_UM) + $(CORE_HEIGHT)" | bc)
 export DIE_AREA  = 0 0 $(shell echo "2 * $(CORE_MARGIN_UM) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(CORE_MARGIN_UM) + $(CORE_HEIGHT)" | bc)
