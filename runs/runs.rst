@@ -109,3 +109,14 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
      - 0
      - 27,589
      - `r08_closure.rst`
+   * - r09
+     - `2e39b83`: constant and duplicate bits trimmed, request replicated
+     - GDS after one routed ECO, whole sign-off run
+     - 122,109
+     - +12.3
+     - 0.0
+     - +1.7 (FF)
+     - 0
+     - 2 (M6.W.3)
+     - 27,851
+     - `r09_clock_structure.rst`

@@ -5,35 +5,42 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: not signed off.** Run r08 took RTL `b61a8ad` from synthesis to a routed GDS, with one routed ECO. The
-whole sign-off run on that database ends `SIGNOFF OPEN`: 26 checks pass, among them timing, clocks, routing, DRC,
-LVS and electrical, while IR drop and the rtl proof stay open, each listed in `signoff/pending` with its figure. The
-table below gives each target against the latest measured figure and the run that made it.
+**Status: not signed off.** Run r09 took RTL `2e39b83` from synthesis to a routed GDS with the clock distribution
+placed from the port. The whole sign-off run on that database ends `SIGNOFF FAIL`: 24 checks pass, among them
+timing at every corner in both modes, clocks, IR drop, routing, LVS, gate-level simulation and mutants, while drc
+(2 markers on a clock trunk wire), rtl and the die area goal fail and electrical stays open (5 scan inputs over the
+slew limit). The fixes for drc and the die area are in the flow but have not run. The rtl failure comes from the
+command: on the same run's synthesized netlist rtl passes, and equiv proves the final netlist equal to it, so these
+two and gate-level simulation of the final netlist stand in, as the 'tool:' row in `signoff/pending` says. The table gives each target
+against the latest measured figure and the run that made it.
 
-<img src="runs/images/r08_final.png" width="260" alt="routed layout of run r08">
+<img src="runs/images/r09_final.png" width="260" alt="routed layout of run r09">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, `b61a8ad` |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, `b61a8ad` |
-| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on both netlists (gatesim) | r08 sign-off |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r08 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r08 sign-off |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +13.4 ps (func) | r08 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +3.5 ps at FF, +13.0 ps at TT, +20.4 ps at SS | r08 sign-off |
-| Clock insertion / skew, slow corner | 350 ps / 80 ps | 426.3 ps / 78.3 ps routed | r08, `make clock-report` |
-| Port registers near the mean arrival | within 44 ps | 0 of 661 over, worst 28.3 ps | r08 sign-off |
-| SLVT share | at most 25% | 17.0% of 87,911 cells, routed | r08, `make slvt-share` |
-| Utilization at floorplan | 54% | 54.0% (182.25 x 255.15 um) | r08, `make flow-check` |
-| Flops on the warp and blend path over 24 sinks | none | 2 (`coef_rd_bin[3]` 69, `coef_rd_en` 28) | r08, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r08 sign-off |
-| Static IR drop per rail | at most 2% | 2.65% VDD at one row segment, 1.93% VSS | r08 sign-off |
-| Power, sustained workload | | 82.8 mW | r08 sign-off |
-| Scan shift through all 16 chains | passes | passes on the routed database (16 chains, 3,265 bits checked) | r08, `scripts/scan_shift.sh` |
-| Control outputs known after reset (four-state) | no X or Z | passes | `scripts/four_state.sh`, `b61a8ad` |
-| Cells | about 50,000 (estimate) | 122,337 at synthesis | r08 |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r09 sign-off |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r09 sign-off |
+| Frames bit-exact against the model | all runs | 16 of 16 runs pass, also on both netlists (gatesim) | r09 sign-off |
+| Bench time, all runs | 40 s | 37.4 s | r09 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches; passes in r09 sign-off | bench at `3b8b613` |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r09 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +12.3 ps (func), +554.1 ps (shift) | r09 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +1.7 ps at FF, +17.5 ps at TT, +31.9 ps at SS | r09 sign-off |
+| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r09, `make final-timing` |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps | 317.4 ps / 56.4 ps routed | r09, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | worst 20.7 ps | r09 sign-off |
+| SLVT share | at most 25% | 21.1% of 87,203 cells, routed | r09, `make slvt-share` |
+| Die area | at most 48,417 um2 | 48,523 um2 (fails; outline now locked) | r09 sign-off |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r09, `make fanout-check` |
+| Routing, DRC, LVS | clean | 0 router markers; 2 DRC markers (M6.W.3); LVS passes | r09 sign-off |
+| Slew | Liberty limit (320 ps) | 5 scan inputs over, worst 377 ps | r09 sign-off |
+| Static IR drop per rail | at most 2% | 1.38% VDD, 1.95% VSS | r09 sign-off |
+| Power, sustained workload | | 91.1 mW (clock network 17.1 mW) | r09 sign-off |
+| Scan shift through all 16 chains | passes | passes on the routed database (3,259 bits checked) | r09, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes | r09, `scripts/four_state.sh` |
+| Cells | about 50,000 (estimate) | 122,109 at synthesis | r09 |
 
 Flat timing across a hierarchy does not apply: the block is flat, with no hardened partition.
 
@@ -45,23 +52,24 @@ Flat timing across a hierarchy does not apply: the block is flat, with no harden
   blanking waits for them. The minimum blanking for the 14-cycle latency on a frame's first beat is
   59 + n (256 + L) cycles for n tiles in the first entry's window and a DMA latency of L per tile (coordinate path
   specification, Latency and blanking).
-- Clock insertion is 426 ps against 350. The trunk takes 109 ps routed against its 70 ps budget, and the tree
-  builder pads branches with delay buffers to match its tree of clock gates to its register tree.
-- The VDD drop sits on one row segment beside the northwest register files that holds two clock trunk buffers.
-  Its rail was not traced.
-- Registering the coefficient selects put the decode of the port request behind `homography_interp`'s request
-  registers, two of which now exceed the fanout limit. They need replicas.
-- The rtl proof leaves 26 registers that differ from the RTL, all fed by bits that synthesis removed; the bench and
-  gate-level simulation agree, but unreachability was not proved.
+- DRC: the clock trunk's double width on M6 made a vertical M6 wire at twice the minimum width (M6.W.3, 2 markers
+  in r09). The trunk rule now widens M7 only, which no run has used yet.
+- Die area: the core was sized from the synthesized area, and r09's replicas grew the die to 48,523 um2 against the
+  48,417 goal. The outline is now locked at 182.25 x 255.15 um (die 48,409 um2 on a floorplan), not yet run.
+- Slew: the scan chains now run from the latest clock arrival to the earliest, which took the hold buffers on scan
+  links from 1,514 to 282 but made long links. Five scan inputs read up to 377 ps against 320. Buffers routed in
+  by the ECO stopped the router (DRT-1231); the regrouping needs a bound on link length.
+- Power rose from 82.8 mW (r08) to 91.1 mW with the stronger clock gates and taps.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
   admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
-- The 12 bench runs take about 50 s together on this machine, above the 40 s that the sign-off command suggests
-  for all runs.
+- The bench's wall time is close to the 40 s that the sign-off command asks for and varies with the load on the
+  machine (39 to 44 s measured with other work running).
 - The timing models fail their check at every output. `write_timing_model` gives each clock-to-output arc one
   table, the late one, which also serves hold, so the top reads output hold 23 to 154 ps better than flat timing
   (slow corner, worst at `tile_tready`), and setup 13 to 15 ps worse. Input arcs agree to 0.01 ps.
 - IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch).
+- The host specification quotes results of a unit testbench that is not in the repository.
 
 ## Test command
 
@@ -72,7 +80,7 @@ bash .ci/run
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
 the early sign-off run on the placed database. The full flow to GDS with the whole sign-off run and our own checks
-is `make signoff`; it takes about two hours on 10 to 14 cores (r08) and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+is `make signoff`; it takes about two and a half hours on 10 to 12 cores (r09) and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
