@@ -6,9 +6,9 @@ Cherimoya-TVC is delivered as one flat hard macro, `cherimoya_tvc`, for a single
 rear-view display. The outline is 186.584 x 259.490 um and is locked. Signals use M1 to M7 inside the block, and M8
 and M9 carry only the power mesh. The SoC routes nothing across the block.
 
-Each measured figure below names the run that made it, and most come from r08. The next run changes the macro
-orientations and the clock distribution, so its clock, IR and power figures will differ from r08's. They go into
-the empty "next run" columns once that run is recorded.
+Each measured figure below names the run that made it. Most come from r08, and r09, which changed the macro
+orientations and the clock distribution, gives its clock, IR and power figures beside them. r09 is not signed off
+either: its open items are in the README and its run record.
 
 Pins
 ====
@@ -146,55 +146,55 @@ project's clock report gives them. The trunk runs from the pin to the root buffe
    * - Figure
      - Limit
      - r08
-     - next run
+     - r09
    * - `clk` sinks
      -
      - 19,498 (12 of them macro pins)
-     -
+     - 19,510 (12 of them macro pins)
    * - `clk` trunk
      - 70 ps
      - 109.4 ps
-     -
+     - 201.6 ps (budget 210 ps)
    * - `clk` insertion, min / mean / max
      - max 350 ps
      - 348.0 / 380.4 / 426.3 ps
-     -
+     - 261.0 / 294.1 / 317.4 ps
    * - `clk` skew
      - 80 ps
      - 78.3 ps
-     -
+     - 56.4 ps
    * - `clk` port registers, mean arrival
      -
      - 408.1 ps (tree stage estimate)
-     -
+     - 314.4 ps (tree stage estimate)
    * - `clk` port registers, worst distance from that mean
      - 44 ps
      - 28.3 ps of 661 registers
-     -
+     - 20.7 ps (sign-off)
    * - `hclk` sinks
      -
      - 97
-     -
+     - 91
    * - `hclk` trunk
      -
      - 30.3 ps
-     -
+     - 19.8 ps
    * - `hclk` insertion, min / mean / max
      -
      - 149.9 / 153.6 / 156.6 ps
-     -
+     - 141.9 / 146.0 / 149.0 ps
    * - `hclk` skew
      -
      - 6.7 ps
-     -
+     - 7.1 ps
 
-The `clk` insertion of r08 misses its limit by 76 ps, so the SoC spine must be balanced against the measured
-figure, not against 350 ps. The port budgets count from the mean arrival at the port registers. The routed mean of
-the port registers was not reported in r08, only the distance of each register from it.
+The `clk` insertion of r08 missed its limit by 76 ps. r09 meets it with 33 ps to spare, and the SoC spine is
+balanced against the measured figure. The port budgets count from the mean arrival at the port registers. The routed
+mean of the port registers was not reported in r08, only the distance of each register from it.
 
 In r08 the trunk runs from the pin through four repeaters (`wire6538`, `wire6537`, `wire6553`, `wire6552`) to the
-root buffer `clkbuf_0_clk` at (85.5, 130.1) um, near the centre of the core. The next run replaces this
-distribution, so the figures above describe r08 only.
+root buffer `clkbuf_0_clk` at (85.5, 130.1) um, near the centre of the core. In r09 a spine of two repeaters runs
+from the pin to a hub near the centre, which drives 7 branch buffers and 52 taps (the plan's clock section).
 
 Resets
 ======
@@ -328,19 +328,19 @@ fixes it.
    * - Figure
      - Limit
      - r08
-     - next run
+     - r09
    * - static drop, VDD
      - 2% (14 mV)
      - 2.65% (18.5 mV), one row segment beside the northwest register files
-     -
+     - 1.38% (9.7 mV)
    * - static drop, VSS
      - 2% (14 mV)
      - 1.93%
-     -
+     - 1.95% (13.6 mV)
    * - power at the sustained workload
      -
      - 82.8 mW
-     -
+     - 91.1 mW, of which the clock network 17.1 mW
 
 Hand-off views
 ==============
