@@ -182,6 +182,10 @@ Not closed
   The cause inside the command was not isolated; it stands as a 'tool:' row in the pending list, and equiv with
   rtl on the synthesized netlist and gate-level simulation of the final netlist stand in for it.
 - Electrical: five scan inputs over the slew limit, as above.
+- Hand-off views: `make views` built every view of r09. `make views-check` passes the layout, port and SDC checks
+  and fails the timing models at every corner on output arcs: the model's one clock-to-output table serves hold
+  too, so output hold reads better than flat timing (slow corner: `out_tdata[59]` 434.98 ps against 403.71 ps)
+  and setup 6 to 14 ps worse.
 - Power rose from 82.8 to 91.1 mW, of which the clock network is 17.1 mW. The stronger clock gates and taps were
   not weighed against it.
 
