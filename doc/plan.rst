@@ -395,6 +395,37 @@ structure) read 285, 321, 346 and 61 ps on that placement.
 In the built structure the mean path is 217 ps of trunk (68%), 25 ps of tap and 80 ps of local levels at this
 estimate, so the trunk is where the estimate and the budget differ most. The routed figures are in the run records.
 
+Scan chains
+===========
+
+The sixteen chains are stitched by location after global placement, up the west half of a column and down its
+east half, so that every link is a few microns long. Once the tree is built, neighbours on different clock
+branches need hold delay on their link, so each chain is regrouped by the clock net of its flops, and the groups
+run from the latest clock arrival to the earliest. A link between groups then captures no later than it launches.
+
+Every link is driven by the QN output of SDFHx1, which has no stronger twin, and a link between groups can cross
+the core. Such links broke the slew limit in r09 (five SI pins up to 377 ps against 320), so the regrouping takes
+the latest group that starts within a bound, and the nearest group only where none does. The bound is the link
+length at which SDFHx1 reaches the SI pin's limit at the slow corner (``scripts/scan_link_bound.py``):
+
+- The driver's transition comes from the Liberty tables of SDFHx1_ASAP7_75t_L (slow corner), the worse of rise
+  and fall at any clock slew. It reaches 320 ps at 27 fF.
+- The wire is the platform's signal estimate (32.3 ohm/um, 0.173 fF/um) over 1.25 times the Manhattan length.
+  Its resistance adds ln 9 times its Elmore delay to the far end in quadrature.
+- The flop's own functional load is 12 fF, the 99th percentile over all scan flops at the tree stage
+  (pin capacitance plus the estimated wire of the functional net), read on r09's placement with this tree.
+
+This gives 66 um. The factor of 1.25 on the wire is the one that brings the model to sign-off's reading of r09's
+two worst links, each with two functional pins of about 2 fF (374 and 379 ps modelled, 377 and 363 ps read, with SLVT drivers after the
+ECO). It stands for the routed detour and for the extracted capacitance above the platform's estimate.
+
+The first link, from the ``scan_in`` buffer, and the last, into the chain's fixed last flop, can still be longer.
+Those get BUFx2 repeaters spaced evenly along the link, so that no piece exceeds the bound.
+
+The last repair before routing judges slew on global-route parasitics. r09's five pins over the limit read 17 to
+23% more after routing than at that stage, so that repair aims 20% below the Liberty limits
+(``flow/global_route_pre.tcl``).
+
 Power grid and IR drop
 ======================
 

@@ -70,6 +70,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname $::env(CLOCK_TREE_SDC)] scan_reorder.tcl]
+global_connect
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the mean arrival at the registers, so the SDC is read again.

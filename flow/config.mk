@@ -86,5 +86,8 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/global_route_pre.tcl
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE_DIR)/final_report_pre.tcl
