@@ -114,16 +114,15 @@ The read port answers `coef_rd_en` in the next cycle with
 - `coef_rd_high` = H[min(`coef_rd_bin` + 1, 15)][`coef_rd_index`].
 
 The first stage selects coefficient `coef_rd_index` in the two bins `coef_rd_bin` and `coef_rd_bin` + 1, and the
-second stage picks the two words by bin. This needs about half the area of two full 144-way selections. The selects
-are one-hot and qualified per bin, so each select net drives the 32 bits of one bin only. The 144 selects are flops,
-loaded with the decoded port request, because the reader sits across the die, so both outputs are flops that change
-only two cycles after `coef_rd_en`. An index above 8 reads as 0. The request arrives as register copies from
-`homography_interp`: `coef_rd_en` twice (the port selects and port read, and the AHB qualifiers) and `coef_rd_bin`
-four times, copy k feeding the selects of bins 4k to 4k + 3, so that no request flop drives more than 24 leaf pins.
-An AHB coefficient read loads the selects of its own bin and index in cycles without `coef_rd_en`, and takes the OR
-of the 16 bin words, of which only its own is not zero. With the selects registered, only the word selection and the
-OR of the bins lie between flops on either read (the AHB read missed setup by 20 ps in r06 and 13 ps in r07 with the
-decode after the flops).
+second stage picks the two words by bin. Both outputs share the first stage, so the 144 registers are selected once
+and not once for each output. The selects are one-hot and qualified per bin, so each select net drives the 32 bits
+of one bin only. The 144 selects are flops, loaded with the decoded port request, because the reader sits across the
+die, so both outputs are flops that change only two cycles after `coef_rd_en`. An index above 8 reads as 0. The
+request arrives as register copies from `homography_interp`: `coef_rd_en` twice (the port selects and port read, and
+the AHB qualifiers) and `coef_rd_bin` four times, copy k feeding the selects of bins 4k to 4k + 3, so that no
+request flop drives more than 24 leaf pins. An AHB coefficient read loads the selects of its own bin and index in
+cycles without `coef_rd_en`, and takes the OR of the 16 bin words, of which only its own is not zero. With the
+selects registered, only the word selection and the OR of the bins lie between flops on either read.
 
 Staging
 -------
@@ -194,57 +193,69 @@ second, so a full template store (2048 words) loads in about 46 us and both silh
 Verification
 ============
 
-The unit testbench drives an AHB-Lite master on `hclk` (2.5 ns) against `clk` (0.889 ns) with a phase that changes
-from run to run, and models the template and silhouette ports with random acknowledge delays and the coefficient
-port with random reads. It checks:
-
-- every register field, reset values, read-only fields and W1C bits;
-- all 144 coefficient registers through AHB and through the read port, including bin 15;
-- template staging and commit, and that the commit transfer stays in wait states until `tpl_wr_ack`;
-- silhouette staging and commit, with and without `sil_wr_error`;
-- every ERROR case of the response table, and the two-cycle shape of each ERROR response;
-- zero-wait IDLE, BUSY and HSTATUS transfers, ignored transfers with `hsel` low, and back-to-back transfers;
-- each reset alone and both together at their minimum lengths, asserted at every cycle offset of a transfer, with a
-  write and a read in the first cycle after each reset ends;
-- random traffic with random port delays, cut by resets at random times;
-- the response rule after a core reset for every access sampled after its release, and that no request from
-  before a core reset is carried out after it (the reset values read back unchanged).
-
-The wait-state counts of the Latency section are checked as limits. The following results are from eight runs with
-different clock phases and seeds.
+The host interface has no testbench of its own. It is verified in the top-level testbench (Testbench document),
+which drives the AHB-Lite port of the block with `hclk` at 2.5 ns against `clk` at 889 ps and compares every bus
+response and every read value with the reference model. The table names the run, or the part of a run, that
+exercises each behaviour.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 62 38
 
-   * - Result
-     - Value
-   * - checks per run
-     - 42,757 to 45,813
-   * - coefficient port reads checked per run
-     - 19,017 to 20,554
-   * - errors
-     - 0
-   * - wait states, isolated register transfer
-     - 5
-   * - wait states, isolated coefficient read
-     - 6
-   * - wait states, back to back, largest
-     - 8
-   * - response rule checks after a core reset, per run
-     - 524 to 535
-   * - transfers cut by a reset, per run (no response, ERROR, OKAY)
-     - 62 to 72, 10 to 18, 94 to 102
+   * - Behaviour
+     - Run or part
+   * - reset values of CTRL to ANGLE_USED, and HSTATUS set after power-up and cleared by a write of 1
+     - every run, at its start
+   * - STATUS sticky bits read and cleared by a write of 1
+     - every run, at its end
+   * - write to a read-only register (ANGLE) gets OKAY and changes nothing
+     - `reset_host`
+   * - all 144 coefficient registers written over the bus
+     - every run that loads its tables, and all 144 read back in `frames`
+   * - coefficient port reads
+     - every composited frame, through its output pixels
+   * - template staging and commit, and a commit that meets a pass
+     - `frames`, `peaks`, `tracking` and `workload` load templates, and `frames` commits a word during a pass
+   * - silhouette staging and commit, and ERROR for a commit into the live copy
+     - every run loads its table, and `silhouette` and part `reset_bridge` make refused commits
+   * - ERROR for byte and halfword transfers, a misaligned address, addresses outside the map and reads of
+       TEMPLATE and SILHOUETTE
+     - `reset_host`
+   * - ERROR for every access but HSTATUS while the core is seen in reset
+     - `reset_core`, `reset_both`, parts `reset_random` and `reset_transfer`
+   * - `hsel` low, IDLE and BUSY get OKAY with no wait state and change nothing, then a back-to-back HSTATUS read
+     - `reset_host`
+   * - each reset alone and both together swept over a bridge transfer, with an access in the first cycle after
+       each reset
+     - `reset_core` (28 `clk` offsets), `reset_host` (12 `hclk` offsets), `reset_both` (10 `hclk` offsets), part
+       `reset_transfer` (28 `clk` and 12 `hclk` offsets)
+   * - `rst_n` in 125 ps steps over a refused SILHOUETTE write and two reads, and `hresetn` over coefficient
+       writes, with each transfer getting its own response or ERROR and each write landing whole or not at all
+     - part `reset_bridge`
+   * - six resets at their minimum lengths at random points of random traffic, with a read and then a write in
+       the first `hclk` cycle after them
+     - part `reset_random`
 
-Simulation has no metastability, so the upper wait-state counts come from the analysis above and not from the
-testbench. The bench was also run against six altered copies of the RTL (no wait for the acknowledge to fall, a
-one-cycle ERROR, a W1C clear winning over an event, an acknowledge for a discarded access, no clamp of bin 15 on the
-port, no HSTATUS set) and failed on each.
+The bench does not check the following, and no other bench does:
+
+- the wait-state counts of the Latency section and the zero-wait HSTATUS response, because the bus master checks
+  responses and data but not their timing;
+- the two-cycle shape of an ERROR response, because the master reads the response in its last cycle only;
+- a STATUS event in the cycle of its clearing write, and a HSTATUS clear while the core is in reset (listed under
+  Shared resources in the interface document);
+- the clamp of bin 15 on the coefficient port. `peaks` composites a frame at bin 15, but its fraction is then 0, so
+  the upper word never reaches the output.
+
+The two clocks keep one phase relation in the bench (`hclk` starts 0.313 ns after `clk`), and only the 125 ps steps
+of `reset_bridge` move an event across both periods. Simulation has no metastability, so the upper wait-state
+counts rest on the analysis above alone. The sign-off mutants check runs the same bench against altered copies of
+the block, as the Testbench document describes.
 
 Timing
 ======
 
-The unit was synthesised alone to ASAP7 LVT at the SS corner and checked at 889 ps with 27 ps uncertainty and 5%
-derate, without placement. The `clk` domain has 240 ps of slack with 9,641 cells. The worst path runs from
-`coef_rd_bin` through the bin selects and the first stage to a bin word and the port output flops. The check adds no
-buffers without placement, so high-fanout select nets were split per bin in the RTL to keep it meaningful.
+The unit is timed only as part of the block. With the select decode behind the request flops, the AHB coefficient
+read was the worst setup path of the block in r06 (-19.7 ps, `port_bin` to `access_rdata`) and in r07 (-12.7 ps,
+`port_read` to `access_rdata`). With the selects registered already decoded (RTL `b61a8ad`), the whole block met
+setup at the slow corner in r08 (+13.4 ps) and r09 (+12.3 ps). The request copies described above were added after
+r08, whose fanout check gave `coef_rd_bin[3]` 69 and `coef_rd_en` 28 leaf pins. The largest fanout in r09 is 24.
