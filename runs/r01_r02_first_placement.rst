@@ -52,15 +52,15 @@ Causes and fixes
   fabric reset is now registered on `hclk` before it crosses, and its minimum length grew from 5 to 6 `hclk` cycles.
 - `tile_tlast` fed about 20 levels of fill control behind a 445 ps port budget. The tile stream and every other
   pixel-path port are to be registered at the boundary.
-- The bilinear and blend multiply-add stages miss by up to about 200 ps after placement, as the unit check had
-  shown (-275 ps without wires). They are being rebuilt with carry-save products and kept prefix adders.
+- The bilinear and blend multiply-add stages miss by up to about 200 ps after placement. They are being rebuilt
+  with carry-save products and kept prefix adders.
 - The coefficient read from `homography_interp` to the register file crosses the die (about -200 ps in r01).
 - The fanout check found 273 flops over 24 leaf pins, led by the coordinate FIFO read pointer (2,819 in r02's
   check, with the scan input pin counted) and the output FIFO read pointer (747).
 - The cell count is about twice the plan. About 17,500 instances of it are dead logic kept by the adder structures
-  and removed at the floorplan. A synthesis with ABC mapping instead of `-noabc`, on later RTL, gave 109,604 cells,
-  so the mapping alone does not explain the size. We keep `-noabc` for timing and record the count as a miss
-  against the estimate.
+  and removed at the floorplan. A trial synthesis with ABC mapping instead of `-noabc`, on later RTL, stayed far
+  above the estimate too (it has no run record), so the mapping alone does not explain the size. We keep `-noabc`
+  for timing and record the count as a miss against the estimate.
 
 The early sign-off run (`signoff run --early`) on the r02 placement passed lock, taps, exceptions, constrained and
 sdc (85,901 timed endpoints, 10 exceptions). The picture below is the r02 placement.

@@ -1,6 +1,6 @@
-======================================
+=========================================
 r05: first clock trees on the r04 netlist
-======================================
+=========================================
 
 r05 took the r04 netlist (RTL `f2e6c5e`, seven threads, same placement figures as r04 to the picosecond) through
 the clock tree stage several times while the tree hooks were written, then through global routing and on to

@@ -1,6 +1,6 @@
-=================================
+======================================
 r06: first full pass on the frozen RTL
-=================================
+======================================
 
 r06 ran the frozen RTL (`60ffb9a`) from synthesis to GDS: synthesis and the first placement at seven threads,
 then floorplan and placement again at 14 threads once the macros were put on the M4 track grid, the clock tree

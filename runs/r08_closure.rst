@@ -96,6 +96,75 @@ and r07 now passes.
 
 The rtl proof gives the same 26 registers as in r06, now of 20,260.
 
+Further reports
+===============
+
+The project's own scripts were also run on the r08 databases. The integration note, the plan and the design
+review quote these lines.
+
+Clock report (`make clock-report`, slow corner, late arrivals of the rising edge) at the tree stage, with
+placement parasitics::
+
+   clk                   sinks      min     mean      max
+   trunk                          130.9
+   insertion             19498    374.1    407.2    463.2
+   skew                            89.1
+
+The same report on the routed database before the ECO, with its extracted parasitics::
+
+   clk trunk: 4 repeaters (wire6538 wire6537 wire6553 wire6552), ending on delaybuf_42_clk clkbuf_0_clk
+   trunk                          109.4
+   tree                  19498    238.7    271.0    316.9
+   insertion             19498    348.0    380.4    426.3
+     macros                 12    355.0    389.6    407.5
+   skew                            78.3
+   hclk                  sinks      min     mean      max
+   trunk                           30.3
+   insertion                97    149.9    153.6    156.6
+   skew                             6.7
+
+The timer's latency report in the same log gives 297.43 ps early and 426.29 ps late for `clk`, against the 348.0 ps
+minimum above. The difference was not looked into.
+
+SLVT share on the final database (`scripts/slvt_share.tcl`)::
+
+   PASS slvt_share 16.99% of 87911 standard cells are SLVT, limit 25%
+
+Scan shift simulation of the r08 database (`scripts/scan_shift.sh`). Chains 1 to 13 read as chain 0::
+
+   Scan flops: 19583, on chains: 19583, sequential cells without scan: 0
+   chain 0 length 1299 inversion 0 clock clk
+   chain 14 length 1300 inversion 0 clock clk
+   chain 15 length 97 inversion 0 clock hclk
+   SCAN SHIFT PASS 16 chains, 1428 shift cycles, 3265 bits checked
+
+The floorplan check with the rail reach rule that r09 added, run on the r08 floorplan database (lines shortened)::
+
+   PASS utilization: (12531 um2 cells + 12594 um2 macros) / 46501 um2 core = 0.540, target 0.54
+   FAIL grid_rail_reach: every point of an M2 rail within 5.4 um of a stack to M5: VDD 1028 rails, 1 beyond,
+        worst 15.61 um, VSS 1026 rails, 328 beyond, worst 25.35 um
+        VDD rail at y 227.070 from x 41.040 to 112.644 is 15.61 um from a stack;
+        VSS rail at y 191.160 from x 150.282 to 184.410 is 25.35 um from a stack
+
+Power of the sign-off run by group, with the activity of the bench run `workload` at the typical corner. The
+memories have abstract views only, so these figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network
+     - 9.6
+   * - registers
+     - 10.2
+   * - other standard cells
+     - 3.0
+   * - macros (Liberty and the configured macro power)
+     - 60.0
+   * - total
+     - 82.8
+
 Not done
 ========
 

@@ -153,7 +153,7 @@ The whole sign-off run (`signoff run ... -j 12 --record`, 21 minutes) ends::
      - pass
      - 2 markers of M6.W.3
    * - die area
-     - 48,409 um2
+     - 48,417 um2
      - 48,523 um2
    * - power, workload
      - 82.8 mW
@@ -188,6 +188,62 @@ Not closed
   and setup 6 to 14 ps worse.
 - Power rose from 82.8 to 91.1 mW, of which the clock network is 17.1 mW. The stronger clock gates and taps were
   not weighed against it.
+
+Further reports
+===============
+
+The project's own scripts were also run on the r09 databases. The integration note, the plan and the design
+review quote these lines.
+
+Clock report at the tree stage, with placement parasitics (`clock_report_4_cts.log`)::
+
+   trunk                          225.3
+   insertion             19510    286.1    317.5    342.0
+   skew                            55.9
+   clk mean path: trunk 214.3 ps (67%), tap 24.4 ps (8%), local 78.8 ps (25%)
+
+`hclk` in the clock report of the routed database::
+
+   hclk                  sinks      min     mean      max
+   trunk                           19.8
+   insertion                91    141.9    146.0    149.0
+   skew                             7.1
+
+Global routing (lines of the congestion report)::
+
+   M4              950726        113084           11.89%             0 /  0 /  0
+   M5             1026144        181120           17.65%             0 /  0 /  0
+   Total          5594718       1043740           18.66%             0 /  0 /  0
+
+Floorplan check of the r09 floorplan (line shortened)::
+
+   PASS grid_rail_reach: every point of an M2 rail within 5.4 um of a stack to M5: VDD 1027 rails, 0 beyond,
+        worst 4.81 um, VSS 1028 rails, 0 beyond, worst 4.62 um
+
+Power of the sign-off run by group, with the activity of the bench run `workload` at the typical corner. The
+memories have abstract views only, so these figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r08 (mW)
+     - r09 (mW)
+   * - clock network
+     - 9.6
+     - 17.1
+   * - registers
+     - 10.2
+     - 10.4
+   * - other standard cells
+     - 3.0
+     - 3.5
+   * - macros (Liberty and the configured macro power)
+     - 60.0
+     - 60.1
+   * - total
+     - 82.8
+     - 91.1
 
 .. image:: images/r09_final.png
    :width: 300
