@@ -3,19 +3,22 @@ Integration notes
 =================
 
 Cherimoya-TVC is delivered as one flat hard macro, `cherimoya_tvc`, for a single instance on the SoC that feeds the
-rear-view display. The outline is 186.584 x 259.490 um and is locked. Signals use M1 to M7 inside the block, and M8
-and M9 carry only the power mesh. The SoC routes nothing across the block.
+rear-view display. The die is 186.57 x 259.47 um, a core of 182.25 x 255.15 um with a margin of 2.16 um, and the
+flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M9 carry only the power mesh. The SoC
+routes nothing across the block.
 
-Each measured figure below names the run that made it. Most come from r08, and r09, which changed the macro
-orientations and the clock distribution, gives its clock, IR and power figures beside them. r09 is not signed off
-either: its open items are in the README and its run record.
+Each measured figure below names the run that made it. r09 is the latest run, and r08 figures stand beside its
+figures where r09 changed the result, or alone where r09 did not report it. Neither run is signed off. Both ran
+before the outline was locked and sized the core from the utilization, so their dies are slightly larger than the
+locked one (48,417 um2 in r08 and 48,523 um2 in r09, against 48,409 um2 for the locked outline in the r09 record).
 
 Pins
 ====
 
 Pins sit on the west, east and south edges, and the north edge has none. Pins on the west and east edges use M4 and
-M6, and pins on the south edge use M5 and M7. Both clock pins are on M5. Positions are in um along the edge from the
-southwest corner, as placed in r08 (final database).
+M6, and pins on the south edge use M5 and M7. Both clock pins are on M5. The regions below are the ranges that the
+pin placement allows on the locked outline, in um along the edge from the southwest corner. The placer puts the pins
+of an interface inside its region, and the LEF of each run gives their exact positions.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +27,27 @@ southwest corner, as placed in r08 (final database).
    * - Edge
      - Interface
      - Pins
-     - Position (um)
+     - Region (um)
      - Neighbour on the SoC
    * - West
      - ROI stream
      - 100
-     - 155.7 to 251.8
+     - 155.7 to 254.3
      - ISP
    * - West
      - tile request and tile stream
      - 165
-     - 77.9 to 150.4
+     - 77.8 to 150.5
      - tile DMA
    * - West
-     - vehicle view, and `rst_n` at 71.2
+     - vehicle view and `rst_n`
      - 65
-     - 13.0 to 72.6
+     - 13.0 to 72.7
      - ISP, reset controller
    * - East
      - composited view
      - 64
-     - 26.0 to 61.1
+     - 25.9 to 181.6
      - display pipe
    * - South
      - `clk`
@@ -54,7 +57,7 @@ southwest corner, as placed in r08 (final database).
    * - South
      - scan ports, `scan_en`, `test_mode`
      - 34
-     - 15.0 to 65.3
+     - 14.9 to 65.3
      - test controller
    * - South
      - `hclk`
@@ -64,7 +67,7 @@ southwest corner, as placed in r08 (final database).
    * - South
      - AHB-Lite with `hresetn`
      - 91
-     - 74.7 to 143.3
+     - 74.6 to 179.1
      - fabric
 
 The pin regions are set as fractions of the edge length, so they stay where they are as long as the outline does.
@@ -73,59 +76,50 @@ Macros
 ======
 
 The nine memories sit inside the outline and do not show in the abstract. They are listed because their
-orientation moves the clock and IR figures. Positions are the lower left corners of the r08 final database in um.
+orientation moves the clock and IR figures. The macro placement script sets their positions from the outline, and
+the orientations of r09 are those of the current script.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Memory
-     - Position, r08
      - Orientation, r08
-     - Orientation, next run
+     - Orientation, r09
    * - `u_pixel.g_bank[0]`
      - tile bank, 256 x 128
-     - (2.16, 22.37)
      - MY
      - MY
    * - `u_pixel.g_bank[1]`
      - tile bank, 256 x 128
-     - (2.16, 110.69)
      - MY
      - R180
    * - `u_pixel.g_bank[2]`
      - tile bank, 256 x 128
-     - (42.88, 22.37)
      - R0
      - R0
    * - `u_pixel.g_bank[3]`
      - tile bank, 256 x 128
-     - (42.88, 110.69)
      - R0
      - MX
    * - `u_coord.u_alpha.u_table`
      - silhouette table, 2048 x 39
-     - (164.08, 22.37)
      - R0
      - MX
    * - `u_tracking.u_template_store`
      - template store, 256 x 256
-     - (114.83, 173.28)
      - R0
      - MX
    * - `u_tracking.u_line_far`
      - line buffer, 128 x 64
-     - (2.16, 223.68)
      - MY
      - MY
    * - `u_tracking.u_line_near`
      - line buffer, 128 x 64
-     - (30.52, 223.68)
      - R0
      - R0
    * - `u_tracking.u_edge_patch`
      - edge patch, 64 x 64
-     - (43.20, 229.30)
      - MY
      - MY
 
@@ -138,7 +132,8 @@ itself, so the SoC needs no relation between them. In scan shift both clocks are
 
 The insertion delay runs from the clock pin to the clock pins of the registers and macros. The figures are late
 arrivals of the rising edge at the slow corner, with the parasitics extracted from the routed database, as the
-project's clock report gives them. The trunk runs from the pin to the root buffers of the tree.
+project's clock report gives them in the run records of r08 and r09. The trunk runs from the pin to the root buffers
+of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +188,8 @@ balanced against the measured figure. The port budgets count from the mean arriv
 mean of the port registers was not reported in r08, only the distance of each register from it.
 
 In r08 the trunk runs from the pin through four repeaters (`wire6538`, `wire6537`, `wire6553`, `wire6552`) to the
-root buffer `clkbuf_0_clk` at (85.5, 130.1) um, near the centre of the core. In r09 a spine of two repeaters runs
-from the pin to a hub near the centre, which drives 7 branch buffers and 52 taps (the plan's clock section).
+tree builder's root buffer `clkbuf_0_clk`. In r09 a spine of two repeaters runs from the pin to a hub near the
+centre, which drives 7 branch buffers and 52 taps (the plan's clock section).
 
 Resets
 ======
@@ -320,7 +315,7 @@ The block's limit is a static drop of 2% of the 0.7 V supply per rail, measured 
 In the SoC this drop adds to the drops of the package, the bumps and the SoC grid, so the SoC budget must keep at
 least this share for the block, and the measured share until the block meets its limit. Power is taken at the
 sustained workload, with the activity of the bench run `workload` and the memories' power as the specification
-fixes it.
+fixes it. The memories have abstract power views only, so the power and the drops below are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -370,12 +365,11 @@ gives how each view is made and checked.
 The timing models are written from the functional constraints without driving cells, so no driver delay is counted
 into their arcs, and they carry the clock latency from the clock pins. Note the following:
 
-- Each output of a model has one clock-to-output table, the late one, which OpenSTA also uses for hold. Output
-  hold at the SoC reads 23 to 154 ps better than flat timing at the slow corner (r08 views), so the models must not
-  be used for output hold. The views check fails on this.
-- The obstructions of the r08 abstract cover y from 0 to 257.411 um, because they are drawn over the occupied area.
-  The top 2.08 um of the outline holds no shape of the block but is not blocked, so the SoC must treat the whole
-  outline as blocked.
+- Each output of a model has one clock-to-output table, the late one, which OpenSTA also uses for hold. In the r09
+  views, output hold reads better than flat timing (slow corner: `out_tdata[59]` 434.98 ps against 403.71 ps) and
+  output setup 6 to 14 ps worse, so the models must not be used for output hold. The views check fails on this.
+- The obstructions of the abstract are drawn over the occupied area, so they need not reach every edge of the
+  outline. The SoC must treat the whole outline as blocked.
 - The models carry no derates on their input arcs. The SoC timing setup must apply its own.
 - In shift mode the SoC timer needs the sequential Liberty without the clock gate's `when` condition, as sign-off
   reads it, or the registers behind clock gates lose their clock.
@@ -384,34 +378,29 @@ into their arcs, and they carry the clock latency from the clock pins. Note the 
 Open items
 ==========
 
+r09 closed three open items of r08: the VDD drop (2.65% to 1.38%), the `clk` insertion (426.3 ps to 317.4 ps) and
+the fanout of the coefficient request registers (69 leaf pins to a largest fanout of 24). These remain.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure (run)
      - Effect on integration
-   * - static IR drop on VDD
-     - 2.65% against 2%, one row segment (r08)
-     - the SoC budget must hold 2.65% for the block on VDD until it is fixed
-   * - clock insertion of `clk`
-     - 426.3 ps against 350 ps, trunk 109.4 ps (r08)
-     - the spine is balanced against the measured figures
-   * - early clock latency
-     - the STA latency report in the same r08 log gives 297.4 ps early and 426.3 ps late for `clk`, against the
-       348.0 ps minimum of the clock report. The difference was not looked into.
-     - hold at the SoC level is judged with the timing models, not with the table above
-   * - clock distribution and macro orientations
-     - redesigned for the next run
-     - every clock, IR and power figure of r08 is replaced
-   * - hand-off views
-     - no typical Liberty model and one SPEF (r08)
-     - typical timing and per-corner extraction of the block wait for the next run
-   * - abstract obstructions
-     - end 2.08 um below the top edge (r08)
-     - the SoC keeps its routing out of the whole outline
-   * - rtl proof
-     - 26 of 20,260 registers differ from the RTL (r08)
-     - none known. The bench passes on both netlists, but the difference was not proved unreachable.
-   * - fanout
-     - 2 flops over 24 leaf pins, `coef_rd_bin[3]` (69) and `coef_rd_en` (28) (r08)
-     - none. Timing passes with them. They need replicas in the RTL.
+   * - DRC
+     - 2 markers of M6.W.3 on a trunk net (r09). The trunk rule now widens M7 only, and no run has used it yet.
+     - the GDS is not clean until the next run
+   * - die area
+     - 48,523 um2 against the goal of 48,417 um2 (r09). A floorplan on the locked outline gave 48,409 um2, and no
+       later stage has run on it.
+     - the SoC plans for the locked outline, 186.57 x 259.47 um
+   * - slew
+     - 5 scan inputs over the 320 ps limit (r09)
+     - none at the ports
+   * - rtl proof on the final netlist
+     - 2,558 registers reported as differing (r09). The proof passes on the synthesized netlist, and equiv proves the
+       final netlist equal to it.
+     - none known
+   * - timing models
+     - output arcs fail the views check at every corner (r09)
+     - the models are not used for output hold
