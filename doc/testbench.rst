@@ -14,12 +14,14 @@ on the RTL, on both netlists and for coverage and mutants. It takes at most 12 r
 related run in the same program as a second part (the `then` entry of a case file). Both resets are asserted between
 the parts, the memories and coefficients keep their contents as the model has them, and the second part's source
 images are stored after the first part's. A part marked `keep_tables` loads no coefficients or silhouette lines and
-works with those of the run before it, which saves about 3,300 `clk` cycles of bus time.
+works with those of the run before it, which saves the bus time of the 144 coefficient writes and of the
+silhouette lines.
 
 Most of the simulated time of a tracking run is bus time, because every AHB transfer crosses into `clk` and back
-(about 20 `clk` cycles). The template store is therefore loaded in a greedy word order in which each next word
-shares the most staging slices with the one before, and only the slices that change are written. A full store then
-takes about 880 writes instead of 1,218 in address order.
+(about 20 `clk` cycles by the wait states of the host interface specification). The template store is therefore
+loaded in a greedy word order in which each next word shares the most staging slices with the one before, and only
+the slices that change are written. In the vectors of `frames` a full store takes 873 writes, where address order
+would take 1,211.
 
 .. list-table::
    :header-rows: 1
@@ -111,20 +113,21 @@ Run times
 
 The sign-off command adds up the wall times of the 12 runs and asks for less than 40 s. Wall time follows the load
 of the machine, so we compare the simulated time of each run, which does not change from one machine to another.
-Three changes shorten the runs without leaving out a case or a check:
+The table gives it for the bench of the r08 and r09 sign-off runs. Three changes between them shorten the runs
+without leaving out a case or a check:
 
 - the greedy template order, in `frames`, `workload`, `peaks` and `tracking`;
-- `tile_miss` frames of 6 lines instead of 8 under the same warps, which cut its tile requests from 222 to 171 and
-  leave the line and branch coverage as it was with 8 lines (4 lines lost a branch of `window_axis`);
-- `keep_tables` in the two new reset parts, which saves about 3 us in each. The parts add 11 us between them.
+- `tile_miss` frames of 6 lines instead of 8 under the same warps, which cut its tile requests from 222 to 171, with
+  the coverage check passing in both runs;
+- `keep_tables` in the two new reset parts, `reset_random` and `reset_transfer`, which add 11 us between them.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Run
-     - Simulated before (us)
-     - Simulated after (us)
+     - Simulated, r08 (us)
+     - Simulated, r09 (us)
    * - `frames`
      - 45
      - 39
@@ -165,15 +168,15 @@ Three changes shorten the runs without leaving out a case or a check:
      - 442
      - 405
 
-With three runs in parallel on a shared machine (load average about 7), the 12 runs took 48.0 s and 47.5 s in all
-before these changes, and 39.0 s and 44.1 s after them, so the 40 s limit is met only on a quiet machine. What
-remains is mostly bus time, about 17,000 `clk` cycles of setup in each of the four tracking runs and 483 resets of
-the `reset_bridge` sweep, and the 43,520 tile beats of `tile_miss`.
+The sign-off command timed the 12 runs at 36.2 s in r08 and 37.4 s in r09. The shorter runs of r09 took longer
+because wall time follows the load of the machine, so the margin to 40 s is small. What remains is mostly bus
+time, in the setup of the four tracking runs and the 483 resets of the `reset_bridge` sweep, and the 43,520 tile
+beats of `tile_miss` (r09).
 
 Mutants
 =======
 
-The sign-off mutants check leaves two survivors, and neither can change an output at any port:
+The sign-off mutants check of r09 leaves two survivors, and neither can change an output at any port:
 
 - `coord_pop` stuck at 1 in the tile-bank read enable of `veh_ingest` adds reads in cycles where the head of the
   coordinate FIFO has a nonzero alpha but is not admitted. The bank address is registered in every cycle and the
