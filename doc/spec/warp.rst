@@ -83,8 +83,8 @@ Example: a horizontal scale of 0.75, a vertical scale of 1.25, an offset of
 written as h00 = ``0x00C00000``, h01 = ``0x00000000``, h02 = ``0x00640000``,
 h10 = ``0x00000000``, h11 = ``0x01400000``, h12 = ``0x00250000``,
 h20 = ``0x00346DC6``, h21 = ``0xFF8B7DD7``, h22 = ``0x01000000``. Output pixel
-(512, 17) then maps to (121034, 14567) in Q12.8, against 121034.15 for the
-exact value.
+(512, 17) then maps to (121034, 14567) in Q12.8 in the reference model, against
+121034.15 for the exact value.
 
 Matrix interpolation
 --------------------
@@ -379,9 +379,10 @@ beat meets the limit when the blanking is at least
    B = 59 + n (256 + L) cycles,
 
 where n (1 to 4) is the number of tiles that the first entry reads. With n = 4
-and L = 20 this is 1163 cycles, which the bench confirms to the cycle (the
-``tracking`` run). Later beats of the frame that read a tile not yet filled in
-this frame wait for its fill, as any miss does.
+and L = 20 this is 1163 cycles. The ``tracking`` run sends four vehicle frames
+at this blanking with a DMA latency of 20 cycles and checks the latency limit on
+every beat, the first included. Later beats of the frame that read a tile not
+yet filled in this frame wait for its fill, as any miss does.
 
 Reset
 ~~~~~
@@ -397,31 +398,15 @@ shares ``rst_n``, starts from the same point.
 Size and timing
 ---------------
 
-The quick unit synthesis (ASAP7 LVT, SS corner, 889 ps, 27 ps uncertainty, 5%
-derate, no wires) gives these results for ``coord_path`` with the 16-word FIFO.
-Its repair step inserts no buffers before placement.
-
-====================================== ===========
-result                                 value
-====================================== ===========
-cells after mapping                    23,000
-flops                                  5,500
-clock gates                            52
-worst setup slack (before repair)      +75 ps
-largest fanout of a flop               23 leaf pins
-====================================== ===========
-
-The 16-word storage is 1,584 flops, and the 48-bit sums, the shifters and the
-multiplier tree of the exact points take most of the rest. We aim for +100 ps
-in this check because placement adds wires, so 25 ps are still missing. The
-worst paths now run from the frame latch decode through the flush, whose nets
-are not buffered in this check, into the issue logic of the linear steps. The next endpoints (entry index, silhouette table address) are on
-the same paths, within 15 ps.
+The unit is timed only as part of the block. At placement in r04 its point
+queue read selects were the only failing paths of the block (-7.6 ps with ideal
+clocks), and the block has met setup at the slow corner since r08 (+12.3 ps in
+r09). The 16-word storage is 1,584 flops, and the 48-bit sums, the shifters and
+the multiplier tree of the exact points take most of the rest of the unit.
 
 Wide adders are parallel-prefix adders, and the internal wires of the adders
 and multiplier trees are kept through synthesis. Without that the logic
-optimiser rebuilds them as ripple-carry chains, which miss the clock period
-by about 400 ps.
+optimiser rebuilds them as ripple-carry chains, which miss the clock period.
 
 Wide registers with a load strobe (point queue, windows, reciprocals, error
 term, accumulators, line bases, step, delta and held endpoint registers,
@@ -484,8 +469,8 @@ used.
 
 The exact point product is built from four 12 x 12 trees whose twelve output
 rows are merged to three before the product register. This adds two carry-save
-levels to that stage. In the quick check no flop drives more than 23 leaf pins
-(degenerate flags 23, multiplier operand copies at most 21).
+levels to that stage. The fanout check of r09 after placement reads a largest
+fanout of 24 over the block.
 
 Verification
 ------------
@@ -497,11 +482,24 @@ self-test compares the reciprocal with 2^47 / d for 20,000 divisors, the
 exact points with rational arithmetic, and fixed values of the interpolation,
 the clamp, the ramp and the marks.
 
-The unit testbench drives ``coord_path`` from a command list. It answers the
-coefficient reads two cycles after ``coef_rd_en``, writes the silhouette table
-through the write port, pulses ``pass_done``, ``frame_end_admitted``,
-``frame_restart`` and ``rst_n``, pops at full rate and with random gaps, and
-compares every popped entry and the push tap with the model. It checks
-``angle_used``, ``ev_angle_stale``, ``sil_copy_live``, ``sil_wr_error``, the
-first-entry latency against the 64-cycle blanking and zero stall cycles at full
-rate for widths 210, 640 and 4096.
+The coordinate path has no testbench of its own. The top-level testbench
+(Testbench document) compares every output beat and every tile request of the
+block with the model, so every composited frame checks the FIFO entries through
+their pixels. These runs aim at the coordinate path:
+
+- ``exact_points``, part of ``frames``: every exact point on a rounding tie of
+  its quotient, with negative numerators;
+- ``source_edge``, part of ``geometry``: the clamp at every edge of the source;
+- ``geometry``: a line too many and a line too few (the next ``veh_tuser``
+  then restarts a frame), early and late ``tlast``, a height written in
+  mid-frame, geometry out of range, and lines narrower than 8 pixels;
+- ``tracking``: the minimum blanking above, and a late pass whose angle is used
+  one frame later, with ``ev_angle_stale``;
+- ``silhouette``: a refused write into the live copy, and a copy switch written
+  in the last line of a frame;
+- ``peaks``: angles in bins 0 and 15, which interpolate at both ends of the
+  coefficient table.
+
+``workload`` measures the sustained rate at 128 pixels a line, 2 pixels a cycle
+in the r09 sign-off figures. No run drives a frame wider than 256 pixels, so the
+rate at larger widths rests on the analysis above.
