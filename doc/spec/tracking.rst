@@ -115,14 +115,15 @@ A beat b of line y computes the centres of row y-1, at columns 4b-1 to 4b+2. So
 column N-1 and row N-1 are never computed, which matches the border rule and
 removes any flush at the end of a line or frame.
 
-The luma weights are split into ten shifted terms and one constant, which
-stage 1 reduces to a carry-save pair and stage 2 adds. A negative gradient leaves stage 5 as its
-ones' complement and a sign bit. The edge test |Gx| + |Gy| > threshold is then
-the carry out of |Gx| + |Gy| + ~threshold on a parallel-prefix tree, with the
-two missing 1s as carry inputs, so stage 6 has no negation and no separate
-compare. The bin position of each centre and the row write condition depend
-only on the beat position, so they are registered in stage 5 and the pooling
-register sees no shifter.
+The luma weights are split into ten shifted terms and one constant, which stage
+1 reduces to a carry-save pair and stage 2 adds. A negative gradient leaves
+stage 5 as its ones' complement and a sign bit. The edge test :math:`|G_x| +
+|G_y|` > threshold is then the carry out of :math:`|G_x| + |G_y| +
+\overline{threshold}` on a parallel-prefix tree, with the two missing 1s as
+carry inputs, so stage 6 has no negation and no separate compare. The bin
+position of each centre and the row write condition depend only on the beat
+position, so they are registered in stage 5 and the pooling register sees no
+shifter.
 
 A line buffer word holds eight luma pixels (pixel p at bits [8p+7:8p], word a
 covers columns 8a to 8a+7). Both buffers are read at word b/2 on every beat.
@@ -334,25 +335,12 @@ best bin, neighbours, divider registers         bin search, neighbour fetch, div
 Size and timing
 ---------------
 
-We synthesized ``tracking`` with the unit timing check (Yosys to ASAP7 LVT,
-OpenSTA at 889 ps and the SS corner with 27 ps uncertainty and 5% derate, no
-wires). The macros have only a typical-corner view, so the figures that
-involve them are estimates.
-
-============== ======= ================
-OFFSET_RANGE   cells   worst slack (ps)
-============== ======= ================
-2              18,334  +227
-4              25,298  +194
-6              32,124  +173
-============== ======= ================
-
-Placement adds about 150 ps of wire delay to the long paths of the full
-design, so we keep the unit check at +180 ps or better at the R used at the
-top level (R = 2). Each step of R adds about 3,400 cells, nearly all in the
-AND-popcount array and the accumulators. The worst paths are the popcount of
-the matcher's count stage and the vertical gradient of the tracker. The pass
-stays at 256 cycles for every ``OFFSET_RANGE``.
+The unit is timed only as part of the block, at R = 2. At placement the tracker
+had 17 failing endpoints in r02 and the subsystem none in r03 and r04, and the
+block has met setup at the slow corner since r08 (+12.3 ps in r09). The macros
+have only a typical-corner view, so every path into or out of them is an
+estimate. Each step of R adds 8 AND-popcounts and 32 score accumulators, and
+the pass stays at 256 cycles for every ``OFFSET_RANGE``.
 
 Reference model
 ---------------
