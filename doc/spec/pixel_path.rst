@@ -48,7 +48,8 @@ Edges are counted from the `clk` edge that accepts a vehicle beat at the port (e
      - output port register loaded, `out_tvalid` asserted
 
 The latency is therefore 12 edges with tiles resident, the coordinate entry already processed by the cache and no
-stall, against the specification's limit of 14. A beat that waits at admission adds its waiting cycles.
+stall, against the specification's limit of 14. The `workload` run measures 12 cycles (r09 sign-off figures). A beat
+that waits at admission adds its waiting cycles.
 
 Admission and credits
 ---------------------
@@ -199,13 +200,13 @@ Error and flush handling:
 Window and supported warp range
 -------------------------------
 
-The integer parts of the entry are x_k = u_k >> 8 and y_k = v_k >> 8 (k = 0, 1). The window origin is
-(min(x_0, x_1), min(y_0, y_1)), its quad (qx, qy) is the origin halved, and one read of each bank gives the quads
-(qx, qy) to (qx + 1, qy + 1), a 4 x 4 pixel window. The taps of pixel k are the pixels (cx, cy), (cx + 1, cy),
-(cx, cy + 1) and (cx + 1, cy + 1) with cx = 2 qx + min(x_k - 2 qx, 2) and cy = 2 qy + min(y_k - 2 qy, 2). The
-supported warp range is |x_1 - x_0| <= 1 and |y_1 - y_0| <= 1, which holds whenever the two pixels of a beat differ
-by less than one source pixel in u and in v. In that range the taps are the exact 2 x 2 neighbours. Outside it the
-far pixel's taps are clamped to the window as the formula says, and the model gives the same result. A window that
+The integer parts of the entry are x_k = u_k >> 8 and y_k = v_k >> 8 (k = 0, 1). The window origin is (min(x_0,
+x_1), min(y_0, y_1)), its quad (qx, qy) is the origin halved, and one read of each bank gives the quads (qx, qy) to
+(qx + 1, qy + 1), a 4 x 4 pixel window. The taps of pixel k are the pixels (cx, cy), (cx + 1, cy), (cx, cy + 1) and
+(cx + 1, cy + 1) with cx = 2 qx + min(x_k - 2 qx, 2) and cy = 2 qy + min(y_k - 2 qy, 2). The supported warp range is
+:math:`|x_1 - x_0| \le 1` and :math:`|y_1 - y_0| \le 1`, which holds whenever the two pixels of a beat differ by
+less than one source pixel in u and in v. In that range the taps are the exact 2 x 2 neighbours. Outside it the far
+pixel's taps are clamped to the window as the formula says, and the model gives the same result. A window that
 reaches past the right or bottom tile of the source image reads unspecified data for the taps there, which only
 happens outside the supported range.
 
@@ -242,10 +243,10 @@ Fanout
 ------
 
 No register in the path from the coordinate head to the output may drive more than 24 leaf pins after placement,
-counted through buffers and inverters. The scan input of the next flop in the chain is one of them, so the functional
-load of a flop must stay at 23 pins or fewer. Where it would not, the register is replicated in the RTL. The `keep` attribute sits on the `always_ff`
-block of each copy, because on the register declaration alone it does not stop synthesis from merging copies that
-share their input.
+counted through buffers and inverters. The scan input of the next flop in the chain is one of them, so the
+functional load of a flop must stay at 23 pins or fewer. Where it would not, the register is replicated in the RTL.
+The `keep` attribute sits on the `always_ff` block of each copy, because on the register declaration alone it does
+not stop synthesis from merging copies that share their input.
 
 .. list-table::
    :header-rows: 1
@@ -302,11 +303,8 @@ share their input.
      - 9 (four in the cache, five for the rest)
      - at most 24
 
-The Yosys netlist of the unit (before placement) has 5,156 flops. Four of them drive 24 leaf pins (tile row and
-column of the lookahead stage, FIFO write valid copy 1 and local reset copy 3), and the last two load only output
-FIFO logic. The coordinate head input drives at most 6 leaf pins per bit in the
-unit. These figures must be confirmed by the post-placement fanout
-report.
+The fanout check after placement reads a largest fanout of 24 on the warp and blend path in r06 and r09. In r08
+the coefficient request registers of the coordinate path reached 69, and r09 replicates them.
 
 Reset
 -----
@@ -321,8 +319,8 @@ Rate and tile traffic
 ---------------------
 
 With tiles resident the path sustains one beat (two pixels) a cycle. A miss costs the fill of the tile, 256 cycles
-at one beat a cycle, plus about five cycles to stop admission, pass the tile input register and resume, because the request is sent ahead but the
-tile is only written once its entry reaches the head.
+at one beat a cycle, plus about five cycles to stop admission, pass the tile input register and resume, because the
+request is sent ahead but the tile is only written once its entry reaches the head.
 
 For the reference warp we take a 1:1 horizontal walk over a 1024-pixel line (512 beats), with the source line
 starting at v = 2.5, so that one line in eight also needs the tile row below. Each line reads 8 tile columns, and
@@ -337,31 +335,13 @@ with four slots every tile is fetched again on every output line of its tile row
      - 72 (9 a line on average)
    * - tile beats per output beat
      - 4.5 (72 bytes of source per output beat)
-   * - sustained rate, tile stream at one beat a cycle, `out_tready` high
-     - 0.37 pixels a cycle (8192 pixels in 22,339 cycles)
+   * - sustained rate, tile stream at one beat a cycle, `out_tready` high (estimate)
+     - about 0.36 pixels a cycle (8192 pixels in 4096 + 72 x 261 = 22,888 cycles)
    * - rate with tiles resident
      - 2 pixels a cycle
 
-A 1920 x 1080 stream at 60 frames a second needs about 0.11 pixels a cycle at 1.125 GHz, so the reference warp keeps
-a margin of about three. Warps that walk tiles faster (strong rotation, minification towards the supported limit)
-fall below this figure.
-
-Cell estimate
--------------
-
-Synthesis of the unit with Yosys to ASAP7 LVT gives the figures below. The arithmetic of the bilinear filter and
-blend, the 512-bit window with its reorder and the output FIFO dominate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Count
-   * - standard cells
-     - 24,234
-   * - flops
-     - 5,041
-   * - clock gates
-     - 43
-   * - tile bank macros
-     - 4
+The rate is an estimate from the miss cost above, with no overlap of fills and admitted beats. A 1920 x 1080
+stream at 60 frames a second needs about 0.11 pixels a cycle at 1.125 GHz, so the reference warp keeps a margin of
+about three. Warps that walk tiles faster (strong rotation, minification towards the supported limit) fall below
+this figure. The warps of the `tile_miss` run, with DMA latency and gaps, ran at 0.057 pixels a cycle in the r09
+sign-off bench.
