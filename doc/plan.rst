@@ -5,8 +5,8 @@ Cherimoya-TVC design plan
 Cherimoya-TVC is the transparent-trailer view compositor of the towing-vehicle camera SoC. It measures the trailer
 angle from a small region of interest (ROI) of the rear camera and composites a warped view from the trailer camera
 into the vehicle view through the trailer silhouette, so the driver sees through the trailer on the rear-view
-display. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 with a core clock of 1.125 GHz (889 ps) and about
-50,000 standard cells plus nine SRAM macros.
+display. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 with a core clock of 1.125 GHz (889 ps) and nine SRAM
+macros. The plan estimated about 50,000 standard cells, and the block synthesizes to 122,109 (run r09).
 
 This document is the specification. The behaviour of each subsystem is given in its own section below, the ports
 and registers in the interface document, and the review findings in the design review table.
@@ -44,7 +44,7 @@ Units
    * - Unit
      - Clock
      - Job
-     - Planned cells
+     - Planned cells (estimate)
    * - `ahb_slave`
      - `hclk`
      - AHB-Lite protocol, decode, wait states, error response
@@ -219,10 +219,11 @@ At the planned 7,300 um2 of standard cells this is 36,900 um2, about 162 um wide
 fits the 166.6 um silhouette table upright and gives the west edge room for its 329 pins. The outline is fixed at
 RTL freeze and then locked as width and height. The measured figures are in the run records.
 
-At RTL freeze (`60ffb9a`, run r06) the synthesised netlist has 12,533 um2 of standard cells, and the core is
-182.25 x 255.15 um (die 186.59 x 259.50 um) at 54.0%. This is the outline to lock. The fixes of the second plan
-review (RTL `b61a8ad`, run r08) give 12,531 um2 and the same outline. Until the lock holds it, the flow
-derives it from the utilization, and `CORE_WIDTH` and `CORE_HEIGHT` give it directly once it is locked.
+At RTL freeze (`60ffb9a`, run r06) the core is 182.25 x 255.15 um at 54.0%, and this is the outline we lock. The
+fixes of the second plan review (RTL `b61a8ad`, run r08) gave the same outline from 12,531 um2 of standard cells.
+r09 sized its core from a synthesized area that its replicas had grown, and the outline grew by 0.2 um in each
+direction. `CORE_WIDTH` and `CORE_HEIGHT` now give the locked core directly, with a die of 186.57 x 259.47 um
+(48,409 um2 on a floorplan, run r09).
 
 Regions
 -------
@@ -341,8 +342,9 @@ Candidates
 ----------
 
 Each candidate was built on the r08 placement and judged by the clock report at the tree stage (slow corner, late
-arrivals, clock wires estimated on single-width M5 and M6). The estimate overstates the double-width trunk, and
-r08 read 37 ps less routed than at this stage.
+arrivals, clock wires estimated on single-width M5 and M6). The first row is the tree stage of r08 itself (run r08).
+The other rows are trial builds made for this plan, which have no run record, so they are estimates from the plan.
+The estimate overstates the double-width trunk, and r08 read 37 ps less routed than at this stage.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +390,12 @@ r08 read 37 ps less routed than at this stage.
      - 361
      - 59
 
-With the macros oriented as above, the placement changed and the same structure read 284, 334, 378 and 94 ps, with
-the taps far from their quadrant's branch buffer 35 ps late. Eight branch buffers in place of four (the built
-structure) read 285, 321, 346 and 61 ps on that placement.
-
-In the built structure the mean path is 217 ps of trunk (68%), 25 ps of tap and 80 ps of local levels at this
-estimate, so the trunk is where the estimate and the budget differ most. The routed figures are in the run records.
+With the macros oriented as above, the placement changed and a trial of the same structure read 284, 334, 378 and
+94 ps (an estimate from the plan), with the taps far from their quadrant's branch buffer 35 ps late. The built
+structure therefore has eight branch buffers in place of four. In r09 it read 286, 318, 342 and 56 ps at the tree
+stage and 261, 294, 317 and 56 ps routed. Its mean path is 214 ps of trunk (67%), 24 ps of tap and 79 ps of local
+levels at the tree stage, and 191 ps (65%), 24 ps and 80 ps routed, so the trunk is where the stages differ most
+(run r09).
 
 Power grid and IR drop
 ======================
@@ -429,12 +431,12 @@ As built in r08, M7 straps of 0.544 um stand every 5.4 um per rail pair, and M8 
 with narrower straps (3.67% in r06, 2.18% in r07) and passes with these (1.93%).
 
 VDD dropped 2.65% in r08 (18.5 mV at wire6559), at two clock trunk buffers in the top row below the edge patch's
-halo. Their rail, at y 227.07 um, runs from the near line buffer's halo (x 41.04 um) to the template store's. The two
-VDD straps on M5 that cross it below the edge patch (x 45.85 and 51.25 um) were cut by the macro grid's halo and
-ended 7 nm short of the enclosure that the rail's via stacks need, so pdngen removed both stacks (PDN-0195). The
-nearest stack left on the rail was 15.6 um from its west end. On VSS, the straps over the silhouette table started
-just above the first rail past its halo (y 191.16 um), which reached stacks at its west end only, 25.4 um from its
-east end. VSS still passed in r08 (1.93%, worst beside the far line buffer).
+halo. Their rail, at y 227.07 um, runs from the near line buffer's halo (x 41.04 um) to the template store's. The
+VDD straps on M5 that cross it below the edge patch were cut by the macro grid's halo and ended short of the
+enclosure that the rail's via stacks need, so pdngen removed those stacks (PDN-0195). The nearest stack left on the
+rail was 15.6 um away. On VSS, the straps over the silhouette table started just above the first rail past its halo
+(y 191.16 um), which then lay 25.4 um from a stack. VSS still passed in r08 (1.93%). The rail figures are those of
+the floorplan check on the r08 floorplan (run r08).
 
 The macro grid now claims the macro outline only, so the core straps run through the halo up to the macro edge.
 Every M2 rail must have each of its points within one core strap pitch (5.4 um) of a via stack to M5, and the
@@ -449,54 +451,63 @@ floorplan check holds every rail to that:
    * - r08 floorplan
      - 1 VDD, 328 VSS
      - 15.61 um (VDD), 25.35 um (VSS)
-   * - Macro grid without halo, r08 synthesis
+   * - r09 floorplan, macro grid without halo
      - none
      - 4.81 um (VDD), 4.62 um (VSS)
 
-With the grid rebuilt this way on the routed r08 database, the sign-off drop check gives 1.37% on VDD (9.6 mV, now
-over the edge patch) and 1.93% on VSS. Its wires were not routed again around the new straps, nor checked for DRC
-or LVS, so the next full run gives the figure of record.
+r09, the first full run with this grid, gives 1.38% on VDD and 1.95% on VSS, both estimates for the reason given
+below.
 
 The drop analysis takes each macro's Liberty power and adds the specification's figure for it. The Liberty views
 of the fakeram and fakeregfile macros charge 3.0 mW of internal power for each clock pin at 1.125 GHz, and the
 register files have two clock pins. So the macros count 60.0 mW instead of the 22.5 mW of the estimate, while the
 standard cells draw 22.7 mW against 25 mW, and the workload draws 82.8 mW where 48 mW was planned. The clock
-network (tree buffers and clock gates) takes 42% of the standard-cell power. All figures come from the sign-off
-power report of r08:
+network (tree buffers and clock gates) takes 42% of the standard-cell power. In r09 the clock distribution of this
+plan raised the clock network to 17.1 mW. The figures come from the sign-off power reports of r08 and r09 (their
+run records), and they are estimates, because the memories have abstract power views:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - r08 workload
+     - r09 workload
    * - Clock network
      - 9.6 mW
+     - 17.1 mW
    * - Registers
      - 10.2 mW
+     - 10.4 mW
    * - Other standard cells
      - 3.0 mW
+     - 3.5 mW
    * - Macros, Liberty
      - 37.5 mW
+     - 37.6 mW
    * - Macros, specification
+     - 22.5 mW
      - 22.5 mW
    * - Total
      - 82.8 mW
+     - 91.1 mW
 
 Vt use
 ======
 
-Flops use LVT, logic RVT where slack allows, and SLVT goes to the clock tree buffers (about 700 cells) and to paths
-that need it. SLVT cells are at most 25% of all cells.
+Flops use LVT, logic RVT where slack allows, and SLVT goes to the clock tree buffers (about 700 cells in the plan)
+and to paths that need it. SLVT cells are at most 25% of all cells, and r09 has 21.1%.
 
 Size
 ====
 
-The matcher's offset window sets the size. Each step of `OFFSET_RANGE` moves the tracking subsystem by about 3,600
-cells in the unit synthesis (2,800 were planned) and leaves the pass at 256 cycles. The architects accept 2 to 6.
+The matcher's offset window sets the size. Each step of `OFFSET_RANGE` adds 8 AND-popcounts and 32 score
+accumulators (about 2,800 cells in the plan's estimate) and leaves the pass at 256 cycles. The architects accept 2
+to 6.
 
-The first syntheses put every subsystem well above its estimate, so the block is above 50,000 cells at every
-allowed value. We therefore set `OFFSET_RANGE` = 2, the value nearest 50,000 cells, and the matcher scores offsets
-from -2 to +2 (20 AND-popcounts, 80 score accumulators). The counts behind this choice are in the run records.
+The first syntheses put the block far above its estimate (119,727 cells in r01 at `OFFSET_RANGE` = 4), so it is
+above 50,000 cells at every allowed value. We therefore set `OFFSET_RANGE` = 2, the value nearest 50,000 cells, and
+the matcher scores offsets from -2 to +2 (20 AND-popcounts, 80 score accumulators). With it the block synthesized to
+120,924 cells in r03.
 
 Tracking
 ========
