@@ -7,7 +7,8 @@ fault across the whole design: ordinary operation, limits and mode changes, and 
 failing case, its severity, the fix that went into the plan (or the reason for none), the bench run or flow run that
 covers it, and the run that first carried the fix with the place where it went. A fix of the plan that was in the
 RTL from the start is given as r01, the first run of the integrated RTL. A later change to the architecture gets a
-row here too.
+row here too. The figures of a failing case are estimates from the plan as it stood at the review, unless the case
+names the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +107,10 @@ row here too.
      - high
      - Each bump is modelled as a 16 um pad on the M9 straps with a 50 um pitch per rail, and M8 and M9 are
        widened over the banks.
-     - sign-off IR check with these sources: r08 passes VSS (1.93%) with the mesh widened over the whole core, VDD
-       open at one row segment (2.65%)
+     - sign-off IR check with these sources: r08 passes VSS (1.93%) and misses VDD at one row segment (2.65%),
+       r09 passes both (1.38% and 1.95%, estimates with the memories' abstract power)
      - r06, bump model in the sign-off power sources. r07 and r08 widen the mesh (`flow/pdn.tcl`), and r08
-       writes the bump table from its own floorplan. VDD open.
+       writes the bump table from its own floorplan. r09 closes VDD with the grid rule of DR-23.
    * - DR-12
      - Clock to Q at fanout 36, AND, a five-level 4:2 reduction and a 13-bit accumulate total about 925 ps with
        derate in LVT.
@@ -123,17 +124,19 @@ row here too.
      - medium
      - Replicated registers kept through synthesis in the RTL, at most 24 leaf pins each, included in the cell
        estimate.
-     - post-placement fanout report: none over 24 in r06, 2 in r08 (coefficient port request registers), open
+     - post-placement fanout report: none over 24 in r06, 2 in r08 (coefficient port request registers), largest
+       24 in r09
      - r02 keeps the replicas through synthesis (`flow/synth_keep.tcl`). r03, r04 and r06 add replicas in
-       the RTL. Open after r08.
+       the RTL, and r09 replicates the coefficient request (RTL `2e39b83`).
    * - DR-14
      - Trunk of about 165 um (55 ps) plus about 300 ps for a 52,000-cell LVT tree gives about 355 ps against 350.
      - medium
      - SLVT clock buffers (about 700 cells, inside the SLVT cap), clock wire RC estimated on M5 and M6, separate
        trunk and tree budgets.
-     - insertion and skew report at the slow corner: r08 routed 426.3 ps insertion (open), 78.3 ps skew
+     - insertion and skew report at the slow corner: r08 routed 426.3 ps insertion (over the limit), 78.3 ps skew,
+       r09 routed 317.4 ps and 56.4 ps
      - r05, first trees (`flow/clock_tree.tcl`). r08 moves late port registers up their branch
-       (`flow/port_registers.tcl`). Open after r08, see DR-20 to DR-23.
+       (`flow/port_registers.tcl`). r09 meets the limit with the structure of DR-20.
    * - DR-15
      - Read as width to height, 162 x 227 um is 0.71:1, and the silhouette table would fit lying down.
      - medium
@@ -201,7 +204,8 @@ bench part and run on the design as it stood (RTL `60ffb9a`) before any change.
 Clock distribution after r08
 ----------------------------
 
-The clock and IR reports of r08 raised four more cases. They are open, and the next run acts on them.
+The clock and IR reports of r08 raised four more cases, and r09 acts on them. The r08 figures below are in the r08
+run record.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +242,7 @@ The clock and IR reports of r08 raised four more cases. They are open, and the n
        to be moved up their branch or given a buffer after the tree (25 of 661 late by up to 89.2 ps in r07, 23
        buffers in r08).
      - high
-     - Not built as own groups. With the structure of DR-20 every region lands within 56 ps at the tree stage, and
+     - Not built as own groups. With the structure of DR-20 every sink lands within 56 ps at the tree stage, and
        the 662 port registers land within 22.4 ps of their mean without any move or buffer (r09), so the pass after
        the tree stays only as a guard. Gated port registers are never moved by it.
      - port register rule of the sign-off clocks check (44 ps from the mean)
