@@ -164,6 +164,12 @@ The whole sign-off run (`signoff run ... -j 12 --record`, 21 minutes) ends::
 
 The flow's per-corner timing of the final database (`make final-timing`) equals sign-off's in both modes at all
 three corners: func setup +12.34 ps at slow, hold +1.71 ps at fast, shift setup +554.09 ps at slow.
+The worst hold path ends on a data input of the silhouette table, whose timing view is typical only, so the hold
+figure is an estimate. The worst setup path starts at a port. From the sign-off slack report::
+
+   setup/func/SS 0.012336 ns (at least 0), out_tready to u_pixel.u_out_stage.out_tdata[50]$_DFFE_PP_/D
+   hold/func/FF 0.001706 ns (at least 0), u_host.u_reg_file.silhouette_low[2]$_DFF_P_/QN to
+        u_coord.u_alpha.u_table.u_macro/wd_in[2]
 
 Scan shift through all 16 chains (3,259 bits), four-state, the floorplan check and the SLVT share pass.
 

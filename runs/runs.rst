@@ -7,6 +7,10 @@ constraints and the parasitics of the last stage reached: placement estimates wi
 route estimates with the built tree in r05, and the sign-off run's own extraction from r06. Hold is at the fast corner, before any hold repair up to r04 and
 after the flow's repair from r05. Area is the standard-cell and macro area after the last stage reached.
 
+The memories have abstract views with typical timing only. Power and IR drop therefore are estimates in every run,
+and so is a timing figure on a path into or out of a memory. Of the figures below, r09's hold figure is such a path
+(its worst hold endpoint is a data input of the silhouette table).
+
 .. list-table::
    :header-rows: 1
 
@@ -115,7 +119,7 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
      - 122,109
      - +12.3
      - 0.0
-     - +1.7 (FF)
+     - +1.7 (FF), estimate
      - 0
      - 2 (M6.W.3)
      - 27,851
