@@ -246,9 +246,9 @@ The bench does not check the following, and no other bench does:
 - the clamp of bin 15 on the coefficient port. `peaks` composites a frame at bin 15, but its fraction is then 0, so
   the upper word never reaches the output.
 
-The two clocks keep one phase relation in the bench (`hclk` starts 0.313 ns after `clk`), and only the 125 ps steps
-of `reset_bridge` move an event across both periods. Simulation has no metastability, so the upper wait-state
-counts rest on the analysis above alone. The sign-off mutants check runs the same bench against altered copies of
+The two clocks keep one phase relation in the bench (`hclk` starts 0.313 ns after `clk`). Only the reset edges are
+placed at varying offsets, in 125 ps steps in `reset_bridge`. Simulation has no metastability, so the upper
+wait-state counts rest on the analysis above alone. The sign-off mutants check runs the same bench against altered copies of
 the block, as the Testbench document describes.
 
 Timing
