@@ -170,6 +170,38 @@ foreach iterm [$clk_net getITerms] {
 set group_limit 96
 set group_master BUFx4_ASAP7_75t_SL
 
+# A register alone in its region sat one buffer below the tap with no level under it, ahead of every other sink
+# (r10 and r11: 235 ps against 255 ps at the next sink, skew 89.4 ps routed). Regions with fewer ungated
+# registers than the smallest group that arrived with the rest (5 in r11) hand them to the region of the nearest
+# ungated register elsewhere.
+set group_minimum 5
+set small_regions [dict keys [dict filter $registers script {region items} {
+  expr {[llength $items] < $group_minimum}
+}]]
+foreach region $small_regions {
+  foreach item [dict get $registers $region] {
+    set nearest ""
+    dict for {other others} $registers {
+      if {$other in $small_regions} {
+        continue
+      }
+      foreach candidate $others {
+        set distance [expr {abs([lindex $candidate 1] - [lindex $item 1]) + abs([lindex $candidate 2] - [lindex $item 2])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $distance
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "no region takes the ungated register [[[lindex $item 0] getInst] getName]"
+    }
+    dict lappend registers $nearest $item
+    puts "Ungated register [[[lindex $item 0] getInst] getName] moved from region $region to $nearest"
+  }
+  dict unset registers $region
+}
+
 proc split_group {items} {
   if {[llength $items] <= $::group_limit} {
     return [list $items]

@@ -77,6 +77,81 @@ if {[llength $left]} {
   report_check_types -max_slew -violators
 }
 
+# SETUP BY VT SWAPS
+# A setup miss left after routing is cleared the same way: cells on the failing paths go to their SLVT twins, so
+# every footprint and wire stays. This session holds the slow corner only, and SLVT is faster at the fast corner
+# too, so a cell whose hold slack here is under 50 ps is left alone, and the SLVT share stays under 24%.
+set setup_target 3
+set hold_floor 50
+set slvt_ceiling 0.24
+
+proc slvt_share {} {
+  set all 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr all
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / $all}]
+}
+
+set setup_swapped {}
+for {set round 0} {$round < 6} {incr round} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Setup round %d: worst slack %.2f ps" $round $worst]
+  if {$worst >= $setup_target} {
+    break
+  }
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $setup_target] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![sta::Pin_is_driver $pin]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      if {[get_property $pin slack_min] < $hold_floor} {
+        continue
+      }
+      set faster_master [[ord::get_db] findMaster $faster]
+      if {$faster_master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster_master
+      lappend setup_swapped "[$inst getName] $master -> $faster"
+      incr changed
+    }
+  }
+  if {!$changed || [slvt_share] > $slvt_ceiling} {
+    break
+  }
+  # A swapped cell's pins lose their annotated parasitics in this session, which read 385 ps of false setup miss
+  # on r11, so the SPEF is read again before the next round.
+  read_spef -corner $timing_corner $timing_spef
+}
+puts "Cells swapped for setup: [llength $setup_swapped], SLVT share [format %.2f%% [expr {100 * [slvt_share]}]]"
+foreach line $setup_swapped {
+  puts "  $line"
+}
+
 # FINAL VIEWS OF THE DATABASE
 # The GDS is streamed from the DEF, so the DEF and the netlist are written again as the final report writes them.
 # The wires are untouched, so the SPEF stands.
