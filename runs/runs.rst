@@ -124,3 +124,14 @@ and so is a timing figure on a path into or out of a memory. Of the figures belo
      - 2 (M6.W.3)
      - 27,851
      - `r09_clock_structure.rst`
+   * - r10
+     - `2e39b83` with the outline locked and the trunk widened on M7 only (`ee4108d`)
+     - GDS after the routed ECO, whole sign-off run from a clean checkout
+     - 122,100
+     - +9.7
+     - 0.0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 27,677
+     - `r10_locked_outline.rst`
