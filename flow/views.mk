@@ -8,8 +8,11 @@ VIEWS        ?= $(FLOW_REPOSITORY)/build/views
 VIEWS_CHECKS ?= $(FLOW_REPOSITORY)/build/views_check
 CONSTRAINTS   = $(addprefix $(FLOW_REPOSITORY)/flow/,func.sdc shift.sdc constraints_common.tcl views_liberty.tcl)
 
+# The flow's run is only read. Logs and scratch files of these sessions go to a work folder of their own.
+VIEWS_WORK   ?= $(FLOW_REPOSITORY)/build/views_work
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_REPOSITORY)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) VIEWS_DIR=$(VIEWS)
+  DESIGN_CONFIG=$(FLOW_REPOSITORY)/flow/config.mk WORK_HOME=$(VIEWS_WORK) RESULTS_DIR=$(FLOW_RESULTS) \
+  NUM_CORES=$(NUM_CORES) VIEWS_DIR=$(VIEWS)
 
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift
