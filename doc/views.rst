@@ -45,12 +45,14 @@ Views
 Abstract
 ========
 
-The stock abstract obstructs every occupied layer over the whole block, which also covers the supply pins. We
-replace its obstructions so that the SoC grid can land on the block:
+The stock abstract of `write_abstract_lef` obstructs every occupied layer over the occupied area only, which in r09
+ends at y = 257.603 um and leaves the top 2.17 um of the 259.777 um outline open on every layer. It also covers the
+supply pins. We replace its obstructions, so that the SoC can route nothing across the block and its grid can land
+on the supply pins:
 
-- M1 to M7 are obstructed over the whole outline.
-- M8 is obstructed only under the block's own straps, so the SoC's M8 can pass between them.
-- M9 carries the VDD and VSS pins, the block's vertical straps, and nothing else.
+- M1 to M8 are obstructed over the whole outline.
+- M9 is obstructed over the whole outline except on the VDD and VSS pins, which are the block's vertical straps
+  (184 rectangles around 61 pin shapes in r09).
 
 Signal pins are on M4 to M7 at the block's edges, as the pin placement put them. The netlist carries no supply
 ports, because the macros' Liberty has no supply pins and OpenSTA warns on each connection to them.
@@ -102,8 +104,9 @@ missing line or a non-zero exit.
    * - layout
      - LEF against GDS, in KLayout
      - an outline that differs from the GDS die area, a GDS shape outside the outline, a LEF layer that is not a
-       metal, GDS metal on M1 to M9 outside the LEF's pins and obstructions, a pin shape that is not all metal in
-       the GDS, a pin without its label on one of its shapes, a GDS label without a LEF pin
+       metal, any part of the outline that is neither obstructed nor pin on a metal that the GDS uses, a supply pin
+       under an obstruction, GDS metal outside the LEF's pins and obstructions, a pin shape that is not all metal
+       in the GDS, a pin without its label on one of its shapes, a GDS label without a LEF pin
    * - ports
      - LEF pins and Liberty pins against the netlist ports
      - a missing or extra signal pin, a different direction, LEF supply pins (VDD, VSS) that are not the
@@ -115,6 +118,26 @@ missing line or a non-zero exit.
      - the written SDC in OpenSTA, with the hand-off netlist and the corner's cell libraries
      - any warning or error while the SDC is read, any finding of `check_setup -verbose`, clocks other than
        `clk` and `hclk`
+
+The obstruction rules were seen to fail on two abstracts of r09. The abstract that our script wrote before it
+obstructed M8 and M9 fails on the open parts of those layers:
+
+.. code-block:: text
+
+   M7: outline covered by obstructions and pins
+   FAIL layout: M8: 18395.2 um2 of the outline in 1 pieces is neither obstructed nor pin, within (0,0;186.789,259.777)
+   FAIL layout: M9: 17671.7 um2 of the outline in 1 pieces is neither obstructed nor pin, within (0,0;186.789,259.777)
+   FAIL layout: 2 differences between LEF and GDS
+
+The stock abstract of `write_abstract_lef` fails on the band along the top edge and on the supply pins under its
+obstructions (lines shortened):
+
+.. code-block:: text
+
+   FAIL layout: M1: 406.1 um2 of the outline in 1 pieces is neither obstructed nor pin, within (0,257.603;186.789,259.777)
+   FAIL layout: M9: 406.1 um2 of the outline in 1 pieces is neither obstructed nor pin, within (0,257.603;186.789,259.777)
+   FAIL layout: supply pin VDD: M9 (180.17,2.151;182.15,257.589) is under an obstruction
+   FAIL layout: 17 differences between LEF and GDS
 
 The timing check times both sides under the same port constraints: each port against its own clock's source with
 no external delay, 5 fF on the outputs, the mode's uncertainty and case analysis, no derates, and no path between

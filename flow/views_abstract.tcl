@@ -18,32 +18,66 @@ set text [read $file]
 close $file
 
 # The stock abstract obstructs every occupied layer over the block, M8 and M9 and the implant layers too, which
-# covers the supply pins. We obstruct M1 to M7 over the whole outline, and on M8 only the straps, so that the
-# top's grid can land on the M9 pins and cross between the straps.
+# covers the supply pins. We obstruct M1 to M8 over the whole outline, and M9 everywhere except on the supply
+# pins, so the top can route nothing across the block and its grid lands on the pins.
 set die [$block getDieArea]
-set outline [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
-  ord::dbu_to_microns $value
-}]]
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set obstructions "  OBS\n"
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  append obstructions "    LAYER $layer ;\n      RECT $outline ;\n"
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+  append obstructions "    LAYER $layer ;\n" [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $outline {
+    ord::dbu_to_microns $value
+  }]]
 }
-append obstructions "    LAYER M8 ;\n"
-set straps 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
-        continue
+
+# M9 OUTSIDE THE SUPPLY PINS
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
-      append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}[lmap value \
-        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]]
-      incr straps
     }
   }
 }
-if {!$straps} {
-  error "no M8 straps on VDD or VSS"
+if {![llength $pins]} {
+  error "no pin on M9"
+}
+
+# The outline is cut into vertical slabs at every pin edge, and each slab is obstructed where no pin spans it.
+lassign $outline left bottom right top
+set edges [list $left $right]
+foreach pin $pins {
+  lassign $pin x0 y0 x1 y1
+  lappend edges [expr {max($left, min($right, $x0))}] [expr {max($left, min($right, $x1))}]
+}
+set edges [lsort -integer -unique $edges]
+set rectangles {}
+foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+  set spans {}
+  foreach pin $pins {
+    lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+    if {$pin_x0 <= $x0 && $pin_x1 >= $x1} {
+      lappend spans [list $pin_y0 $pin_y1]
+    }
+  }
+  set y $bottom
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    if {$y0 > $y} {
+      lappend rectangles [list $x0 $y $x1 $y0]
+    }
+    set y [expr {max($y, $y1)}]
+  }
+  if {$y < $top} {
+    lappend rectangles [list $x0 $y $x1 $top]
+  }
+}
+append obstructions "    LAYER M9 ;\n"
+foreach rectangle $rectangles {
+  append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rectangle {
+    ord::dbu_to_microns $value
+  }]]
 }
 append obstructions "  END\n"
 
@@ -55,4 +89,4 @@ if {$start < 0 || $end < 0} {
 set file [open $views/cherimoya_tvc.lef w]
 puts -nonewline $file "[string range $text 0 $start]$obstructions[string range $text [expr {$end + 7}] end]"
 close $file
-puts "Abstract: $straps M8 straps obstructed"
+puts "Abstract: M1 to M8 obstructed over the outline, M9 in [llength $rectangles] rectangles around [llength $pins] pin shapes"

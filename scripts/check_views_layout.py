@@ -33,6 +33,11 @@ def box(values):
     return pya.Box(*(round(value * scale) for value in values))
 
 
+def drawn(layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    return index is not None and not top.begin_shapes_rec(index).at_end()
+
+
 def flat(layer, datatype):
     index = layout.find_layer(layer, datatype)
     if index is None:
@@ -55,19 +60,34 @@ shapes = macro["obstructions"] + [shape for pin in macro["pins"].values() for sh
 for layer in sorted({layer for layer, _ in shapes} - set(METALS)):
     fail(f"LEF layer {layer} is not a metal of the kit's layer map")
 
-# Every metal shape in the GDS must lie under a pin or an obstruction of its layer in the LEF.
+# OBSTRUCTIONS
+# A metal that the block draws on must be covered over the whole outline by obstructions and pins, or the top
+# could route across the block.
 for layer, number in sorted(METALS.items()):
+    if not drawn(number, DRAWING) and not drawn(number, PIN):
+        continue
     covered = pya.Region([box(values) for name, values in shapes if name == layer])
     covered.merge()
-    if (pya.Region(outline) - covered).is_empty():
+    gaps = pya.Region(outline) - covered
+    if gaps.is_empty():
+        print(f"{layer}: outline covered by obstructions and pins")
         continue
-    metal = flat(number, DRAWING) + flat(number, PIN)
-    uncovered = metal - covered
+    fail(f"{layer}: {gaps.area() * layout.dbu ** 2:.1f} um2 of the outline in {gaps.count()} pieces is neither "
+         f"obstructed nor pin, within {gaps.bbox().to_dtype(layout.dbu)}")
+    uncovered = flat(number, DRAWING) + flat(number, PIN) - covered
     if not uncovered.is_empty():
         fail(f"{layer}: {uncovered.count()} GDS shapes outside the LEF's pins and obstructions, first at "
              f"{uncovered.bbox().to_dtype(layout.dbu)}")
-    else:
-        print(f"{layer}: {metal.count()} GDS shapes, all under LEF pins or obstructions")
+
+# The top's grid lands along the whole length of a supply pin, so no obstruction may cover one.
+for name, pin in sorted(macro["pins"].items()):
+    if pin["use"] not in ("POWER", "GROUND"):
+        continue
+    for layer, values in pin["shapes"]:
+        blocked = pya.Region([box(found) for found_layer, found in macro["obstructions"] if found_layer == layer])
+        if not (blocked & pya.Region(box(values))).is_empty():
+            fail(f"supply pin {name}: {layer} {box(values).to_dtype(layout.dbu)} is under an obstruction")
+            break
 
 # PINS
 labels = {}
@@ -105,4 +125,5 @@ print(f"layout: {len(macro['pins'])} LEF pins, {sum(len(found) for found in labe
 if failures:
     print(f"FAIL layout: {len(failures)} differences between LEF and GDS")
     sys.exit(1)
-print("PASS layout: LEF outline, layers and pins agree with the GDS")
+print("PASS layout: LEF outline, layers and pins agree with the GDS, and every metal of the block is obstructed "
+      "over the whole outline")
