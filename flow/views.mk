@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift
-LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cherimoya_tvc_$(corner).lib)
+LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(foreach delay,late early,$(VIEWS)/cherimoya_tvc_$(corner)_$(delay).lib))
 SPEF    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cherimoya_tvc_$(corner).spef)
 SDC     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cherimoya_tvc_$(mode)_$(corner).sdc))
 ALL_VIEWS = $(VIEWS)/cherimoya_tvc.gds $(VIEWS)/cherimoya_tvc.lef $(VIEWS)/cherimoya_tvc.v $(SPEF) $(LIBERTY) $(SDC)
@@ -46,11 +46,19 @@ $(VIEWS)/cherimoya_tvc.v: $(FLOW_RESULTS)/6_final.odb $(FLOW_REPOSITORY)/flow/vi
 $(VIEWS)/cherimoya_tvc_typ.spef $(VIEWS)/cherimoya_tvc_fast.spef: $(VIEWS)/cherimoya_tvc_slow.spef
 	cp $< $@
 
-# Each corner's timing view is written in a session of its own, because with several corners loaded the fast
-# view takes the slow corner's clock to output.
-$(VIEWS)/cherimoya_tvc_%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/cherimoya_tvc_%.spef $(CONSTRAINTS) \
-    $(FLOW_REPOSITORY)/flow/views.tcl
-	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+# Each corner's timing models are written in a session of its own, because with several corners loaded the fast
+# view takes the slow corner's clock to output. The session measures the arcs, and views_model.py writes them
+# into a late and an early model.
+VIEWS_CONTEXT = $(FLOW_REPOSITORY)/scripts/views_timing_context.tcl
+VIEWS_MODELS  = $(VIEWS_WORK)/models
+$(VIEWS)/cherimoya_tvc_%_late.lib $(VIEWS)/cherimoya_tvc_%_early.lib: $(FLOW_RESULTS)/6_final.odb \
+    $(VIEWS)/cherimoya_tvc_%.spef $(CONSTRAINTS) $(FLOW_REPOSITORY)/flow/views.tcl $(VIEWS_CONTEXT) \
+    $(FLOW_REPOSITORY)/scripts/views_model.py
+	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	  VIEWS_MODEL_DIR=$(VIEWS_MODELS) VIEWS_TIMING_CONTEXT=$(VIEWS_CONTEXT)
+	$(PYTHON) $(FLOW_REPOSITORY)/scripts/views_model.py --skeleton $(VIEWS_MODELS)/cherimoya_tvc_$*_skeleton.lib \
+	  --arcs $(VIEWS_MODELS)/cherimoya_tvc_$*_arcs.tsv --late $(VIEWS)/cherimoya_tvc_$*_late.lib \
+	  --early $(VIEWS)/cherimoya_tvc_$*_early.lib
 
 # The SDC of each mode is written once for each corner, because the register that the port budgets count from
 # is the one nearest the mean clock arrival at that corner.
@@ -98,15 +106,17 @@ check-ports:
 	$(call RUN_CHECK,ports,$(PYTHON) $(FLOW_REPOSITORY)/scripts/check_views_ports.py --lef $(VIEWS)/cherimoya_tvc.lef \
 	  --netlist $(VIEWS)/cherimoya_tvc.v --liberty $(LIBERTY))
 
-# The flat block and the model are timed in sessions of their own, under the same port constraints.
+# The flat block is timed as sign-off times it, and the models as a top would time them, each in a session of its
+# own and under the same port constraints.
 check-timing_%:
 	$(call RUN_CHECK,timing_$*,$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/scripts/check_views_timing_flat.tcl \
 	  RUN_LOG_NAME_STEM=views_check_flat_$* CORNERS=$* VIEWS_TIMING_FLAT=$(VIEWS_CHECKS)/timing_$*.tsv \
-	  VIEWS_TIMING_CONTEXT=$(FLOW_REPOSITORY)/scripts/views_timing_context.tcl && \
+	  VIEWS_TIMING_CONTEXT=$(VIEWS_CONTEXT) && \
 	  $(ORFS) run OPENROAD_EXE=$(STA) RUN_SCRIPT=$(FLOW_REPOSITORY)/scripts/check_views_timing_model.tcl \
-	  RUN_LOG_NAME_STEM=views_check_model_$* VIEWS_LIBERTY=$(VIEWS)/cherimoya_tvc_$*.lib \
+	  RUN_LOG_NAME_STEM=views_check_model_$* VIEWS_LIBERTY_LATE=$(VIEWS)/cherimoya_tvc_$*_late.lib \
+	  VIEWS_LIBERTY_EARLY=$(VIEWS)/cherimoya_tvc_$*_early.lib \
 	  VIEWS_NETLIST=$(VIEWS)/cherimoya_tvc.v VIEWS_TIMING_FLAT=$(VIEWS_CHECKS)/timing_$*.tsv \
-	  VIEWS_TIMING_CONTEXT=$(FLOW_REPOSITORY)/scripts/views_timing_context.tcl VIEWS_TOLERANCE=$(VIEW_TOLERANCE))
+	  VIEWS_TIMING_CONTEXT=$(VIEWS_CONTEXT) VIEWS_TOLERANCE=$(VIEW_TOLERANCE))
 
 define SDC_CHECK
 check-sdc_$(1)_%:

@@ -1,12 +1,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_CONSTRAINTS_DIR)/views_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(VIEWS_DIR)/cherimoya_tvc_$corner.spef
+set spef $::env(VIEWS_DIR)/cherimoya_tvc_$corner.spef
+read_spef $spef
 
-# CONSTRAINTS OF THE MODEL
-# No derates are set here, because write_timing_model leaves the functional constraints' derates out of its arcs
-# (input arcs at the slow corner agreed to 0.01 ps without them, and were 14 to 30 ps apart with them).
+# SIGN-OFF CONSTRAINTS
+# The functional constraints as the sign-off timing session reads them: clocks propagated, uncertainty, the OCV
+# derates and the output loads. Driving cells are left out, as for the models, whose arcs start at an ideal edge.
+set ::clock_tree_built 1
+set ::views_without_drivers 1
+read_sdc $::env(FLOW_CONSTRAINTS_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+
+# PORTS OF THE MODEL
 source $::env(VIEWS_TIMING_CONTEXT)
+
+# The port budgets timed the block before the loads were set, and the reduced parasitics keep the loads they
+# were made with.
+read_spef $spef
 
 # PORT SLACK
 set rows [views_port_slacks]

@@ -1,4 +1,5 @@
-# Run by sta with VIEWS_LIBERTY, VIEWS_NETLIST, VIEWS_TIMING_FLAT, VIEWS_TIMING_CONTEXT and VIEWS_TOLERANCE (ps).
+# Run by sta with VIEWS_LIBERTY_LATE, VIEWS_LIBERTY_EARLY, VIEWS_NETLIST, VIEWS_TIMING_FLAT, VIEWS_TIMING_CONTEXT
+# and VIEWS_TOLERANCE (ps).
 set tolerance $::env(VIEWS_TOLERANCE)
 set failures 0
 proc fail {text} {
@@ -31,9 +32,34 @@ set file [open $wrapper_file w]
 puts $file $wrapper
 close $file
 
-read_liberty $::env(VIEWS_LIBERTY)
+read_liberty -max $::env(VIEWS_LIBERTY_LATE)
+read_liberty -min $::env(VIEWS_LIBERTY_EARLY)
 read_verilog $wrapper_file
 link_design views_wrapper
+
+# TOP-LEVEL SETUP
+# What the integration notes ask a top to add: its clocks with the block's uncertainty, and its own derates on
+# everything but the model, which carries the block's.
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_load 5 [all_outputs]
+sta::set_analysis_type_cmd on_chip_variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set model_cells [get_lib_cells */cherimoya_tvc]
+if {[llength $model_cells] != 2} {
+  error "[llength $model_cells] model cells named cherimoya_tvc, expected the late and the early one"
+}
+foreach type {-cell_delay -cell_check} {
+  set_timing_derate -early 1.0 $type $model_cells
+  set_timing_derate -late 1.0 $type $model_cells
+}
 source $::env(VIEWS_TIMING_CONTEXT)
 
 # MODEL AGAINST FLAT
@@ -80,7 +106,8 @@ foreach key [lrange [lsort [dict keys $flat]] 0 3] {
 puts [format "timing: %d port checks, largest difference %.2f ps (%s), tolerance %s ps" \
   [dict size $flat] $worst $worst_key $tolerance]
 if {$failures} {
-  puts "FAIL timing: $failures port checks differ between $::env(VIEWS_LIBERTY) and the flat block"
+  puts "FAIL timing: $failures port checks differ between [file tail $::env(VIEWS_LIBERTY_LATE)],\
+    [file tail $::env(VIEWS_LIBERTY_EARLY)] and the flat block"
   exit 1
 }
 puts "PASS timing: every port's setup and hold slack in the model is within $tolerance ps of the flat block"

@@ -1,33 +1,27 @@
-# CLOCKS
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name hclk -period 2500 [get_ports hclk]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-# The clocks are asynchronous, and the crossings are no port arcs of the model.
-set_false_path -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -to [get_clocks clk]
+# PORT CLOCKS
+set views_hclk_ports [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout
+                                 hresp scan_in[15] scan_out[15]}]
+set views_clk_ports [delete_from_list [concat [all_inputs] [all_outputs]] \
+  [concat $views_hclk_ports [get_ports {clk hclk scan_en test_mode}]]]
 
-# TEST CONTROLS
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# PORTS
 proc ports_in_direction {ports direction} {
   lmap port $ports { if {[get_property $port direction] ne $direction} continue; set port }
 }
 
-# Each port counts from its clock's source with no external delay, so that its slack is the arc itself.
-set views_hclk_ports [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout
-                                 hresp scan_in[15] scan_out[15]}]
-set views_clk_ports [delete_from_list [concat [all_inputs] [all_outputs]] \
-  [concat $views_hclk_ports [get_ports {clk hclk rst_n scan_en test_mode}]]]
+# PORT DELAYS
+# Each port counts from its clock's source with no external delay, so that its slack is the arc itself. The port
+# budgets of the functional constraints go first where a session has read them.
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
 foreach {clock ports} [list clk $views_clk_ports hclk $views_hclk_ports] {
-  set inputs [ports_in_direction $ports input]
-  set outputs [ports_in_direction $ports output]
-  set_input_delay 0 -clock $clock $inputs
-  set_output_delay 0 -clock $clock $outputs
+  set_input_delay 0 -clock $clock [ports_in_direction $ports input]
+  set_output_delay 0 -clock $clock [ports_in_direction $ports output]
 }
-set_load 5 [all_outputs]
+
+# CLOCK CROSSINGS
+# The clocks are asynchronous, and the crossings are no port arcs of the model.
+set_false_path -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -to [get_clocks clk]
 
 # PORT CHECKS
 # Two ports of each interface: the slack of their worst setup and hold path, in ps, as {port check slack}.
