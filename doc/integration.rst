@@ -357,9 +357,10 @@ gives how each view is made and checked.
    * - GDS
      - layout of the final database, after the routed ECO
    * - LEF
-     - abstract with the outline, the signal pins, the M9 supply straps and the obstructions on M1 to M9
-   * - Liberty, slow, typical and fast
-     - timing model of each corner, each written in a session of its own
+     - abstract with the outline, the signal pins, the M9 supply straps, obstructions on M1 to M8 over the whole
+       outline and on M9 everywhere except the supply pins
+   * - Liberty, late and early, for slow, typical and fast
+     - timing models of each corner, each corner written in a session of its own
    * - netlist
      - final Verilog netlist, without supply ports
    * - SPEF
@@ -367,18 +368,27 @@ gives how each view is made and checked.
    * - SDC, `func` and `shift`, per corner
      - self-contained constraints, with the port budgets counted from a named register at each corner
 
-The timing models are written from the functional constraints without driving cells, so no driver delay is counted
-into their arcs, and they carry the clock latency from the clock pins. Note the following:
+The timing models already hold what the block's sign-off applies inside the block: the clock latency from the
+clock pins, the 5% early and late derates on cells and nets, and the earliest and latest clock-to-output. They
+hold no clock uncertainty and no driver delay. A top-level timer adds exactly the following, and nothing else, to
+count each effect once:
 
-- Each output of a model has one clock-to-output table, the late one, which OpenSTA also uses for hold. Output
-  hold at the SoC reads 23 to 154 ps better than flat timing at the slow corner (r08 views), so the models must not
-  be used for output hold. The views check fails on this.
-- The obstructions of the r08 abstract cover y from 0 to 257.411 um, because they are drawn over the occupied area.
-  The top 2.08 um of the outline holds no shape of the block but is not blocked, so the SoC must treat the whole
-  outline as blocked.
-- The models carry no derates on their input arcs. The SoC timing setup must apply its own.
+- It reads the late model with `read_liberty -max` and the early model with `read_liberty -min` for each corner.
+- It sets a derate of 1.0, early and late, for `-cell_delay` and `-cell_check` on the model's cell
+  (`cherimoya_tvc`). Its own derates then apply to its own cells and nets only, including the nets to the block's
+  pins.
+- It applies its clock uncertainty once, on its own clocks. The block was signed off with 27 ps of setup and 8 ps of
+  hold uncertainty on `clk` and `hclk`, and `make views-check` uses the same figures.
+- It propagates its clocks to the block's clock pins and uses OCV analysis. The arcs count from the clock edge at
+  the pin, so the block's own insertion delay is already in them.
+- It computes its drivers' delays against the input pin capacitances of the model. The arcs assume an ideal edge at
+  the block's pins, and the clock-to-output tables are indexed by the load outside the block.
+
+Note the following:
+
+- `rst_n` has a setup arc timed under the block's bound of 889 ps without clock latency, and no hold arc.
 - In shift mode the SoC timer needs the sequential Liberty without the clock gate's `when` condition, as sign-off
-  reads it, or the registers behind clock gates lose their clock.
+  reads it, or the registers behind clock gates lose their clock. The timing models are of functional mode only.
 - The views are of a database that is not signed off. The open items are listed below.
 
 Open items
@@ -406,9 +416,6 @@ Open items
    * - hand-off views
      - no typical Liberty model and one SPEF (r08)
      - typical timing and per-corner extraction of the block wait for the next run
-   * - abstract obstructions
-     - end 2.08 um below the top edge (r08)
-     - the SoC keeps its routing out of the whole outline
    * - rtl proof
      - 26 of 20,260 registers differ from the RTL (r08)
      - none known. The bench passes on both netlists, but the difference was not proved unreachable.

@@ -106,12 +106,13 @@ is `make signoff`; it takes about two and a half hours on 10 to 12 cores (r09) a
 
 ## Hand-off views
 
-The SoC team receives the block as GDS, a LEF abstract, the final netlist, SPEF and a Liberty timing model for each
-of the slow, typical and fast corners, and a self-contained SDC for functional and shift mode at each corner.
-`make views` writes them to `build/views` from `6_final.odb` and `6_final.gds` of `FLOW_WORK`, and never runs the
-flow. Each timing model is written in a session with only its own corner loaded, from the functional constraints
-without driving cells. `make views-check` compares the LEF with the GDS (outline, pins, layers) and with the
-netlist's ports, each timing model with flat timing of the block at its corner (setup and hold slack at 16 sampled
+The SoC team receives the block as GDS, a LEF abstract, the final netlist, SPEF, a late and an early Liberty timing
+model for each of the slow, typical and fast corners, and a self-contained SDC for functional and shift mode at each
+corner. `make views` writes them to `build/views` from `6_final.odb` and `6_final.gds` of `FLOW_WORK`, never runs
+the flow and never writes into it. Each corner's models are written in a session with only that corner loaded, from
+the functional constraints without driving cells, with every arc timed with the sign-off derates. `make views-check`
+compares the LEF with the GDS (outline, pins, layers, obstructions over the whole outline) and with the netlist's
+ports, each corner's models with flat timing of the block as sign-off times it (setup and hold slack at 16 sampled
 ports, 2 ps tolerance), and reads each SDC in OpenSTA with the hand-off netlist, where any warning fails.
 The document Hand-off views gives how each view is made and checked.
 
