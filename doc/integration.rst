@@ -352,9 +352,10 @@ gives how each view is made and checked.
    * - GDS
      - layout of the final database, after the routed ECO
    * - LEF
-     - abstract with the outline, the signal pins, the M9 supply straps and the obstructions on M1 to M9
-   * - Liberty, slow, typical and fast
-     - timing model of each corner, each written in a session of its own
+     - abstract with the outline, the signal pins, the M9 supply straps, obstructions on M1 to M8 over the whole
+       outline and on M9 everywhere except the supply pins
+   * - Liberty, late and early, for slow, typical and fast
+     - timing models of each corner, each corner written in a session of its own
    * - netlist
      - final Verilog netlist, without supply ports
    * - SPEF
@@ -362,24 +363,35 @@ gives how each view is made and checked.
    * - SDC, `func` and `shift`, per corner
      - self-contained constraints, with the port budgets counted from a named register at each corner
 
-The timing models are written from the functional constraints without driving cells, so no driver delay is counted
-into their arcs, and they carry the clock latency from the clock pins. Note the following:
+The timing models already hold what the block's sign-off applies inside the block: the clock latency from the
+clock pins, the 5% early and late derates on cells and nets, and the earliest and latest clock-to-output. They
+hold no clock uncertainty and no driver delay. A top-level timer adds exactly the following, and nothing else, to
+count each effect once:
 
-- Each output of a model has one clock-to-output table, the late one, which OpenSTA also uses for hold. In the r09
-  views, output hold reads better than flat timing (slow corner: `out_tdata[59]` 434.98 ps against 403.71 ps) and
-  output setup 6 to 14 ps worse, so the models must not be used for output hold. The views check fails on this.
-- The obstructions of the abstract are drawn over the occupied area, so they need not reach every edge of the
-  outline. The SoC must treat the whole outline as blocked.
-- The models carry no derates on their input arcs. The SoC timing setup must apply its own.
+- It reads the late model with `read_liberty -max` and the early model with `read_liberty -min` for each corner.
+- It sets a derate of 1.0, early and late, for `-cell_delay` and `-cell_check` on the model's cell
+  (`cherimoya_tvc`). Its own derates then apply to its own cells and nets only, including the nets to the block's
+  pins.
+- It applies its clock uncertainty once, on its own clocks. The block was signed off with 27 ps of setup and 8 ps of
+  hold uncertainty on `clk` and `hclk`, and `make views-check` uses the same figures.
+- It propagates its clocks to the block's clock pins and uses OCV analysis. The arcs count from the clock edge at
+  the pin, so the block's own insertion delay is already in them.
+- It computes its drivers' delays against the input pin capacitances of the model. The arcs assume an ideal edge at
+  the block's pins, and the clock-to-output tables are indexed by the load outside the block.
+
+Note the following:
+
+- `rst_n` has a setup arc timed under the block's bound of 889 ps without clock latency, and no hold arc.
 - In shift mode the SoC timer needs the sequential Liberty without the clock gate's `when` condition, as sign-off
-  reads it, or the registers behind clock gates lose their clock.
+  reads it, or the registers behind clock gates lose their clock. The timing models are of functional mode only.
 - The views are of a database that is not signed off. The open items are listed below.
 
 Open items
 ==========
 
 r09 closed three open items of r08: the VDD drop (2.65% to 1.38%), the `clk` insertion (426.3 ps to 317.4 ps) and
-the fanout of the coefficient request registers (69 leaf pins to a largest fanout of 24). These remain.
+the fanout of the coefficient request registers (69 leaf pins to a largest fanout of 24). r10 closed DRC (no marker)
+and the die area (48,409 um2 against 48,417 um2). These remain.
 
 .. list-table::
    :header-rows: 1
@@ -387,20 +399,14 @@ the fanout of the coefficient request registers (69 leaf pins to a largest fanou
    * - Item
      - Figure (run)
      - Effect on integration
-   * - DRC
-     - 2 markers of M6.W.3 on a trunk net (r09). The trunk rule now widens M7 only, and no run has used it yet.
-     - the GDS is not clean until the next run
-   * - die area
-     - 48,523 um2 against the goal of 48,417 um2 (r09). A floorplan on the locked outline gave 48,409 um2, and no
-       later stage has run on it.
-     - the SoC plans for the locked outline, 186.57 x 259.47 um
    * - slew
-     - 5 scan inputs over the 320 ps limit (r09)
+     - 6 scan inputs over the 320 ps limit (r10). r11 bounds the scan links and routes with none over 300 ps.
      - none at the ports
+   * - clock skew
+     - 92.1 ps against 80 ps (r10), from one register alone on its group buffer. The tree script now joins such
+       a register to a neighbouring group.
+     - none at the ports (port registers within 30.2 ps of their mean, r10)
    * - rtl proof on the final netlist
-     - 2,558 registers reported as differing (r09). The proof passes on the synthesized netlist, and equiv proves the
-       final netlist equal to it.
+     - 2,558 registers reported as differing (r09, r10). The proof passes on the synthesized netlist, and equiv
+       proves the final netlist equal to it.
      - none known
-   * - timing models
-     - output arcs fail the views check at every corner (r09)
-     - the models are not used for output hold
