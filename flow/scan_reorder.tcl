@@ -163,7 +163,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAIN_COUNT)} {incr chain} {
         [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $piece / double($pieces))}]
       $repeater setPlacementStatus PLACED
       [$repeater findITerm A] connect $previous
-      set previous [odb::dbNet_create $block $name]
+      set previous [odb::dbNet_create $block ${name}_net]
       [$repeater findITerm Y] connect $previous
     }
     [$flop findITerm SI] connect $previous
