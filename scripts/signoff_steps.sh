@@ -24,8 +24,18 @@ step() {
 # FLOW TO GDS
 step flow make gds NUM_CORES=$cores
 step final_timing make final-timing NUM_CORES=$cores
-step views make views NUM_CORES=$cores
-step views_check make views-check NUM_CORES=$cores
+
+# HAND-OFF VIEWS
+# The views are written one corner a session and take most of an hour, so they are built beside the sign-off
+# run and judged at the end.
+rm -f build/full/views.status build/full/views_check.status
+(
+  make views NUM_CORES=2 > build/full/views.log 2>&1
+  echo $? > build/full/views.status
+  make views-check NUM_CORES=2 > build/full/views_check.log 2>&1
+  echo $? > build/full/views_check.status
+) &
+views_job=$!
 
 # SIGN-OFF COMMAND
 # The bump table is written from this run's floorplan, so a changed grid shows as a change to the committed file.
@@ -42,6 +52,19 @@ step scan_shift scripts/scan_shift.sh $results/6_final.odb
 step four_state scripts/four_state.sh
 grep -h "^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/clock_tree.log build/full/slvt_share.log \
   build/full/scan_shift.log build/full/four_state.log
+
+wait $views_job
+for name in views views_check; do
+  if [ "$(cat build/full/$name.status 2>/dev/null)" = 0 ]; then
+    echo "=== $name: PASS"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAIL (last lines of build/full/$name.log)"
+    tail -n 20 build/full/$name.log
+    failed=$((failed + 1))
+  fi
+done
+grep -h "^PASS\|^FAIL" build/full/views_check.log
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
