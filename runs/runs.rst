@@ -135,3 +135,14 @@ and so is a timing figure on a path into or out of a memory. Of the figures belo
      - 0
      - 27,677
      - `r10_locked_outline.rst`
+   * - r11
+     - as r10, scan links bounded (`6fdeaa2`)
+     - GDS after the routed ECO, whole sign-off run from a clean checkout
+     - 122,100
+     - +0.9
+     - 0.0
+     - +2.6 (FF), estimate
+     - 0
+     - 0
+     - 27,643
+     - `r11_scan_link_bound.rst`
