@@ -9,7 +9,8 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
 
 The memories have abstract views with typical timing only. Power and IR drop therefore are estimates in every run,
 and so is a timing figure on a path into or out of a memory. Of the figures below, r09's hold figure is such a path
-(its worst hold endpoint is a data input of the silhouette table).
+(its worst hold endpoint is a data input of the silhouette table), and so are the hold figures of r11 and r12
+(write enable of the edge patch register file in r12).
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,14 @@ and so is a timing figure on a path into or out of a memory. Of the figures belo
      - 0
      - 27,643
      - `r11_scan_link_bound.rst`
+   * - r12
+     - as r11, repeater nets renamed (`affebf3`)
+     - GDS after the routed ECO, whole sign-off run and views from a clean checkout
+     - 122,100
+     - +18.6
+     - 0.0
+     - +3.5 (FF), estimate
+     - 0
+     - 0
+     - 27,641
+     - `r12_clean_closure.rst`
