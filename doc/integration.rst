@@ -7,10 +7,11 @@ rear-view display. The die is 186.57 x 259.47 um, a core of 182.25 x 255.15 um w
 flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M9 carry only the power mesh. The SoC
 routes nothing across the block.
 
-Each measured figure below names the run that made it. r09 is the latest run, and r08 figures stand beside its
-figures where r09 changed the result, or alone where r09 did not report it. Neither run is signed off. Both ran
-before the outline was locked and sized the core from the utilization, so their dies are slightly larger than the
-locked one (48,417 um2 in r08 and 48,523 um2 in r09, against 48,409 um2 for the locked outline in the r09 record).
+Each measured figure below names the run that made it. r12 is the latest run, from a clean checkout, on the
+locked outline (die 48,409 um2); r08 and r09 figures stand beside it where they show how a figure moved. No run is
+signed off: in r12 every check of the sign-off command passes except rtl, which stays open as a 'tool:' row (Open
+items). r08 and r09 ran before the outline was locked, and their dies were slightly larger (48,417 um2 and
+48,523 um2).
 
 Pins
 ====
@@ -77,7 +78,7 @@ Macros
 
 The nine memories sit inside the outline and do not show in the abstract. They are listed because their
 orientation moves the clock and IR figures. The macro placement script sets their positions from the outline, and
-the orientations of r09 are those of the current script.
+the orientations of r09 are those of the current script, and r12 has the same.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ the orientations of r09 are those of the current script.
    * - Instance
      - Memory
      - Orientation, r08
-     - Orientation, r09
+     - Orientation, r09 and r12
    * - `u_pixel.g_bank[0]`
      - tile bank, 256 x 128
      - MY
@@ -132,7 +133,7 @@ itself, so the SoC needs no relation between them. In scan shift both clocks are
 
 The insertion delay runs from the clock pin to the clock pins of the registers and macros. The figures are late
 arrivals of the rising edge at the slow corner, with the parasitics extracted from the routed database, as the
-project's clock report gives them in the run records of r08 and r09. The trunk runs from the pin to the root buffers
+project's clock report gives them in the run records of r08, r09 and r12. The trunk runs from the pin to the root buffers
 of the tree.
 
 .. list-table::
@@ -142,49 +143,63 @@ of the tree.
      - Limit
      - r08
      - r09
+     - r12
    * - `clk` sinks
      -
      - 19,498 (12 of them macro pins)
+     - 19,510 (12 of them macro pins)
      - 19,510 (12 of them macro pins)
    * - `clk` trunk
      - 70 ps
      - 109.4 ps
      - 201.6 ps (budget 210 ps)
+     - 203.5 ps (budget 210 ps)
    * - `clk` insertion, min / mean / max
      - max 350 ps
      - 348.0 / 380.4 / 426.3 ps
      - 261.0 / 294.1 / 317.4 ps
+     - 255.3 / 291.5 / 321.4 ps
    * - `clk` skew
      - 80 ps
      - 78.3 ps
      - 56.4 ps
+     - 66.1 ps
    * - `clk` port registers, mean arrival
      -
      - 408.1 ps (tree stage estimate)
      - 314.4 ps (tree stage estimate)
+     - 312.5 ps (tree stage estimate); 269.7 ps at sign-off
    * - `clk` port registers, worst distance from that mean
      - 44 ps
      - 28.3 ps of 661 registers
      - 20.7 ps (sign-off)
+     - 31.0 ps of 661 registers (sign-off)
    * - `hclk` sinks
      -
      - 97
+     - 91
      - 91
    * - `hclk` trunk
      -
      - 30.3 ps
      - 19.8 ps
+     - 20.9 ps
    * - `hclk` insertion, min / mean / max
      -
      - 149.9 / 153.6 / 156.6 ps
      - 141.9 / 146.0 / 149.0 ps
+     - 131.9 / 145.4 / 151.3 ps
    * - `hclk` skew
      -
      - 6.7 ps
      - 7.1 ps
+     - 19.3 ps
 
-The `clk` insertion of r08 missed its limit by 76 ps. r09 meets it with 33 ps to spare, and the SoC spine is
-balanced against the measured figure. The port budgets count from the mean arrival at the port registers. The routed
+The `clk` insertion of r08 missed its limit by 76 ps. r09 met it with 33 ps to spare and r12 with 29 ps, and the
+SoC spine is balanced against the measured figure. The sign-off mean arrival of r12 is the mean that the sign-off
+command computes over the port registers; the tree stage figure is the flow's estimate before routing. In r12 the
+`hclk` skew comes from the 12 ungated registers (131.9 to 132.3 ps) against the gated ones (141.3 to 151.3 ps); the
+`hclk` port registers lie within 10 ps of their mean at sign-off. The port budgets count from the mean arrival at the port registers. The routed
 mean of the port registers was not reported in r08, only the distance of each register from it.
 
 In r08 the trunk runs from the pin through four repeaters (`wire6538`, `wire6537`, `wire6553`, `wire6552`) to the
@@ -324,18 +339,22 @@ fixes it. The memories have abstract power views only, so the power and the drop
      - Limit
      - r08
      - r09
+     - r12
    * - static drop, VDD
      - 2% (14 mV)
      - 2.65% (18.5 mV), one row segment beside the northwest register files
      - 1.38% (9.7 mV)
+     - 1.43% (10.0 mV), at the clock branch buffer `clk_branch_0_3`
    * - static drop, VSS
      - 2% (14 mV)
      - 1.93%
      - 1.95% (13.6 mV)
+     - 1.94% (13.6 mV), at the far line buffer
    * - power at the sustained workload
      -
      - 82.8 mW
      - 91.1 mW, of which the clock network 17.1 mW
+     - 90.4 mW: memories 60.1 mW, clock network 16.5 mW, registers 10.4 mW, logic 3.4 mW; leakage 1.7 mW of the total
 
 Hand-off views
 ==============
@@ -391,7 +410,8 @@ Open items
 
 r09 closed three open items of r08: the VDD drop (2.65% to 1.38%), the `clk` insertion (426.3 ps to 317.4 ps) and
 the fanout of the coefficient request registers (69 leaf pins to a largest fanout of 24). r10 closed DRC (no marker)
-and the die area (48,409 um2 against 48,417 um2). These remain.
+and the die area (48,409 um2 against 48,417 um2). r11 bounded the scan links, and r12 routed with no pin over the
+slew limit and a `clk` skew of 66.1 ps. These remain.
 
 .. list-table::
    :header-rows: 1
@@ -399,14 +419,11 @@ and the die area (48,409 um2 against 48,417 um2). These remain.
    * - Item
      - Figure (run)
      - Effect on integration
-   * - slew
-     - 6 scan inputs over the 320 ps limit (r10). r11 bounds the scan links and routes with none over 300 ps.
-     - none at the ports
-   * - clock skew
-     - 92.1 ps against 80 ps (r10), from one register alone on its group buffer. The tree script now joins such
-       a register to a neighbouring group.
-     - none at the ports (port registers within 30.2 ps of their mean, r10)
    * - rtl proof on the final netlist
-     - 2,558 registers reported as differing (r09, r10). The proof passes on the synthesized netlist, and equiv
-       proves the final netlist equal to it.
+     - 2,558 registers reported as differing on every netlist with linked scan chains, none with the scan data
+       inputs open or joined to D (r12, by stage). equiv proves the final netlist equal to the synthesized one, and
+       gate-level simulation of the final netlist passes.
      - none known
+   * - hold at the fast corner
+     - +3.5 ps on the edge patch register file's write enable (r12), an estimate on the memory's typical-only view
+     - a top that times the block flat may read a few ps less; the timing models carry the block's own figure

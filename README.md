@@ -5,71 +5,79 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: not signed off.** Run r09 took RTL `2e39b83` from synthesis to a routed GDS with the clock distribution
-placed from the port. The whole sign-off run on that database ends `SIGNOFF FAIL`: 24 checks pass, among them
-timing at every corner in both modes, clocks, IR drop, routing, LVS, gate-level simulation and mutants, while drc
-(2 markers on a clock trunk wire), rtl and the die area goal fail and electrical stays open (5 scan inputs over the
-slew limit). The fixes for drc and the die area are in the flow but have not run. The rtl failure comes from the
-command: on the same run's synthesized netlist rtl passes, and equiv proves the final netlist equal to it, so these
-two and gate-level simulation of the final netlist stand in, as the 'tool:' row in `signoff/pending` says. The table gives each target
-against the latest measured figure and the run that made it.
+**Status: not signed off.** Run r12 took the committed RTL and flow from a clean checkout (`affebf3`) to a routed
+GDS, through the whole sign-off run, our own checks and the hand-off views. Every check of the sign-off command
+passes except rtl: timing at every corner in both modes, clocks, slew, IR drop, routing, DRC, LVS, the die area
+goal, gate-level simulation and mutants among them. Our own checks (floorplan and utilization, fanout, clock report,
+SLVT share, scan shift, four-state) and `make views-check` pass. rtl reports 2,558 registers as differing on every
+netlist that carries the scan chains and passes where the scan data inputs are open or joined to D, with scan
+enable held at 0; it stays open as the 'tool:' row in `signoff/pending`, and equiv of the final netlist against the
+synthesized one, gate-level simulation of the final netlist and our scan shift simulation stand in. The run record
+`runs/r12_clean_closure.rst` gives the stage-by-stage runs. The table gives each target against the latest measured
+figure and the run that made it.
 
-<img src="runs/images/r09_final.png" width="260" alt="routed layout of run r09">
+<img src="runs/images/r12_final.png" width="260" alt="routed layout of run r12">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r09 sign-off |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r09 sign-off |
-| Frames bit-exact against the model | all runs | 16 of 16 runs pass, also on both netlists (gatesim) | r09 sign-off |
-| Bench time, all runs | 40 s | 37.4 s | r09 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches; passes in r09 sign-off | bench at `3b8b613` |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r09 sign-off |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +12.3 ps (func), +554.1 ps (shift) | r09 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +1.7 ps at FF, +17.5 ps at TT, +31.9 ps at SS | r09 sign-off |
-| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r09, `make final-timing` |
-| Clock insertion / skew, slow corner | 350 ps / 80 ps | 317.4 ps / 56.4 ps routed | r09, `make clock-report` |
-| Port registers near the mean arrival | within 44 ps | worst 20.7 ps | r09 sign-off |
-| SLVT share | at most 25% | 21.1% of 87,203 cells, routed | r09, `make slvt-share` |
-| Die area | at most 48,417 um2 | 48,523 um2 (fails; outline now locked) | r09 sign-off |
-| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r09, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers; 2 DRC markers (M6.W.3); LVS passes | r09 sign-off |
-| Slew | Liberty limit (320 ps) | 5 scan inputs over, worst 377 ps | r09 sign-off |
-| Static IR drop per rail | at most 2% | 1.38% VDD, 1.95% VSS | r09 sign-off |
-| Power, sustained workload | | 91.1 mW (clock network 17.1 mW) | r09 sign-off |
-| Scan shift through all 16 chains | passes | passes on the routed database (3,259 bits checked) | r09, `scripts/scan_shift.sh` |
-| Control outputs known after reset (four-state) | no X or Z | passes | r09, `scripts/four_state.sh` |
-| Cells | about 50,000 (estimate) | 122,109 at synthesis | r09 |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r12 sign-off |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r12 sign-off |
+| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r12 sign-off |
+| Bench time, all runs | 40 s | 29.1 s of simulation | r12 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r12 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r12 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +18.6 ps (func), +590.2 ps (shift) | r12 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +3.5 ps at FF (a memory input, estimate), +15.5 ps at TT, +30.5 ps at SS | r12 sign-off |
+| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r12, `make final-timing` |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps | 321.4 ps / 66.1 ps routed | r12, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | worst 31.0 ps | r12 sign-off |
+| SLVT share | at most 25% | 21.06% of 87,062 cells, routed | r12, `make slvt-share` |
+| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.2%: (12,588 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r12, `make flow-check` |
+| Die area | at most 48,417 um2 | 48,409 um2 | r12 sign-off |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r12, `make fanout-check` |
+| Routing, DRC, LVS | clean | 0 router markers, DRC clean, LVS passes | r12 sign-off |
+| Slew | Liberty limit (320 ps) | 0 pins over, worst 275.5 ps | r12 sign-off |
+| Static IR drop per rail | at most 2% | 1.43% VDD, 1.94% VSS (estimate) | r12 sign-off |
+| Power, sustained workload | | 90.4 mW, clock network 16.5 mW (estimate) | r12 sign-off |
+| Scan shift through all 16 chains | passes | passes on the routed database (3,259 bits checked) | r12, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes | r12, `scripts/four_state.sh` |
+| Final netlist against the RTL (rtl) | passes | fails: 2,558 registers on every scan-stitched netlist; open as a 'tool:' row | r12 sign-off and stage runs |
+| Hand-off views against flat timing | within 2 ps | largest difference 0.09 ps, all checks pass | r12, `make views-check` |
+| Cells | about 50,000 (estimate) | 122,100 at synthesis | r12 |
 
-Flat timing across a hierarchy does not apply: the block is flat, with no hardened partition.
+Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
+own beyond what the sign-off power configuration states. Flat timing across a hierarchy does not apply: the block
+is flat, with no hardened partition.
 
 ## Known weaknesses
 
+- rtl: the sign-off command's comparison of the final netlist with the RTL fails on every netlist whose scan data
+  inputs link flops, with the same 2,558 registers, and passes with them open or joined to each flop's own D, though
+  it holds scan enable at 0. The 'tool:' row keeps it open; this is not a pass.
 - The block holds about 2.4 times the estimated cell count, mostly in flops (19,600), replicated registers for the
   fanout rule and kept adder structures. `OFFSET_RANGE` is at its smallest allowed value, 2.
 - Every vehicle frame fetches its tiles again, so a frame whose first tiles are not filled during the vertical
   blanking waits for them. The minimum blanking for the 14-cycle latency on a frame's first beat is
   59 + n (256 + L) cycles for n tiles in the first entry's window and a DMA latency of L per tile (coordinate path
   specification, Latency and blanking).
-- DRC: the clock trunk's double width on M6 made a vertical M6 wire at twice the minimum width (M6.W.3, 2 markers
-  in r09). The trunk rule now widens M7 only, which no run has used yet.
-- Die area: the core was sized from the synthesized area, and r09's replicas grew the die to 48,523 um2 against the
-  48,417 goal. The outline is now locked at 182.25 x 255.15 um (die 48,409 um2 on a floorplan), not yet run.
-- Slew: the scan chains now run from the latest clock arrival to the earliest, which took the hold buffers on scan
-  links from 1,514 to 282 but made long links. Five scan inputs read up to 377 ps against 320. Buffers routed in
-  by the ECO stopped the router (DRT-1231); the regrouping needs a bound on link length.
-- Power rose from 82.8 mW (r08) to 91.1 mW with the stronger clock gates and taps.
+- Hold at the fast corner is +3.5 ps, on the edge patch register file's write enable, and rests on the register
+  file's typical-only view and its 50 ps library hold. A flat top-level timing of the block can read a few ps worse
+  than the block alone.
+- The scan link bound costs hold cells: 519 on scan links across clock branches at the tree stage against 323 with
+  arrival order alone (r10), for no pin over the slew limit.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
   admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
-- The bench's wall time is close to the 40 s that the sign-off command asks for and varies with the load on the
-  machine (39 to 44 s measured with other work running).
-- The timing models fail their check at every output. `write_timing_model` gives each clock-to-output arc one
-  table, the late one, which also serves hold, so the top reads output hold 23 to 154 ps better than flat timing
-  (slow corner, worst at `tile_tready`), and setup 13 to 15 ps worse. Input arcs agree to 0.01 ps.
-- IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch).
-- The host specification quotes results of a unit testbench that is not in the repository.
+- The bench's wall time varies with the load on the machine; r12's sign-off run measured 29.1 s of simulation
+  against the 40 s bar, with other checks running beside it.
+- IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch), and VSS is at 1.94% of
+  its 2% limit.
+- The views check samples 16 ports a corner (two per interface), in functional mode only; the timing models are of
+  functional mode.
+- `make views` took 39 minutes in r12 on 2 threads beside the sign-off run, since each corner's models are written
+  in a session of its own.
 
 ## Test command
 
@@ -80,7 +88,7 @@ bash .ci/run
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
 the early sign-off run on the placed database. The full flow to GDS with the whole sign-off run and our own checks
-is `make signoff`; it takes about two and a half hours on 10 to 12 cores (r09) and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+is `make signoff`; it took 2 hours 10 minutes on 10 cores (r12), with the views built beside the sign-off run, and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
