@@ -9,8 +9,8 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
 
 The memories have abstract views with typical timing only. Power and IR drop therefore are estimates in every run,
 and so is a timing figure on a path into or out of a memory. Of the figures below, r09's hold figure is such a path
-(its worst hold endpoint is a data input of the silhouette table), and so are the hold figures of r11 and r12
-(write enable of the edge patch register file in r12).
+(its worst hold endpoint is a data input of the silhouette table), and so are the hold figures of r11 to r13
+(write enable of the edge patch register file in r12 and r13).
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,14 @@ and so is a timing figure on a path into or out of a memory. Of the figures belo
      - 0
      - 27,641
      - `r12_clean_closure.rst`
+   * - r13
+     - as r12, rtl row back in the pending list (`adf13aa`)
+     - GDS after the routed ECO, whole sign-off run and views from a clean checkout
+     - 122,100
+     - +19.4
+     - 0.0
+     - +3.5 (FF), estimate
+     - 0
+     - 0
+     - 27,641
+     - `r13_release.rst`

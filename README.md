@@ -5,47 +5,48 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: not signed off.** Run r12 took the committed RTL and flow from a clean checkout (`affebf3`) to a routed
-GDS, through the whole sign-off run, our own checks and the hand-off views. Every check of the sign-off command
-passes except rtl: timing at every corner in both modes, clocks, slew, IR drop, routing, DRC, LVS, the die area
-goal, gate-level simulation and mutants among them. Our own checks (floorplan and utilization, fanout, clock report,
-SLVT share, scan shift, four-state) and `make views-check` pass. rtl reports 2,558 registers as differing on every
-netlist that carries the scan chains and passes where the scan data inputs are open or joined to D, with scan
-enable held at 0; it stays open as the 'tool:' row in `signoff/pending`, and equiv of the final netlist against the
-synthesized one, gate-level simulation of the final netlist and our scan shift simulation stand in. The run record
-`runs/r12_clean_closure.rst` gives the stage-by-stage runs. The table gives each target against the latest measured
-figure and the run that made it.
+**Status: not signed off; release 1.0 is open on one 'tool:' row.** Run r13 took the committed RTL and flow from
+a clean checkout (`adf13aa`) to a routed GDS, through the whole sign-off run, our own checks and the hand-off views,
+and ends `SIGNOFF OPEN`: 26 checks pass, among them timing at every corner in both modes, clocks, slew, IR drop,
+routing, DRC, LVS, the die area goal, gate-level simulation and mutants, and the one open item is rtl. Our own
+checks (floorplan and utilization, fanout, clock report, SLVT share, scan shift, four-state) and `make views-check`
+pass. rtl reports 2,558 registers as differing on every netlist that carries the scan chains and passes where the
+scan data inputs are open or joined to D, with scan enable held at 0 (r12's stage-by-stage runs); it stays open as
+the 'tool:' row in `signoff/pending`, and equiv of the final netlist against the synthesized one, gate-level
+simulation of the final netlist and our scan shift simulation stand in. The records `runs/r12_clean_closure.rst`
+and `runs/r13_release.rst` give the details. The table gives each target against the latest measured figure and the
+run that made it.
 
-<img src="runs/images/r12_final.png" width="260" alt="routed layout of run r12">
+<img src="runs/images/r13_final.png" width="260" alt="routed layout of run r13">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r12 sign-off |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r12 sign-off |
-| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r12 sign-off |
-| Bench time, all runs | 40 s | 29.1 s of simulation | r12 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r12 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r12 sign-off |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +18.6 ps (func), +590.2 ps (shift) | r12 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +3.5 ps at FF (a memory input, estimate), +15.5 ps at TT, +30.5 ps at SS | r12 sign-off |
-| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r12, `make final-timing` |
-| Clock insertion / skew, slow corner | 350 ps / 80 ps | 321.4 ps / 66.1 ps routed | r12, `make clock-report` |
-| Port registers near the mean arrival | within 44 ps | worst 31.0 ps | r12 sign-off |
-| SLVT share | at most 25% | 21.06% of 87,062 cells, routed | r12, `make slvt-share` |
-| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.2%: (12,588 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r12, `make flow-check` |
-| Die area | at most 48,417 um2 | 48,409 um2 | r12 sign-off |
-| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r12, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers, DRC clean, LVS passes | r12 sign-off |
-| Slew | Liberty limit (320 ps) | 0 pins over, worst 275.5 ps | r12 sign-off |
-| Static IR drop per rail | at most 2% | 1.43% VDD, 1.94% VSS (estimate) | r12 sign-off |
-| Power, sustained workload | | 90.4 mW, clock network 16.5 mW (estimate) | r12 sign-off |
-| Scan shift through all 16 chains | passes | passes on the routed database (3,259 bits checked) | r12, `scripts/scan_shift.sh` |
-| Control outputs known after reset (four-state) | no X or Z | passes | r12, `scripts/four_state.sh` |
-| Final netlist against the RTL (rtl) | passes | fails: 2,558 registers on every scan-stitched netlist; open as a 'tool:' row | r12 sign-off and stage runs |
-| Hand-off views against flat timing | within 2 ps | largest difference 0.09 ps, all checks pass | r12, `make views-check` |
-| Cells | about 50,000 (estimate) | 122,100 at synthesis | r12 |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r13 sign-off |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r13 sign-off |
+| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r13 sign-off |
+| Bench time, all runs | 40 s | 26.3 s of simulation | r13 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r13 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r13 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +19.4 ps (func), +590.2 ps (shift) | r13 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +3.5 ps at FF (a memory input, estimate), +15.5 ps at TT, +30.5 ps at SS | r13 sign-off |
+| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r13, `make final-timing` |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps | 321.4 ps / 66.1 ps routed | r13, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | worst 31.0 ps | r13 sign-off |
+| SLVT share | at most 25% | 21.06% of 87,062 cells, routed | r13, `make slvt-share` |
+| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.2%: (12,588 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r13, `make flow-check` |
+| Die area | at most 48,417 um2 | 48,409 um2 | r13 sign-off |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r13, `make fanout-check` |
+| Routing, DRC, LVS | clean | 0 router markers, DRC clean, LVS passes | r13 sign-off |
+| Slew | Liberty limit (320 ps) | 0 pins over, worst 276.0 ps | r13 sign-off |
+| Static IR drop per rail | at most 2% | 1.43% VDD, 1.94% VSS (estimate) | r13 sign-off |
+| Power, sustained workload | | 90.4 mW, clock network 16.5 mW (estimate) | r13 sign-off |
+| Scan shift through all 16 chains | passes | passes on the routed database (3,259 bits checked) | r13, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes | r13, `scripts/four_state.sh` |
+| Final netlist against the RTL (rtl) | passes | fails: 2,558 registers on every scan-stitched netlist; open as a 'tool:' row | r13 sign-off, r12 stage runs |
+| Hand-off views against flat timing | within 2 ps | largest difference 0.09 ps, all checks pass | r13, `make views-check` |
+| Cells | about 50,000 (estimate) | 122,100 at synthesis | r13 |
 
 Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
 own beyond what the sign-off power configuration states. Flat timing across a hierarchy does not apply: the block
@@ -70,13 +71,13 @@ is flat, with no hardened partition.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
   admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
-- The bench's wall time varies with the load on the machine; r12's sign-off run measured 29.1 s of simulation
-  against the 40 s bar, with other checks running beside it.
+- The bench's wall time varies with the load on the machine; the sign-off runs of r12 and r13 measured 29.1 s and
+  26.3 s of simulation against the 40 s bar, with other checks running beside them.
 - IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch), and VSS is at 1.94% of
   its 2% limit.
 - The views check samples 16 ports a corner (two per interface), in functional mode only; the timing models are of
   functional mode.
-- `make views` took 39 minutes in r12 on 2 threads beside the sign-off run, since each corner's models are written
+- `make views` took 36 minutes in r13 (39 in r12) on 2 threads beside the sign-off run, since each corner's models are written
   in a session of its own.
 
 ## Test command
@@ -88,7 +89,7 @@ bash .ci/run
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
 the early sign-off run on the placed database. The full flow to GDS with the whole sign-off run and our own checks
-is `make signoff`; it took 2 hours 10 minutes on 10 cores (r12), with the views built beside the sign-off run, and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+is `make signoff`; it took 2 hours on 10 cores (r13), with the views built beside the sign-off run, and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
