@@ -65,3 +65,18 @@ the routed clock report the same figures. The routed results differ slightly, wi
 
 The worst hold path at the fast corner is r12's (`patch_wr_en` to the edge patch's `wen_in`, +3.52 ps), and r12's
 record gives what holds it.
+
+Release run
+===========
+
+``signoff run signoff/cherimoya_tvc.toml --release -j 12 --out build/signoff/release`` ran on r13's database from a
+clean checkout of `f067f6e` (r13's record and `runs/signoff.csv`; design and flow as `adf13aa`). It took 23
+minutes and ends::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL cherimoya_tvc (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+Every check but rtl passes, and the record check finds the run's figures within 2% of `runs/signoff.csv`. rtl
+fails with the same three items as in the whole run, each printed with the open row's reason; a release run
+accepts no open row.

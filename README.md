@@ -19,6 +19,22 @@ run that made it.
 
 <img src="runs/images/r13_final.png" width="260" alt="routed layout of run r13">
 
+## Release 1.0
+
+Release 1.0 is the design and flow of `adf13aa` as run r13 built them from a clean checkout, with its GDS and
+hand-off views. It is released with one item open, and is not signed off:
+
+| Step | Result | Where |
+|---|---|---|
+| `make signoff` from a clean checkout of `adf13aa` | `SIGNOFF OPEN`, 26 passed, open: rtl; own checks pass | r13 |
+| `make views-check` on r13's views | passes: layout, ports, timing at three corners, six SDC files | r13 |
+| `signoff run signoff/cherimoya_tvc.toml --release` on r13's database, checkout of `f067f6e` | `SIGNOFF FAIL`, 27 passed (record 17 of 17 against `runs/signoff.csv`), failed: rtl | r13 release run |
+
+Under `--release` an open row is not accepted, so the rtl row that `SIGNOFF OPEN` carries fails the release run.
+It is the one item open in release 1.0: the 'tool:' row in `signoff/pending`, with equiv, gate-level simulation of
+the final netlist and our scan shift simulation standing in (Known weaknesses). `f067f6e` differs from `adf13aa`
+in records and documents only.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
