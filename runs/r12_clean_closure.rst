@@ -207,7 +207,7 @@ Other results
    * - Placed cells, SLVT share
      - 87,062, 21.06%
    * - Wire length, router markers, DRC
-     - 551,501 um, 0, clean on the sampled windows
+     - 551,501 um, 0, clean on the 99 of 494 windows that the deck ran on
    * - Bench
      - 12 of 12 runs pass, 29.1 s of simulation; gatesim 24 of 24
    * - Scan shift, four-state

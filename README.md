@@ -54,7 +54,7 @@ in records and documents only.
 | Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.2%: (12,588 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r13, `make flow-check` |
 | Die area | at most 48,417 um2 | 48,409 um2 | r13 sign-off |
 | Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r13, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers, DRC clean, LVS passes | r13 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 17 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction) | r13 sign-off |
 | Slew | Liberty limit (320 ps) | 0 pins over, worst 276.0 ps | r13 sign-off |
 | Static IR drop per rail | at most 2% | 1.43% VDD, 1.94% VSS (estimate) | r13 sign-off |
 | Power, sustained workload | | 90.4 mW, clock network 16.5 mW (estimate) | r13 sign-off |
