@@ -426,4 +426,4 @@ slew limit and a `clk` skew of 66.1 ps. These remain.
      - none known
    * - hold at the fast corner
      - +3.5 ps on the edge patch register file's write enable (r12), an estimate on the memory's typical-only view
-     - a top that times the block flat may read a few ps less; the timing models carry the block's own figure
+     - the timing models carry the block's own figure; no timing of the block inside a top has been run

@@ -80,8 +80,7 @@ is flat, with no hardened partition.
   59 + n (256 + L) cycles for n tiles in the first entry's window and a DMA latency of L per tile (coordinate path
   specification, Latency and blanking).
 - Hold at the fast corner is +3.5 ps, on the edge patch register file's write enable, and rests on the register
-  file's typical-only view and its 50 ps library hold. A flat top-level timing of the block can read a few ps worse
-  than the block alone.
+  file's typical-only view and its 50 ps library hold. No timing of the block inside a top has been run.
 - The scan link bound costs hold cells: 519 on scan links across clock branches at the tree stage against 323 with
   arrival order alone (r10), for no pin over the slew limit.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
