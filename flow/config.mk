@@ -26,7 +26,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# -nofsm: state machines keep the RTL's encoding and register names, so the rtl comparison pairs them by name.
+export SYNTH_ARGS     = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SOURCE_DIR)/synth_keep.tcl
 export SYNTH_HIERARCHICAL = 0
 

@@ -152,14 +152,7 @@ foreach line $setup_swapped {
   puts "  $line"
 }
 
-# FINAL VIEWS OF THE DATABASE
-# The GDS is streamed from the DEF, so the DEF and the netlist are written again as the final report writes them.
-# The wires are untouched, so the SPEF stands.
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+source $::env(FLOW_CONSTRAINTS_DIR)/eco_write.tcl
 set_max_transition 320 [current_design]
 puts "Pins over the Liberty limit of 320 ps: [llength [slew_violators]]"
 report_worst_slack -max

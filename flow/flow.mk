@@ -64,15 +64,36 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
 # ROUTED ECO
-# Slew misses left after routing are cleared by swapping drivers to their SLVT twins (eco_slew.tcl), judged with
-# the final SPEF. Every footprint stays, so the final database keeps its wires and is edited in place, with the
-# database before it kept beside it. The GDS is streamed after it.
+# Slew and setup misses left after routing are cleared by swapping drivers to their SLVT twins (eco_slew.tcl), and
+# paths under the hold margin by swapping their cells one threshold slower (eco_hold.tcl), all judged with the
+# final SPEF. Every footprint stays, so the final database keeps its wires and is edited in place, with the
+# database before it kept beside it. The GDS is streamed after it. The hold ECO lists its cells at the fast
+# corner, one mode a session, and swaps them at the slow corner, where the setup guard is read; up to three rounds.
+HOLD_ECO_ROUNDS = 1 2 3
+
 eco: $(FLOW_RESULTS)/6_2_eco.done
 
 $(FLOW_RESULTS)/6_2_eco.done: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_before_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_2_eco_slew CORNERS=slow
-	grep -q '^write_db .*/6_final.odb' $(FLOW_WORK)/logs/asap7/cherimoya_tvc/base/6_2_eco_slew.log
+	grep -q '^write_db .*/6_final.odb' $(FLOW_LOGS)/6_2_eco_slew.log
+	for round in $(HOLD_ECO_ROUNDS); do \
+	  found=0; \
+	  for mode in $(TIMING_MODES); do \
+	    log=$(FLOW_LOGS)/6_2_eco_hold_find_$${mode}_$$round.log; rm -f $$log; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_2_eco_hold_find_$${mode}_$$round \
+	      HOLD_ECO_STEP=find CORNERS=fast TIMING_MODE=$$mode; \
+	    grep '^hold_eco find' $$log || exit 1; \
+	    found=$$((found + $$(grep -c . $(FLOW_WORK)/objects/asap7/cherimoya_tvc/base/hold_eco_$$mode.txt))); \
+	  done; \
+	  [ $$found -eq 0 ] && break; \
+	  log=$(FLOW_LOGS)/6_2_eco_hold_swap_$$round.log; rm -f $$log; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_2_eco_hold_swap_$$round \
+	    HOLD_ECO_STEP=swap CORNERS=slow; \
+	  grep '^hold_eco swap' $$log || exit 1; \
+	  grep -q '^hold_eco swap: 0 cells' $$log && break; \
+	  grep -q '^write_db .*/6_final.odb' $$log || exit 1; \
+	done; true
 	touch $@
 
 # SIGN-OFF TIMING
@@ -104,15 +125,16 @@ views views-check:
 	$(MAKE) --no-print-directory -f $(FLOW_REPOSITORY)/flow/views.mk $@
 
 # CHECKS AFTER PLACEMENT
+# Neither check lists the database as a prerequisite, so a missing stage fails the check instead of running it.
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
-flow-check: $(FLOW_CHECK_ODB)
+flow-check:
 	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_CONFIG=$(FLOW_CONFIG) \
 	  CHECK_OUTLINE=$(FLOW_REPORTS)/floorplan_outline.txt \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_)' $(FLOW_REPORTS)/check_floorplan.log; exit $$status
 
-fanout-check: $(FLOW_CHECK_ODB)
+fanout-check:
 	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_fanout.tcl > $(FLOW_REPORTS)/check_fanout.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Flops|  )' $(FLOW_REPORTS)/check_fanout.log; exit $$status

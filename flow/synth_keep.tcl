@@ -5,3 +5,12 @@ select -set kept_registers a:keep {%ci1:+[Q]} {t:$*dff*} %i
 setattr -set keep 1 @kept_registers
 select -count @kept_registers
 select -clear
+
+# REGISTER NAMES
+# Every flop keeps its RTL name, so the rtl comparison pairs each register by name. A keep attribute on every flop
+# stops opt_merge from merging equal flops and opt_dff and opt_clean from dropping constant or unread ones (r13:
+# 138 RTL registers without a partner, among them bank_addr and bank_enable bits merged across the four banks).
+select -set all_registers t:$*dff*
+setattr -set keep 1 @all_registers
+select -count @all_registers
+select -clear

@@ -164,7 +164,8 @@ proc check_floorplan {} {
   set cell_area [dict get $outline STANDARD_CELL_AREA]
   set macro_area [dict get $outline MACRO_AREA]
   set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  rule utilization [expr {$locked || [near $utilization 0.54 0.01]}] \
+  # The starting utilization is held at 54% with the outline locked too, so a netlist that grew shows here.
+  rule utilization [near $utilization 0.54 0.01] \
     [format "(%.0f um2 cells + %.0f um2 macros) / %.0f um2 core = %.3f, target 0.54" $cell_area $macro_area [expr {$core_width * $core_height}] $utilization]
   rule outline_record [expr {[near [dict get $outline CORE_WIDTH] $core_width 0.01] && [near [dict get $outline CORE_HEIGHT] $core_height 0.01]}] \
     [format "recorded core %s x %s um against %.3f x %.3f um" [dict get $outline CORE_WIDTH] [dict get $outline CORE_HEIGHT] $core_width $core_height]

@@ -87,3 +87,61 @@ reason = "the request word's 16-bit column and row fields carry a tile column be
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] (a transfer or not) is read"
+
+# FAULTS IN OUR OWN CHECKS
+# Each own check is shown to fail once on a deliberately broken input: the build damages a built file in the copy
+# (tests/faults/*.tcl) or patches the RTL, and the check's command must print the failing line.
+[[fault]]
+name = "floorplan_table_turned"
+build = "openroad -no_init -exit tests/faults/floorplan_table_turned.tcl"
+command = "make flow-check"
+says = "FAIL macro_silhouette_table"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/3_place.odb"]
+
+[[fault]]
+name = "utilization_grown"
+build = "openroad -no_init -exit tests/faults/utilization_grown.tcl"
+command = "make flow-check"
+says = "FAIL utilization"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/3_place.odb"]
+
+[[fault]]
+name = "fanout_extra_loads"
+build = "openroad -no_init -exit tests/faults/fanout_extra_loads.tcl"
+command = "make fanout-check"
+says = "FAIL fanout"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/3_place.odb"]
+
+[[fault]]
+name = "clock_hub_weak"
+build = "openroad -no_init -exit tests/faults/clock_hub_weak.tcl"
+command = "make clock-report CLOCK_REPORT_STAGE=6_final"
+says = "FAIL clock_insertion"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb", "build/flow/results/asap7/cherimoya_tvc/base/6_final.spef"]
+
+[[fault]]
+name = "clock_branch_weak"
+build = "openroad -no_init -exit tests/faults/clock_branch_weak.tcl"
+command = "make clock-report CLOCK_REPORT_STAGE=6_final"
+says = "FAIL clock_skew"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb", "build/flow/results/asap7/cherimoya_tvc/base/6_final.spef"]
+
+[[fault]]
+name = "slvt_swapped"
+build = "openroad -no_init -exit tests/faults/slvt_swapped.tcl"
+command = "make slvt-share SLVT_SHARE_STAGE=6_final"
+says = "FAIL slvt_share"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"]
+
+[[fault]]
+name = "scan_enable_open"
+build = "openroad -no_init -exit tests/faults/scan_enable_open.tcl"
+command = "scripts/scan_shift.sh build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"]
+
+[[fault]]
+name = "four_state_reset_dropped"
+patch = "tests/faults/four_state_reset_dropped.patch"
+command = "scripts/four_state.sh"
+says = "FOUR-STATE FAIL treq_valid"
