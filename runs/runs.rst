@@ -10,7 +10,8 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
 The memories have abstract views with typical timing only. Power and IR drop therefore are estimates in every run,
 and so is a timing figure on a path into or out of a memory. Of the figures below, r09's hold figure is such a path
 (its worst hold endpoint is a data input of the silhouette table), and so are the hold figures of r11 to r13
-(write enable of the edge patch register file in r12 and r13).
+(write enable of the edge patch register file in r12 and r13). r14's worst hold endpoint is a scan link between
+two flops.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,14 @@ and so is a timing figure on a path into or out of a memory. Of the figures belo
      - 0
      - 27,641
      - `r13_release.rst`
+   * - r14
+     - as r13; synthesis keeps register names and encodings, routed hold ECO (`91f2ff4`)
+     - GDS after the routed ECOs, whole sign-off run (SIGNOFF PASS) and views from a clean checkout beside the lock
+     - 122,460
+     - +26.2
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 27,646
+     - `r14_register_names.rst`

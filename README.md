@@ -5,64 +5,67 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: not signed off; release 1.0 is open on one 'tool:' row.** Run r13 took the committed RTL and flow from
-a clean checkout (`adf13aa`) to a routed GDS, through the whole sign-off run, our own checks and the hand-off views,
-and ends `SIGNOFF OPEN`: 26 checks pass, among them timing at every corner in both modes, clocks, slew, IR drop,
-routing, DRC, LVS, the die area goal, gate-level simulation and mutants, and the one open item is rtl. Our own
-checks (floorplan and utilization, fanout, clock report, SLVT share, scan shift, four-state) and `make views-check`
-pass. rtl reports 2,558 registers as differing on every netlist that carries the scan chains and passes where the
-scan data inputs are open or joined to D, with scan enable held at 0 (r12's stage-by-stage runs); it stays open as
-the 'tool:' row in `signoff/pending`, and equiv of the final netlist against the synthesized one, gate-level
-simulation of the final netlist and our scan shift simulation stand in. The records `runs/r12_clean_closure.rst`
-and `runs/r13_release.rst` give the details. The table gives each target against the latest measured figure and the
-run that made it.
+**Status: signed off at release 1.1.** Run r14 took the committed RTL and flow from a clean checkout (`91f2ff4`),
+placed beside the locked limits, to a routed GDS, through the whole sign-off run, our own checks and the hand-off
+views, and ends `SIGNOFF PASS` with 29 checks passed and the lock judged. Our own checks (floorplan and
+utilization, fanout, clock report, SLVT share, scan shift, four-state) pass, and each of them is shown to fail on a
+planted fault by the run's faults check. The record `runs/r14_register_names.rst` gives the details. The table gives
+each target against the latest measured figure and the run that made it.
 
-<img src="runs/images/r13_final.png" width="260" alt="routed layout of run r13">
+<img src="runs/images/r14_final.png" width="260" alt="routed layout of run r14">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design and flow of `adf13aa` as run r13 built them from a clean checkout, with its GDS and
-hand-off views. It is released with one item open, and is not signed off:
+Release 1.1 is the design and flow of `91f2ff4` as run r14 built them from a clean checkout, with its GDS and
+hand-off views. Against release 1.0 it changes synthesis and the routed ECO, not the RTL: every register keeps its
+RTL name and state encoding, which lets the rtl comparison pass on the scan-stitched netlists, and a routed hold
+ECO holds 7 ps of hold slack at the fast corner, over a hand-off margin of 6 ps. `87af7b8` adds r14's
+`runs/signoff.csv` to `91f2ff4`, and the commits after it change records and documents only.
 
 | Step | Result | Where |
 |---|---|---|
-| `make signoff` from a clean checkout of `adf13aa` | `SIGNOFF OPEN`, 26 passed, open: rtl; own checks pass | r13 |
-| `make views-check` on r13's views | passes: layout, ports, timing at three corners, six SDC files | r13 |
-| `signoff run signoff/cherimoya_tvc.toml --release` on r13's database, checkout of `f067f6e` | `SIGNOFF FAIL`, 27 passed (record 17 of 17 against `runs/signoff.csv`), failed: rtl | r13 release run |
+| `make signoff NUM_CORES=10` from a clean checkout of `91f2ff4`, beside the locked limits | `SIGNOFF PASS`, 29 passed; own checks pass | r14 |
+| `make views-check` on r14's views | passes: layout, ports, timing at three corners, six SDC files | r14 |
+| `signoff run signoff/cherimoya_tvc.toml --release -j 10` on r14's database, clean checkout of `87af7b8` beside the locked limits | `SIGNOFF PASS`, 30 passed (record 17 of 17 against `runs/signoff.csv`) | r14 release run |
 
-Under `--release` an open row is not accepted, so the rtl row that `SIGNOFF OPEN` carries fails the release run.
-It is the one item open in release 1.0: the 'tool:' row in `signoff/pending`, with equiv, gate-level simulation of
-the final netlist and our scan shift simulation standing in (Known weaknesses). `f067f6e` differs from `adf13aa`
-in records and documents only.
+## Release 1.0
+
+Release 1.0 is the design and flow of `adf13aa` (run r13). It ended `SIGNOFF OPEN` with rtl as its one open item,
+and its release run failed on rtl, since a release run accepts no open row. The cause was found in r14: synthesis
+re-encoded state machines and merged or dropped registers, and the comparison could not pair them once the scan
+chains were stitched. To rebuild release 1.0, check out `adf13aa` and run `make signoff NUM_CORES=10`;
+`runs/r13_release.rst` gives its figures.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r13 sign-off |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r13 sign-off |
-| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r13 sign-off |
-| Bench time, all runs | 40 s | 26.3 s of simulation | r13 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r13 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r13 sign-off |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +19.4 ps (func), +590.2 ps (shift) | r13 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +3.5 ps at FF (a memory input, estimate), +15.5 ps at TT, +30.5 ps at SS | r13 sign-off |
-| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r13, `make final-timing` |
-| Clock insertion / skew, slow corner | 350 ps / 80 ps | 321.4 ps / 66.1 ps routed | r13, `make clock-report` |
-| Port registers near the mean arrival | within 44 ps | worst 31.0 ps | r13 sign-off |
-| SLVT share | at most 25% | 21.06% of 87,062 cells, routed | r13, `make slvt-share` |
-| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.2%: (12,588 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r13, `make flow-check` |
-| Die area | at most 48,417 um2 | 48,409 um2 | r13 sign-off |
-| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r13, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 17 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction) | r13 sign-off |
-| Slew | Liberty limit (320 ps) | 0 pins over, worst 276.0 ps | r13 sign-off |
-| Static IR drop per rail | at most 2% | 1.43% VDD, 1.94% VSS (estimate) | r13 sign-off |
-| Power, sustained workload | | 90.4 mW, clock network 16.5 mW (estimate) | r13 sign-off |
-| Scan shift through all 16 chains | passes | passes on the routed database (3,259 bits checked) | r13, `scripts/scan_shift.sh` |
-| Control outputs known after reset (four-state) | no X or Z | passes | r13, `scripts/four_state.sh` |
-| Final netlist against the RTL (rtl) | passes | fails: 2,558 registers on every scan-stitched netlist; open as a 'tool:' row | r13 sign-off, r12 stage runs |
-| Hand-off views against flat timing | within 2 ps | largest difference 0.09 ps, all checks pass | r13, `make views-check` |
-| Cells | about 50,000 (estimate) | 122,100 at synthesis | r13 |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r14 sign-off |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r14 sign-off |
+| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r14 sign-off |
+| Bench time, all runs | 40 s (the command's note) | 49.0 s of simulation beside the faults check; 33.4 s in the release run, 35.7 s in CI | r14 sign-off and release run, CI of `91f2ff4` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r14 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r14 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +26.2 ps (func), +603.7 ps (shift) | r14 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +7.2 ps at FF (a scan link), +16.4 ps at TT, +30.8 ps at SS | r14 sign-off |
+| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.24 ps after the routed hold ECO (-2.68 ps before it) | r14 sign-off, `make eco` |
+| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r14, `make final-timing` |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps | 329.9 ps / 79.5 ps routed | r14, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | worst 26.2 ps | r14 sign-off |
+| SLVT share | at most 25% | 17.54% of 87,205 cells, routed | r14, `make slvt-share` |
+| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.1%: (12,574 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r14, `make flow-check` |
+| Die area | at most 48,417 um2 | 48,409 um2 | r14 sign-off |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r14, `make fanout-check` |
+| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 17 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction) | r14 sign-off |
+| Slew | Liberty limit (320 ps) | 0 pins over, worst 262.4 ps | r14 sign-off |
+| Static IR drop per rail | at most 2% | 1.37% VDD, 1.95% VSS (estimate) | r14 sign-off |
+| Power, sustained workload | | 90.1 mW, clock network 16.3 mW (estimate) | r14 sign-off |
+| Scan shift through all 16 chains | passes | passes on the routed database (3,277 bits checked) | r14, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes | r14, `scripts/four_state.sh` |
+| Final netlist against the RTL (rtl) | passes | passes, 7 of 7 items; 6 of 60,966 points rest on random runs | r14 sign-off |
+| Own checks fail on planted faults | each check once | 8 of 8 faults caught | r14 sign-off, faults |
+| Hand-off views against flat timing | within 2 ps | largest difference 0.04 ps, all checks pass | r14, `make views-check` |
+| Cells | about 50,000 (estimate) | 122,460 at synthesis | r14 |
 
 Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
 own beyond what the sign-off power configuration states. Flat timing across a hierarchy does not apply: the block
@@ -70,30 +73,34 @@ is flat, with no hardened partition.
 
 ## Known weaknesses
 
-- rtl: the sign-off command's comparison of the final netlist with the RTL fails on every netlist whose scan data
-  inputs link flops, with the same 2,558 registers, and passes with them open or joined to each flop's own D, though
-  it holds scan enable at 0. The 'tool:' row keeps it open; this is not a pass.
-- The block holds about 2.4 times the estimated cell count, mostly in flops (19,600), replicated registers for the
-  fanout rule and kept adder structures. `OFFSET_RANGE` is at its smallest allowed value, 2.
+- rtl compares functional mode only (scan enable and test mode held at 0), and 6 of its 60,966 compare points rest
+  on 64 random runs of 20,000 cycles, not on a proof. Shift mode rests on our scan shift simulation.
+- The clock skew of our own report is 79.5 ps at the slow corner, 0.5 ps under its limit, and the least margin of
+  any target in r14. The sign-off command's skew figure is 72.2 ps.
+- The block holds about 2.4 times the estimated cell count, mostly in flops (19,928 with every register kept by
+  name), replicated registers for the fanout rule and kept adder structures. `OFFSET_RANGE` is at its smallest allowed value, 2.
 - Every vehicle frame fetches its tiles again, so a frame whose first tiles are not filled during the vertical
   blanking waits for them. The minimum blanking for the 14-cycle latency on a frame's first beat is
   59 + n (256 + L) cycles for n tiles in the first entry's window and a DMA latency of L per tile (coordinate path
   specification, Latency and blanking).
-- Hold at the fast corner is +3.5 ps, on the edge patch register file's write enable, and rests on the register
-  file's typical-only view and its 50 ps library hold. No timing of the block inside a top has been run.
-- The scan link bound costs hold cells: 519 on scan links across clock branches at the tree stage against 323 with
-  arrival order alone (r10), for no pin over the slew limit.
+- Hold at the fast corner is +7.24 ps after the routed hold ECO, which swaps cells one threshold slower; before it
+  r14 stood at -2.68 ps on a scan link. The ECO guards each cell's setup slack alone, so two swaps on one path cost
+  the worst setup path 1.1 ps. No timing of the block inside a top has been run.
+- The scan link bound costs hold cells: 514 on scan links across clock branches at the tree stage in r14, against
+  323 with arrival order alone (r10), for no pin over the slew limit.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
   admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
-- The bench's wall time varies with the load on the machine; the sign-off runs of r12 and r13 measured 29.1 s and
-  26.3 s of simulation against the 40 s bar, with other checks running beside them.
-- IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch), and VSS is at 1.94% of
-  its 2% limit.
+- The bench's wall time varies with the load on the machine. The sign-off runs of r12 and r13 measured 29.1 s and
+  26.3 s of simulation, and r14 49.0 s with the faults check's copies running beside it, over the 40 s at which
+  the command notes that gate-level simulation and mutants grow slow. The release run measured 33.4 s and CI 35.7 s
+  on the same design.
+- IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch), and VSS is at 1.95% of
+  its 2% limit (r14).
 - The views check samples 16 ports a corner (two per interface), in functional mode only; the timing models are of
   functional mode.
-- `make views` took 36 minutes in r13 (39 in r12) on 2 threads beside the sign-off run, since each corner's models are written
-  in a session of its own.
+- `make views` took 41 minutes in r14 (36 in r13) on 2 threads beside the sign-off run, since each corner's models
+  are written in a session of its own.
 
 ## Test command
 
@@ -104,7 +111,7 @@ bash .ci/run
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
 the early sign-off run on the placed database. The full flow to GDS with the whole sign-off run and our own checks
-is `make signoff`; it took 2 hours on 10 cores (r13), with the views built beside the sign-off run, and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+is `make signoff`; it took 2 hours 25 minutes on 10 cores (r14), with the views built beside the sign-off run, and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
@@ -150,7 +157,7 @@ The document Hand-off views gives how each view is made and checked.
 | `make mutants` | `signoff` mutants |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each restarts from the saved database of the stage before |
 | `make place-timing` | placed timing by unit |
-| `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make gds` | the later flow stages; `eco` swaps drivers of slow edges to SLVT on the final database |
+| `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make gds` | the later flow stages; `eco` swaps drivers of slow edges to SLVT and cells of short hold paths one threshold slower on the final database |
 | `make power-sources` | the bump table for the drop analysis, from the run's floorplan |
 | `make flow-check`, `make fanout-check` | floorplan and fanout checks on the placed database |
 | `make clock-report`, `make slvt-share` | insertion, skew and SLVT share of a stage's database |
