@@ -50,6 +50,9 @@ RTL without a partner and 18 of the final netlist without one, and said that eve
 The row read the stage results as a fault of the command. That reading was wrong: with every register kept under
 its RTL name and encoding, the comparison passes on the stitched netlists.
 
+The scan steps keep the names: ``flow/scan_replace.tcl`` rebuilds each flop as its scan twin under its own name,
+and ``flow/scan_stitch.tcl`` adds nets, repeaters and the scan-out inverters only.
+
 Judged first at the stages around the stitch, on a synthesis with ``-nofsm`` and a keep on every flop
 (``signoff run signoff/cherimoya_tvc.toml --only rtl -D stage=STAGE``, each with its own ``--out``):
 

@@ -129,6 +129,7 @@ is `make signoff`; it took 2 hours 25 minutes on 10 cores (r14), with the views 
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, vector generator and generated vectors |
 | `tests/cases/` | the test cases the vectors are generated from |
+| `tests/faults/` | deliberately broken inputs that each of our own checks must fail on (the sign-off faults check) |
 | `flow/` | ORFS configuration, constraints by mode and the flow hooks |
 | `scripts/` | own checks and flow scripts |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
