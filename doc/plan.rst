@@ -142,6 +142,16 @@ Memories
 The macros have only a typical timing view (218 ps clock to output, 50 ps setup and hold). We time them with a 10%
 derate, and every figure that rests on them is an estimate. Their read data is registered before any wide logic.
 
+Each macro clock pin has a `clock_gate` of its own inside the memory's wrapper (from release 1.2). The tile banks,
+the template store and the silhouette table are clocked on their chip enable (a read or a write), and each register
+file's write clock on its write enable and its read clock on its read enable. A gate's enable is the net that
+drives the macro's own enable pin, so it adds no logic level and no cycle, and the macro does in function mode what
+it did with a free-running clock: with the enable low it neither reads nor writes, and its read data holds. The
+gates' test enable is `scan_en`, as for every other gate, so in `shift` mode every macro is clocked on every edge,
+as in release 1.1. Its enables then follow the shifting registers, so a macro may read or write any address during
+a shift, and its contents are not kept across a shift. The power that this saves is given under Power grid and IR
+drop below.
+
 Latency budget
 ==============
 

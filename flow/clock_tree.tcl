@@ -38,10 +38,11 @@ proc input_pin {inst} {
 # times M5's resistance.
 set_wire_rc -clock -layers {M5 M6}
 
-# MACRO CLOCK PINS
-# The tree builder would give the nine macros a tree of their own, clocked well before the registers. Their
-# clock pins leave the clock net here and get a buffer of their own on their region's tap below.
-set macro_pins [dict create]
+# MACRO CLOCK GATES
+# Each macro clock pin hangs alone on a clock gate of its own, enabled by the signal on that macro port's enable
+# pin. The gates take the place of release 1.1's macro buffers at the gate level of their region (below), so
+# every pin stays one cell below its tap, and the tree builder is not given their nets.
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -49,30 +50,53 @@ foreach inst [$block getInsts] {
   set pins 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne "clk"} {
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
       continue
     }
-    dict lappend macro_pins [$inst getName] $iterm
-    $iterm disconnect
+    if {[$net getName] eq "clk"} {
+      error "macro pin [$inst getName]/[[$iterm getMTerm] getName] is on clk without a clock gate"
+    }
+    set driver [lindex [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? $load : [continue]} }] 0]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gate [$driver getInst]
+    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] != 1} {
+      error "clock gate [$gate getName] drives [llength $loads] pins, not its macro pin alone"
+    }
+    dict set macro_gates [$gate getName] $iterm
     incr pins
   }
   if {!$pins} {
-    error "macro [$inst getName] has no pin on clk"
+    error "macro [$inst getName] has no clock pin behind a clock gate"
   }
 }
-puts "Clock pins of [dict size $macro_pins] macros held back from the tree"
+puts "[dict size $macro_gates] macro clock pins, each behind a clock gate of its own"
 
 # MACRO OUTLINES
 # Buffers of the structure are kept out of the macros and their halos, so that legalizing moves them little.
 set keepouts {}
+set ::macro_boxes {}
 # ORFS clears MACRO_ROWS_HALO_X before this stage, so its value (2.16 um) is repeated here.
 set halo [dbu 2.16]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc inside_keepout {x y} {
@@ -99,6 +123,62 @@ proc clear_of_macros {x y} {
     }
   }
   error "no place clear of the macros within 200 um of [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+# A point lies in a row segment bounded by macros when the nearest macro or halo to its west and the nearest to its
+# east both cross its row and leave less than 30 um between them: a channel between facing macros, where a clock
+# cell's current has only the channel's rails. Wider stretches between macros hold ordinary logic rows.
+proc in_macro_channel {x y} {
+  set west ""
+  set east ""
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$y <= $y0 || $y >= $y1} {
+      continue
+    }
+    if {$x1 <= $x && ($west eq "" || $x1 > $west)} {
+      set west $x1
+    }
+    if {$x0 >= $x && ($east eq "" || $x0 < $east)} {
+      set east $x0
+    }
+  }
+  return [expr {$west ne "" && $east ne "" && $east - $west < [dbu 30.0]}]
+}
+
+# Nearest point outside every row segment bounded by macros, searched outwards from a pin along x and y in 0.5 um
+# steps up to the given distance, each direction ending at the first macro or halo that it meets, so that the wire
+# from the point to the pin never crosses a macro. Returns "" when there is none that near.
+proc clear_of_channels {x y limit} {
+  set best ""
+  foreach {dx dy} {0 -1 0 1 -1 0 1 0} {
+    # The pin lies on its macro's edge, inside the halo: the search leaves that halo first.
+    set left 0
+    for {set step 0} {$step * 500 <= $limit} {incr step} {
+      set mx [expr {$x + $dx * $step * 500}]
+      set my [expr {$y + $dy * $step * 500}]
+      if {$mx < [$::core xMin] || $mx > [$::core xMax] || $my < [$::core yMin] || $my > [$::core yMax]} {
+        break
+      }
+      if {$step > 0 && [inside_macro $mx $my]} {
+        break
+      }
+      if {[inside_keepout $mx $my]} {
+        if {!$left} {
+          continue
+        }
+        break
+      }
+      set left 1
+      if {![in_macro_channel $mx $my]} {
+        if {$best eq "" || $step < [lindex $best 0]} {
+          set best [list $step $mx $my]
+        }
+        break
+      }
+    }
+  }
+  return [expr {$best eq "" ? "" : [lrange $best 1 2]}]
 }
 
 proc add_buffer {master_name name x y input_net} {
@@ -145,7 +225,9 @@ foreach iterm [$clk_net getITerms] {
   set master [[$inst getMaster] getName]
   lassign [$inst getLocation] x y
   set region [region_of $x $y]
-  if {[string match ICG* $master]} {
+  if {[dict exists $macro_gates [$inst getName]]} {
+    continue
+  } elseif {[string match ICG* $master]} {
     $inst swapMaster $gate_master
     set gated_sinks 0
     foreach load [[[output_pin $inst] getNet] getITerms] {
@@ -243,18 +325,34 @@ dict for {region items} $registers {
 }
 puts "Ungated registers in $group_count groups of at most $group_limit"
 
-# MACRO BUFFERS
-# Each macro gets a buffer beside its clock pins at the gate level of its region, so it is clocked a little ahead
-# of the registers there, which eases the macros' 50 ps hold on their inputs.
-dict for {inst_name iterms} $macro_pins {
-  lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] x y
-  set suffix [regsub -all {[^A-Za-z0-9]+} $inst_name _]
-  set buffer [add_buffer BUFx4_ASAP7_75t_SL "clk_macro_$suffix" $x $y $clk_net]
-  foreach iterm $iterms {
-    $iterm connect [[output_pin $buffer] getNet]
+# MACRO GATES
+# Each macro gate sits at its region's gate level, like the buffer that clocked the macro in release 1.1, so that
+# the macro is clocked a little ahead of the registers there, which eases the macros' 50 ps hold on their inputs.
+# A gate drives one 25 fF pin, where the buffer drove one or both pins of its macro: an ICGx3 SLVT on a single
+# pin and an ICGx2 SLVT on each pin of a register file come within a few ps of the BUFx4 SLVT's delay on its load
+# at the slow corner. A gate goes to the nearest point beside its pin that is clear of the macros and outside any
+# row segment bounded by macros, as the taps are, if there is one within 20 um. A pin deep in a channel keeps its
+# gate beside it, where release 1.1's buffer stood: the lower tile banks' pins lie about 86 um inside theirs, and
+# that much wire would make the pin some 50 ps later than in release 1.1 (estimate on M5), where the plan wants the
+# same arrival.
+dict for {gate_name iterm} $macro_gates {
+  set gate [$block findInst $gate_name]
+  set macro [$iterm getInst]
+  set pins [dict size [dict filter $macro_gates script {name pin} { expr {[$pin getInst] eq $macro} }]]
+  $gate swapMaster [[ord::get_db] findMaster [expr {$pins > 1 ? "ICGx2_ASAP7_75t_SL" : "ICGx3_ASAP7_75t_SL"}]]
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set place [clear_of_channels $pin_x $pin_y [dbu 20.0]]
+  if {$place eq ""} {
+    set place [clear_of_macros $pin_x $pin_y]
+    puts [format "Macro gate %s stays in the channel beside its pin: no point outside lies within 20 um" $gate_name]
   }
-  lassign [$buffer getLocation] x y
-  dict lappend gate_level [region_of $x $y] [list [input_pin $buffer] $x $y]
+  lassign $place x y
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  set clock_pin [lindex [lmap pin [$gate getITerms] { expr {[[$pin getMTerm] getName] eq "CLK" ? $pin : [continue]} }] 0]
+  dict lappend gate_level [region_of $x $y] [list $clock_pin $x $y]
+  puts [format "Macro gate %s (%s) for %s/%s at %.1f %.1f um" $gate_name [[$gate getMaster] getName] [$macro getName] \
+    [[$iterm getMTerm] getName] [um $x] [um $y]]
 }
 
 # SMALL REGIONS
@@ -419,10 +517,11 @@ foreach name $::clock_trunk_nets {
 puts "Clock trunk: [llength $::clock_trunk_nets] nets, [llength $::clock_spine] spine repeaters, [llength $branches] branches, [dict size $taps] taps"
 
 # TREE BUILDER NETS
-# The tree builder gets the tap nets, the group nets, every clock gate's output and the hclk nets.
+# The tree builder gets the group nets, every register clock gate's output and the hclk nets. A macro gate's net
+# is one wire to its pin.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $macro_gates [$inst getName]]} {
     set net [[output_pin $inst] getNet]
     if {$net ne "NULL"} {
       lappend gated_nets [$net getName]

@@ -169,3 +169,15 @@ SLVT_SHARE_ODB   ?= $(FLOW_RESULTS)/$(SLVT_SHARE_STAGE).odb
 slvt-share:
 	cd $(FLOW_REPOSITORY) && SLVT_SHARE_ODB=$(SLVT_SHARE_ODB) \
 	  openroad -no_init -exit -threads $(NUM_CORES) scripts/slvt_share.tcl
+
+# MACRO CLOCK GATES
+# Gate and pin arrivals and enable slack at the slow corner, hold on the macro inputs at the fast corner.
+.PHONY: macro-gates
+MACRO_GATES_STAGE ?= 4_cts
+
+macro-gates:
+	for corner in slow fast; do \
+	  MACRO_GATES_CORNER=$$corner MACRO_GATES_ODB=$(FLOW_RESULTS)/$(MACRO_GATES_STAGE).odb $(ORFS) run \
+	    RUN_SCRIPT=$(FLOW_REPOSITORY)/scripts/macro_gates.tcl RUN_LOG_NAME_STEM=macro_gates_$(MACRO_GATES_STAGE)_$$corner \
+	    || exit 1; \
+	done

@@ -48,6 +48,9 @@ step floorplan make flow-check NUM_CORES=$cores
 step fanout make fanout-check NUM_CORES=$cores
 step clock_tree make clock-report CLOCK_REPORT_STAGE=6_final NUM_CORES=$cores
 step slvt_share make slvt-share SLVT_SHARE_STAGE=6_final
+# A report for the run record (macro clock gates: arrivals, enable slack, hold on macro inputs); it fails only
+# when it cannot be read.
+step macro_gates make macro-gates MACRO_GATES_STAGE=6_final
 step scan_shift scripts/scan_shift.sh $results/6_final.odb
 step four_state scripts/four_state.sh
 grep -h "^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/clock_tree.log build/full/slvt_share.log \

@@ -88,6 +88,13 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] (a transfer or not) is read"
 
+# GOALS OF THE PROJECT
+# Release 1.2 is a power recovery: sign-off power at the sustained workload at most 81.0 mW, 10% below release
+# 1.1's 90.1 mW (run r14), with the macros' clocks gated on their enables.
+[[goal]]
+figure = "power_mw"
+max = 81.0
+
 # FAULTS IN OUR OWN CHECKS
 # Each own check is shown to fail once on a deliberately broken input: the build damages a built file in the copy
 # (tests/faults/*.tcl) or patches the RTL, and the check's command must print the failing line.
