@@ -5,7 +5,8 @@ source $::env(FLOW_CONSTRAINTS_DIR)/signoff_timing.tcl
 # The block is handed off with hold slack of at least 6 ps at the fast corner in both modes, as a margin for its
 # timing inside a top; the sign-off constraints stay as the specification sets them. Cells on the paths under the
 # target go one threshold slower (SLVT to LVT, LVT to RVT), which keeps every footprint and wire, as eco_slew.tcl
-# does for slew and setup. r13's one path under it: patch_wr_en to the edge patch's wen_in, +3.52 ps.
+# does for slew and setup. In r15, ten paths were under it (worst +3.79 ps) and one more after the first round; two
+# rounds swapped their eleven launching flops (SDFHx1 LVT to RVT), to +7.11 ps.
 # Step find (fast corner, one mode a session) lists the cells; step swap (slow corner) swaps each listed cell whose
 # pins keep at least the setup guard, and writes the database.
 set hold_target 7.0
