@@ -336,3 +336,70 @@ and that section alone, looking for faults against the budgets. Its findings and
      - Kept. With the pins facing the port the macro buffers sit nearer the spine and the branch buffers, and the
        pin channel rule still holds. The data nets' routing is judged by global route overflow and DRC.
      - r09, floorplan check, global route report
+
+Review of the power recovery (release 1.2)
+==========================================
+
+The plan's section on the power recovery of release 1.2 was given one review pass before its first run. Its
+findings, each with what was done and the run that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 25 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run and place
+   * - DR-24
+     - A gate beside each macro pin, fed from the pin's old point, adds about 10 ps at the fast corner to all
+       twelve pins, and each of about 1,100 macro inputs then needs one more hold buffer in channels sized for
+       five a pin.
+     - high
+     - The gate takes the place of release 1.1's macro buffer at its region's gate level, sized to its one pin
+       (ICGx3 SLVT on a single pin, ICGx2 SLVT on each register file pin), so each pin stays one cell below its
+       tap. A pin deep in a channel keeps its gate beside it (the four tile banks and the line buffers), since the
+       nearest point outside the channel would add tens of ps of wire. At the tree stage the tile bank pins came
+       9 to 10 ps later than in r14 (the tap above them came 7.5 ps later), the register file pins 5 to 7 ps
+       earlier, and the macro inputs took 545 hold buffers against 572 in r14.
+     - `make macro-gates` (pin arrivals at the slow corner, macro-input hold at the fast corner), hold cells by
+       class (`scripts/hold_cells.tcl`), sign-off slack check
+     - r15, `rtl/sram_*.sv`, `rtl/regfile_*.sv`, `flow/clock_tree.tcl`
+   * - DR-25
+     - Skew is 79.5 ps in r14 between the coefficient read registers (329.9 ps) and the tile cache's fill
+       registers (250.4 ps); gating the macros moves no early sink later, so skew stays over the 75 ps of the
+       margin.
+     - high
+     - After the tree, each register branch whose earliest sink comes more than 50 ps ahead of the latest gets a
+       BUFx2 SLVT at its clock input (`flow/clock_tree_repair.tcl`, EARLY SINKS). 50 ps at the tree stage allows
+       for r14's growth from 63.0 ps there to 79.5 ps routed. Macro gates are left as they are (DR-24). In r15
+       five branches got the buffer (the four future-tag groups of the tile cache and the source-size registers of
+       the register file), and the spread at the tree stage is 52.8 ps, set by the tile bank pins.
+     - clock report (`make clock-report`): skew, earliest and latest sinks
+     - r15, `flow/clock_tree_repair.tcl`
+   * - DR-26
+     - Dropping the keep on flops that are constant or equal to another would strip the replicas of the fanout
+       rule, for about 0.4 mW.
+     - high
+     - The naming keep of release 1.1 stays in release 1.2 (the lever was not taken), so the replicas keep
+       theirs.
+     - fanout check, rtl check at ``3_3_place_gp``
+     - r15, `flow/synth_keep.tcl` unchanged
+   * - DR-27
+     - At placement the clocks are ideal, so the gate's earlier clock and the skew to its enable register are not
+       seen in the enable's slack.
+     - medium
+     - The enable slack is read after the tree with propagated clocks at the slow corner. At the tree stage the
+       least is 277.6 ps (the silhouette table's gate).
+     - `make macro-gates` on ``4_cts`` and ``6_final``, sign-off slack check (gating checks)
+     - r15, `scripts/macro_gates.tcl`
+   * - DR-28
+     - A mutant that holds a gate's enable high changes no output, since the macro's own enable blocks the
+       access, and the locked bench cannot be given a better test.
+     - low
+     - No design change. The mutants check's draw holds no mutant on a macro gate's enable in r15. A copy of the
+       RTL with all twelve gate enables tied to 1 passes every bench run, as the case says.
+     - mutants check (mutants table), bench on the probe copy
+     - r15, mutants check

@@ -7,11 +7,12 @@ rear-view display. The die is 186.57 x 259.47 um, a core of 182.25 x 255.15 um w
 flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M9 carry only the power mesh. The SoC
 routes nothing across the block.
 
-Each measured figure below names the run that made it. r14 is the latest run, from a clean checkout beside the
-locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run ends ``SIGNOFF PASS``. Figures of
-r12 stand where r14 did not change them: the floorplan, the pins and the clock structure are the same scripts, and
-r12's tables below are of that structure. r08 and r09 ran before the outline was locked, and their dies were
-slightly larger (48,417 um2 and 48,523 um2).
+Each measured figure below names the run that made it. r15 (release 1.2) is the latest run, from a clean checkout
+beside the locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run ends ``SIGNOFF PASS``.
+Against r14 it gates each macro clock pin on its own enable and adds delay ahead of the earliest register branches.
+Figures of r12 and r14 stand where r15 did not change them: the floorplan, the pins and the clock structure above
+the macros are the same scripts, and r12's tables below are of that structure. r08 and r09 ran before the outline
+was locked, and their dies were slightly larger (48,417 um2 and 48,523 um2).
 
 Pins
 ====
@@ -133,7 +134,7 @@ itself, so the SoC needs no relation between them. In scan shift both clocks are
 
 The insertion delay runs from the clock pin to the clock pins of the registers and macros. The figures are late
 arrivals of the rising edge at the slow corner, with the parasitics extracted from the routed database, as the
-project's clock report gives them in the run records of r08, r09, r12 and r14. The trunk runs from the pin to the root buffers
+project's clock report gives them in the run records of r08, r09, r12, r14 and r15. The trunk runs from the pin to the root buffers
 of the tree.
 
 .. list-table::
@@ -145,45 +146,53 @@ of the tree.
      - r09
      - r12
      - r14
+     - r15
    * - `clk` sinks
      -
      - 19,498 (12 of them macro pins)
      - 19,510 (12 of them macro pins)
      - 19,510 (12 of them macro pins)
      - 19,604 (12 of them macro pins)
+     - 19,604 (12 of them macro pins, each behind its own gate)
    * - `clk` trunk
      - 70 ps
      - 109.4 ps
      - 201.6 ps (budget 210 ps)
      - 203.5 ps (budget 210 ps)
      - 216.3 ps (budget 210 ps)
+     - 198.6 ps (budget 210 ps)
    * - `clk` insertion, min / mean / max
      - max 350 ps
      - 348.0 / 380.4 / 426.3 ps
      - 261.0 / 294.1 / 317.4 ps
      - 255.3 / 291.5 / 321.4 ps
      - 250.4 / 292.0 / 329.9 ps
+     - 261.6 / 291.4 / 317.7 ps
    * - `clk` skew
      - 80 ps
      - 78.3 ps
      - 56.4 ps
      - 66.1 ps
      - 79.5 ps
+     - 56.1 ps
    * - `clk` port registers, mean arrival
      -
      - 408.1 ps (tree stage estimate)
      - 314.4 ps (tree stage estimate)
      - 312.5 ps (tree stage estimate); 269.7 ps at sign-off
      - 270.3 ps at sign-off
+     - 269.7 ps at sign-off
    * - `clk` port registers, worst distance from that mean
      - 44 ps
      - 28.3 ps of 661 registers
      - 20.7 ps (sign-off)
      - 31.0 ps of 661 registers (sign-off)
      - 26.2 ps of 664 registers (sign-off)
+     - 23.6 ps of 663 registers (sign-off)
    * - `hclk` sinks
      -
      - 97
+     - 91
      - 91
      - 91
      - 91
@@ -193,23 +202,28 @@ of the tree.
      - 19.8 ps
      - 20.9 ps
      - 21.9 ps
+     - 21.0 ps
    * - `hclk` insertion, min / mean / max
      -
      - 149.9 / 153.6 / 156.6 ps
      - 141.9 / 146.0 / 149.0 ps
      - 131.9 / 145.4 / 151.3 ps
      - 133.7 / 144.5 / 148.6 ps
+     - 131.9 / 143.4 / 146.6 ps
    * - `hclk` skew
      -
      - 6.7 ps
      - 7.1 ps
      - 19.3 ps
      - 14.9 ps
+     - 14.7 ps
 
-The `clk` insertion of r08 missed its limit by 76 ps. r09 met it with 33 ps to spare, r12 with 29 ps and r14 with
-20 ps, and the SoC spine is balanced against the measured figure. In r14 the trunk is 6 ps over its budget of 210 ps,
-a budget of the plan's clock section that our clock report prints beside the targets, and the skew is 0.5 ps under
-its limit. The sign-off mean arrival of r12 is the mean that the sign-off
+The `clk` insertion of r08 missed its limit by 76 ps. r09 met it with 33 ps to spare, r12 with 29 ps, r14 with
+20 ps and r15 with 32 ps, and the SoC spine is balanced against the measured figure. In r14 the trunk was 6 ps over
+its budget of 210 ps, a budget of the plan's clock section that our clock report prints beside the targets, and the
+skew 0.5 ps under its limit; in r15 the trunk is within its budget and the skew 23.9 ps under its limit, after a
+delay buffer ahead of each register branch that came earliest (release 1.2). In r15 the earliest sinks are the
+tile bank clock pins, each behind its own clock gate. The sign-off mean arrival of r12 is the mean that the sign-off
 command computes over the port registers; the tree stage figure is the flow's estimate before routing. In r12 the
 `hclk` skew comes from the 12 ungated registers (131.9 to 132.3 ps) against the gated ones (141.3 to 151.3 ps); the
 `hclk` port registers lie within 10 ps of their mean at sign-off. The port budgets count from the mean arrival at the port registers. The routed
@@ -354,24 +368,29 @@ fixes it. The memories have abstract power views only, so the power and the drop
      - r09
      - r12
      - r14
+     - r15
    * - static drop, VDD
      - 2% (14 mV)
      - 2.65% (18.5 mV), one row segment beside the northwest register files
      - 1.38% (9.7 mV)
      - 1.43% (10.0 mV), at the clock branch buffer `clk_branch_0_3`
      - 1.37% (9.6 mV), at the edge patch register file
+     - 0.71% (5.0 mV), at the tap `clk_tap_0_7_0` beside the register files
    * - static drop, VSS
      - 2% (14 mV)
      - 1.93%
      - 1.95% (13.6 mV)
      - 1.94% (13.6 mV), at the far line buffer
      - 1.95% (13.6 mV), at the far line buffer
+     - 1.07% (7.5 mV), at the tap `clk_tap_0_7_0`
    * - power at the sustained workload
      -
      - 82.8 mW
      - 91.1 mW, of which the clock network 17.1 mW
      - 90.4 mW: memories 60.1 mW, clock network 16.5 mW, registers 10.4 mW, logic 3.4 mW; leakage 1.7 mW of the total
      - 90.1 mW: memories 60.1 mW, clock network 16.3 mW, registers 10.5 mW, logic 3.2 mW; leakage 1.6 mW of the total
+     - 57.5 mW: memories 27.7 mW (macro clocks gated on their enables), clock network 16.1 mW, registers 10.5 mW,
+       logic 3.2 mW; leakage 1.6 mW of the total
 
 Hand-off views
 ==============
@@ -429,7 +448,9 @@ r09 closed three open items of r08: the VDD drop (2.65% to 1.38%), the `clk` ins
 the fanout of the coefficient request registers (69 leaf pins to a largest fanout of 24). r10 closed DRC (no marker)
 and the die area (48,409 um2 against 48,417 um2). r11 bounded the scan links, and r12 routed with no pin over the
 slew limit. r14 closed the rtl comparison (synthesis keeps every register's name and encoding) and brought hold at
-the fast corner to +7.24 ps with a routed ECO. No item is open. These figures have the least margin.
+the fast corner to +7.24 ps with a routed ECO. r15 (release 1.2) gated the macro clocks, which took the power at the
+workload from 90.1 to 57.5 mW, and brought the `clk` skew from 79.5 to 56.1 ps. No item is open. These figures
+have the least margin.
 
 .. list-table::
    :header-rows: 1
@@ -437,9 +458,15 @@ the fast corner to +7.24 ps with a routed ECO. No item is open. These figures ha
    * - Item
      - Figure (run)
      - Effect on integration
-   * - `clk` skew, own report, slow corner
-     - 79.5 ps against 80 ps (r14); the sign-off command's figure is 72.2 ps
-     - the port budgets are met (worst port register 26.2 ps from the mean arrival against 44 ps)
    * - hold at the fast corner
-     - +7.24 ps on a scan link (r14), over the hand-off margin of 6 ps
+     - +7.11 ps on a scan link (r15), over the hand-off margin of 6 ps
      - the timing models carry the block's own figure; no timing of the block inside a top has been run
+   * - hold on macro inputs at the fast corner
+     - +7.3 ps at the silhouette table's `wd_in[4]` (r15), an estimate on the memory's typical-only view
+     - inside the block; none at the block's pins
+   * - setup at the slow corner
+     - +14.3 ps on a register file path (r15)
+     - inside the block; the port paths have their own budgets
+   * - contents of the memories across a scan shift
+     - the macros are clocked during shift and may be written at any address (release 1.2, as in release 1.1)
+     - after a shift the host loads the silhouette table and the templates again, as the interface document says

@@ -205,8 +205,8 @@ Clocks, resets and test
   qualified data, and the two reset inputs.
 - `rst_n` is asynchronous at the pin. It passes the two-flop `reset_sync` in the core domain and then acts as a
   synchronous reset. `hresetn` is a synchronous input timed against `hclk`. No flop has an asynchronous reset.
-- Clock gating uses the `clock_gate` wrapper (ICG cell) on every register group with a natural enable. Its test
-  enable is `scan_en`.
+- Clock gating uses the `clock_gate` wrapper (ICG cell) on every register group with a natural enable and, from
+  release 1.2, on each macro clock pin (Memories). Its test enable is `scan_en`.
 - Full scan: after synthesis every flop is replaced by an SDFH scan flop (inverting output). Sixteen chains are
   stitched by location, one clock domain per chain, and no chain ends on a synchroniser's first stage.
 - Modes: in `func`, `scan_en` and `test_mode` are 0. In `shift`, both are 1 and both clocks run at 10 ns from their
@@ -304,13 +304,21 @@ placed cells, and the tree builder works only below it:
   and ungated registers sit the same number of levels below a tap and no delay buffer matches them.
 - Every clock gate is an ICGx2 SLVT. A gate with more than 128 registers behind it (the matcher's accumulator and
   the peak finder's candidate and height gates) hangs on the nearest branch buffer.
-- Each macro's clock pins get a BUFx4 SLVT beside them on their region's tap, so the macros are clocked a little
-  ahead of their registers, which eases their 50 ps input hold.
+- Each macro clock pin has its own clock gate (from release 1.2; a BUFx4 SLVT for both pins of a macro before),
+  beside the pin on its region's tap, so the macros are clocked a little ahead of their registers, which eases
+  their 50 ps input hold. The gate is an ICGx3 SLVT on a single pin and an ICGx2 SLVT on each register file pin,
+  near the buffer's delay on those loads. It stands outside any row segment bounded by macros if a point there lies
+  within 20 um on a wire that crosses no macro, else beside its pin: the tile banks' and line buffers' pins lie deep
+  in their channels.
+- After the tree, a register branch whose earliest sink comes more than 50 ps ahead of the latest sink gets a
+  BUFx2 SLVT ahead of its gate or group buffer (``flow/clock_tree_repair.tcl``). Skew is set by the earliest
+  sinks, so this is where its margin comes from; the 50 ps at the tree stage allow for r14's growth from 63.0 ps
+  there to 79.5 ps routed.
 - Spine, hub and branch nets get double width on M7 and double spacing on M4 to M7. They are not in the builder's
   net list, so the 60 um wire-length repair never cuts them. In r09 they had double width on M6 too, which broke
   the rule against even multiples of the M6 width (M6.W.3) at two points.
 
-The tree builder gets the group nets and the clock gates' outputs. Buffers of the structure are kept out of the
+The tree builder gets the group nets and the register clock gates' outputs. Buffers of the structure are kept out of the
 macros and their halos. Clock gates are placed by the placer among their registers, and the grid rule below gives
 every row segment between macros a strap at both ends, so a tap in such a segment adds no IR hot spot.
 
@@ -531,6 +539,38 @@ run records), and they are estimates, because the memories have abstract power v
    * - Total
      - 82.8 mW
      - 91.1 mW
+
+Release 1.2 gates each macro clock pin on its own enable (Memories, above), which removes most of the macros'
+Liberty clock-pin power: a pin now sees only the edges of its macro's accesses, 0.3% to 20.3% of the cycles in the
+workload. The other levers of the power recovery were weighed on r14's report and not taken: the register groups
+with an enable that are still clocked every cycle are worth at most about 1 mW, and dropping the naming keep about
+0.4 mW, against a goal of at most 81.0 mW that the macro gates meet alone. Sign-off power at the workload, from
+the power reports of r14 and r15 (their run records; estimates, as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - r14 workload
+     - r15 workload
+   * - Clock network
+     - 16.3 mW
+     - 16.1 mW
+   * - Registers
+     - 10.5 mW
+     - 10.5 mW
+   * - Other standard cells
+     - 3.2 mW
+     - 3.2 mW
+   * - Macros, Liberty
+     - 37.6 mW
+     - 5.2 mW
+   * - Macros, specification
+     - 22.5 mW
+     - 22.5 mW
+   * - Total
+     - 90.1 mW
+     - 57.5 mW
 
 Vt use
 ======

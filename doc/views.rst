@@ -170,11 +170,12 @@ the outputs see 5 fF, no path runs between the clocks, and no input has a drivin
 setup and hold path is compared at two ports of each interface (32 checks a corner). The 2 ps tolerance covers the
 interpolation in the clock-to-output tables.
 
-Results on r09, r12 and r14
-===========================
+Results on r09, r12, r14 and r15
+================================
 
-We built the views from the final databases of runs r09, r12 and r14 with `make views` and ran `make views-check`
-on them; in r12 and r14 both ran beside the sign-off run, from a clean checkout. Every check passes:
+We built the views from the final databases of runs r09, r12, r14 and r15 with `make views` and ran
+`make views-check` on them; in r12, r14 and r15 both ran beside the sign-off run, from a clean checkout. Every
+check passes:
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +184,24 @@ on them; in r12 and r14 both ran beside the sign-off run, from a clean checkout.
      - Result on r09
      - Result on r12
      - Result on r14
+     - Result on r15
    * - layout
      - M1 to M9 covered by obstructions and pins over the whole outline, 523 pins with their labels
+     - the same, 523 LEF pins and 523 GDS labels
      - the same, 523 LEF pins and 523 GDS labels
      - the same, 523 LEF pins and 523 GDS labels
    * - ports
      - 521 signal ports and 2 supplies agree in the LEF, the netlist and the six models
      - the same
      - the same
+     - the same
    * - timing_slow, timing_typ, timing_fast
      - 32 port checks each, largest difference 0.06, 0.06 and 0.05 ps
      - 32 port checks each, largest difference -0.09, 0.08 and 0.03 ps (all at `out_tdata[59]`)
      - 32 port checks each, largest difference -0.04, -0.04 and 0.04 ps (all at `out_tdata[59]`)
+     - 32 port checks each, largest difference -0.05, -0.05 and -0.06 ps (all at `out_tdata[59]`)
    * - sdc, both modes at three corners
+     - every file reads clean
      - every file reads clean
      - every file reads clean
      - every file reads clean

@@ -10,8 +10,8 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
 The memories have abstract views with typical timing only. Power and IR drop therefore are estimates in every run,
 and so is a timing figure on a path into or out of a memory. Of the figures below, r09's hold figure is such a path
 (its worst hold endpoint is a data input of the silhouette table), and so are the hold figures of r11 to r13
-(write enable of the edge patch register file in r12 and r13). r14's worst hold endpoint is a scan link between
-two flops.
+(write enable of the edge patch register file in r12 and r13). The worst hold endpoints of r14 and r15 are scan
+links between two flops.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +181,15 @@ two flops.
      - 0
      - 27,646
      - `r14_register_names.rst`
+   * - r15
+     - as r14; a clock gate on each macro clock pin, delay ahead of the earliest register branches (`95cab9c`)
+     - GDS after the routed ECOs, whole sign-off run (SIGNOFF PASS, 57.5 mW) and views from a clean checkout beside
+       the lock
+     - 122,487
+     - +14.3
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 27,630
+     - `r15_power_recovery.rst`

@@ -90,12 +90,7 @@ def main():
 
     print(f"Macros, {label}: Liberty power, clock edges as a share of clk's, and enable duty")
     print()
-    name_width = max(len(name) for name in macros)
-    columns = f"{'Instance':<{name_width}}  {'Cell':<18}  {'mW':>6}  {'clock pins':<22}  enables"
-    rule = "=" * name_width + "  " + "=" * 18 + "  " + "=" * 6 + "  " + "=" * 22 + "  " + "=" * 30
-    print(rule)
-    print(columns)
-    print(rule)
+    rows = []
     for instance in sorted(macros):
         cell, mw = macros[instance]
         clocks = []
@@ -108,9 +103,21 @@ def main():
                 enables.append(f"{pin} {100 * activity[f'{instance}.{pin}'][1]:.2f}%")
         if not clocks or not enables:
             fail(f"no clock or enable activity for {instance}")
-        print(f"{instance:<{name_width}}  {cell:<18}  {mw:6.2f}  {', '.join(clocks):<22}  {', '.join(enables)}")
-    print(rule)
+        rows.append((instance, cell, f"{mw:.2f}", ", ".join(clocks), ", ".join(enables)))
+    header = ("Instance", "Cell", "mW", "Clock pins", "Enables")
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(5)]
+    rule = "  ".join("=" * width for width in widths)
 
+    def line(row):
+        cells = [row[i].rjust(widths[i]) if i == 2 else row[i].ljust(widths[i]) for i in range(5)]
+        return "  ".join(cells).rstrip()
+
+    print(rule)
+    print(line(header))
+    print(rule)
+    for row in rows:
+        print(line(row))
+    print(rule)
 
 if __name__ == "__main__":
     main()
