@@ -208,6 +208,18 @@ proc region_of {x y} {
   return "$column,$row"
 }
 
+# SPARE FLOPS OFF THE CLOCK
+# The spare flops sit on the clk port from placement. They are taken off here and hung on register leaf nets
+# once the tree is built (clock_tree_repair.tcl).
+set spare_flops_off 0
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[string match spare_*_flop [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    incr spare_flops_off
+  }
+}
+puts "Spare flops taken off clk for the tree: $spare_flops_off"
+
 # CLOCK GATES
 # Every clock gate becomes an ICGx2 SLVT, which took 22 ps off the mean insertion against the ICGx1 RVT that
 # synthesis maps. A gate with more than 128 registers behind it hangs on the nearest branch buffer instead of

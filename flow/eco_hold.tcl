@@ -42,7 +42,8 @@ if {$step eq "find"} {
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
-      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      # Spare cells keep their masters, for the metal-only changes that they are there for.
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match spare_* [[$iterm getInst] getName]]} {
         continue
       }
       lappend pins [get_full_name $pin]

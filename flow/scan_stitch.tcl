@@ -244,7 +244,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   set source [clock_source [[[lindex $flops 0] findITerm CLK] getNet]]
-  puts $report "chain $chain clock $source length [llength $flops] output_inverter $inverted"
+  set spares [llength [lmap flop $flops { expr {[string match spare_* [$flop getName]] ? $flop : [continue]} }]]
+  puts $report "chain $chain clock $source length [llength $flops] spare_flops $spares output_inverter $inverted"
   foreach flop $flops {
     puts $report "  [$flop getName]"
   }

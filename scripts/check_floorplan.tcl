@@ -506,6 +506,121 @@ proc check_floorplan {} {
   rule grid_rail_reach [expr {![llength $rail_problems]}] \
     "every point of an M2 rail within $strap_pitch um of a stack to M5: [join $rail_summary {, }] [join [lrange $rail_problems 0 5] {; }]"
 
+  # SPARE CELLS
+  # One group in every tile of the 15 um grid that holds standard-cell rows, each of the full mix in LVT, with
+  # gates and ties dont_touch and the flop free.
+  set mix {
+    flop SDFHx1 tielo TIELOx1 tiehi TIEHIx1 inv_0 INVx1 inv_1 INVx1 buf BUFx2 xor2 XOR2x2 nand2_0 NAND2x1
+    nand2_1 NAND2x1 and2_0 AND2x2 and2_1 AND2x2 aoi21 AOI21x1 nor2_0 NOR2x1 nor2_1 NOR2x1 or2 OR2x2 oai21 OAI21x1
+  }
+  set pitch 15.0
+  set tile_columns [expr {round($core_width / $pitch)}]
+  set tile_rows [expr {round($core_height / $pitch)}]
+  set tile_width [expr {([$core xMax] - [$core xMin]) / double($tile_columns)}]
+  set tile_height [expr {([$core yMax] - [$core yMin]) / double($tile_rows)}]
+  set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  set expected {}
+  for {set row 0} {$row < $tile_rows} {incr row} {
+    for {set column 0} {$column < $tile_columns} {incr column} {
+      set x0 [expr {[$core xMin] + $column * $tile_width}]
+      set y0 [expr {[$core yMin] + $row * $tile_height}]
+      set x1 [expr {$x0 + $tile_width}]
+      set y1 [expr {$y0 + $tile_height}]
+      foreach box $row_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+          lappend expected [format "%02d_%02d" $column $row]
+          break
+        }
+      }
+    }
+  }
+  set members [dict create]
+  set spare_problems {}
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^spare_([0-9]+_[0-9]+)_([a-z0-9_]+)$} [$inst getName] -> tile kind]} {
+      lappend spare_problems "unexpected name [$inst getName]"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $mix $kind] || $master ne "[dict get $mix $kind]_ASAP7_75t_L"} {
+      lappend spare_problems "[$inst getName] is $master"
+    }
+    set free [expr {$kind eq "flop"}]
+    if {[$inst isDoNotTouch] == $free} {
+      lappend spare_problems "[$inst getName] dont_touch [$inst isDoNotTouch]"
+    }
+    set box [$inst getBBox]
+    dict lappend members $tile [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set spare_area [expr {$spare_area + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+  set missing [lmap tile $expected { expr {[dict exists $members $tile] ? [continue] : $tile} }]
+  set extra [lmap tile [dict keys $members] { expr {$tile in $expected ? [continue] : $tile} }]
+  foreach tile [dict keys $members] {
+    set count [llength [dict get $members $tile]]
+    if {$count != [dict size $mix]} {
+      lappend spare_problems "group $tile has $count cells"
+    }
+  }
+  if {[llength $missing]} {
+    lappend spare_problems "[llength $missing] tiles without a group: [lrange $missing 0 9]"
+  }
+  if {[llength $extra]} {
+    lappend spare_problems "groups outside the row tiles: [lrange $extra 0 9]"
+  }
+
+  # Largest distance from a row site to the nearest group's centre, sampled every 20 sites and at row ends.
+  set centres {}
+  dict for {tile points} $members {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set reach_limit 11.0
+  set reach 0.0
+  set reach_at ""
+  set step [expr {20 * [ord::microns_to_dbu $site_width]}]
+  if {[llength $centres]} {
+    foreach box $row_boxes {
+      lassign $box bx0 by0 bx1 by1
+      set y [expr {($by0 + $by1) / 2.0}]
+      set near [lmap centre $centres { expr {abs([lindex $centre 1] - $y) < [ord::microns_to_dbu 30] ? $centre : [continue]} }]
+      if {![llength $near]} {
+        set reach 1e9
+        set reach_at [format "row at y %.2f um" [expr {$y / $units}]]
+        continue
+      }
+      set xs {}
+      for {set x $bx0} {$x < $bx1} {incr x $step} {
+        lappend xs $x
+      }
+      lappend xs $bx1
+      foreach x $xs {
+        set best 1e12
+        foreach centre $near {
+          set best [expr {min($best, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+        }
+        if {$best / $units > $reach} {
+          set reach [expr {$best / $units}]
+          set reach_at [format "(%.2f, %.2f) um" [expr {$x / $units}] [expr {$y / $units}]]
+        }
+      }
+    }
+  }
+  if {$reach > $reach_limit} {
+    lappend spare_problems [format "a site at %s lies %.2f um from the nearest group" $reach_at $reach]
+  }
+  set spare_cells [tcl::mathop::+ 0 {*}[lmap tile [dict keys $members] { llength [dict get $members $tile] }]]
+  rule spare_cells [expr {[dict size $members] > 0 && ![llength $spare_problems]}] \
+    [format "%d groups of %d expected on a %d x %d grid, %d cells, %.1f um2, largest site distance %.2f um at %s (limit %.1f) %s" \
+      [dict size $members] [llength $expected] $tile_columns $tile_rows $spare_cells $spare_area $reach $reach_at \
+      $reach_limit [join [lrange $spare_problems 0 5] {; }]]
+
   # SCAN CHAINS
   # A chain passes through a buffer or inverter only where that cell is the net's single load, as behind a
   # scan port or a repair buffer.

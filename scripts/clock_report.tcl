@@ -229,7 +229,9 @@ proc report_clock {clock} {
   set sinks {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      dict set sinks $pin [list "spare flops" [gate_above [$iterm getNet]]]
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
       set gate [gate_above [$iterm getNet]]
       dict set sinks $pin [list [expr {$gate eq "" ? "registers, ungated" : "registers, gated"}] $gate]
     }
@@ -270,13 +272,19 @@ proc report_clock {clock} {
   puts [format "%-20s %6s %8.1f" trunk "" $trunk_delay]
   puts [format "%-20s %6d %8.1f %8.1f %8.1f" tree [llength $tree] {*}[stats $tree]]
   puts [format "%-20s %6d %8.1f %8.1f %8.1f" insertion [llength $times] $earliest $mean $latest]
-  foreach kind {"registers, ungated" "registers, gated" macros} {
+  foreach kind {"registers, ungated" "registers, gated" macros "spare flops"} {
     if {[dict exists $groups $kind]} {
       set values [dict get $groups $kind]
       puts [format "%-20s %6d %8.1f %8.1f %8.1f" "  $kind" [llength $values] {*}[stats $values]]
     }
   }
   puts [format "%-20s %6s %8.1f" skew "" [expr {$latest - $earliest}]]
+  if {[dict exists $groups "spare flops"]} {
+    set others [concat {*}[dict values [dict remove $groups "spare flops"]]]
+    lassign [stats $others] low middle high
+    puts [format "%-20s %6d %8.1f %8.1f %8.1f" "insertion, no spares" [llength $others] $low $middle $high]
+    puts [format "%-20s %6s %8.1f" "skew, no spares" "" [expr {$high - $low}]]
+  }
 
   # Levels
   # Each sink's arrival is split at its tap: the trunk up to the tap's input, the tap itself, and the local

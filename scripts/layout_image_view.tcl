@@ -18,5 +18,11 @@ if {![info exists ::env(IMAGE_ROUTING)]} {
 }
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# HIGHLIGHTED CELLS
+# IMAGE_HIGHLIGHT names cells by pattern (spare_* for the spare groups), drawn in the first highlight colour.
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+}
+
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 save_image -resolution [expr {$height / 1000.0}] $::env(IMAGE_FILE)

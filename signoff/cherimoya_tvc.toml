@@ -106,6 +106,13 @@ says = "FAIL macro_silhouette_table"
 needs = ["build/flow/results/asap7/cherimoya_tvc/base/3_place.odb"]
 
 [[fault]]
+name = "spare_group_removed"
+build = "openroad -no_init -exit tests/faults/spare_group_removed.tcl"
+command = "make flow-check"
+says = "FAIL spare_cells"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/3_place.odb"]
+
+[[fault]]
 name = "utilization_grown"
 build = "openroad -no_init -exit tests/faults/utilization_grown.tcl"
 command = "make flow-check"
