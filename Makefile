@@ -10,6 +10,7 @@ export FLOW_HOME
 .PHONY: model vectors vectors-check lint bench mutants early ci signoff
 
 include flow/flow.mk
+include eco/eco.mk
 .DEFAULT_GOAL := bench
 
 # MODEL AND VECTORS
