@@ -441,6 +441,30 @@ Note the following:
   reads it, or the registers behind clock gates lose their clock. The timing models are of functional mode only.
 - The views are of a database that is not signed off. The open items are listed below.
 
+Pass-through in release 1.3.1
+=============================
+
+Release 1.3.1 changes one rule of function as a metal-only ECO on release 1.3's routed database. A vehicle frame
+that is latched before the first tracking pass after a core reset has ended is passed through to the display
+unchanged, where release 1.3 composites it with the trailer view warped as if the trailer stood straight behind the
+vehicle. The driver sees the vehicle view alone until the angle is measured. The interface document gives what is
+seen in its section Frames without a measured angle.
+
+For the SoC the difference is small:
+
+- the pins, the outline, the base layers and the masks from V5 up are those of release 1.3;
+- the tile DMA sees the same requests and tiles, and the display the same timing;
+- no register is added, and software cannot read which release it runs on, except from the picture before the
+  first pass;
+- with tracking switched on together with compositing, the first pass ends 301 `clk` cycles after the last beat
+  of the first complete ROI frame, so with both cameras at the same frame rate only the first one or two vehicle
+  frames are passed through.
+
+The RTL, model and bench changes are the patch `eco/pass_through.patch`. `make eco-copy` applies it to a copy under
+`build/eco/pass_through`, and the configuration `signoff/cherimoya_tvc_pass_through.toml` signs the ECO off against
+release 1.3's routed database with the same limits. The ECO database and its sign-off run do not exist yet. Only the
+bench of the patched copy has been run, with the figures in the Testbench document, section Pass-through bench.
+
 Open items
 ==========
 

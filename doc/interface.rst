@@ -205,3 +205,45 @@ rule. Where it says none, no bench case checks the rule, and the outcome is read
 .. include:: interface/contention_tracking.rst
 
 .. include:: interface/contention_pixel.rst
+
+Frames without a measured angle
+===============================
+
+Release 1.3.1 passes a vehicle frame through when it is latched while no tracking pass has finished since the last
+core reset (`angle_valid` low). Release 1.3 composites such a frame with angle 0, which warps the trailer view as
+if the trailer stood straight behind the vehicle. A frame is latched at the end of the frame before it, at an early
+`veh_tuser`, or in the first cycle in which compositing is on after it was off or after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - What is seen
+     - Release 1.3
+     - Release 1.3.1
+   * - output pixels of the frame
+     - blended at angle 0
+     - each equal to its vehicle pixel
+   * - ANGLE_USED for the frame
+     - 0
+     - 0
+   * - STATUS `angle_stale`
+     - set by the latch
+     - set by the latch
+   * - tile requests, tile stream and latency
+     - those of the frame at angle 0
+     - the same as release 1.3
+   * - ANGLE, STATUS `angle_valid`
+     - unchanged
+     - unchanged
+
+Software sees the pass-through only in the picture. ANGLE_USED reads 0 both for a passed frame and for a frame
+composited at a measured angle of 0. STATUS `angle_valid` tells them apart, because a frame is passed through only
+when it is latched while that bit is 0.
+
+The frame already latched when the first pass ends is still passed through. The first frame latched after the pass
+is composited with its angle. A pass whose `pass_done` falls in the latch cycle itself counts for that latch, as the
+angle and `angle_valid` change in the same cycle, so its frame is composited with the new angle. That latch still
+sets `angle_stale`, and the next latch does not. A core reset clears the measured state with `angle_valid`, so after
+it frames are passed through again until a pass ends. The warp specification gives the rule cycle by cycle in its
+section Pass-through without a measured angle, and the bench part `pass_through` checks it.

@@ -194,3 +194,147 @@ The drawn-template and patch-row frames of `peaks`, the held request in `tile_ca
 `exact_points` catch mutants that the other runs miss: compare-tree carries in the peak finder, a lost final patch
 write at k = 0, a stale-request flag that is never set, and an inverted bit 14 or 15 in the first row of the
 exact-point multiplier, which a negative tie shows at once.
+
+Pass-through bench
+==================
+
+Release 1.3.1 passes frames latched without a measured angle through (warp specification, section Pass-through
+without a measured angle). The committed bench, model and vectors are those of release 1.3 and stay as they are.
+The patch `eco/pass_through.patch` changes the RTL, the model, the bench and `tests/cases/tracking.json`, and
+`make eco-copy` applies it to a copy under `build/eco/pass_through`, where the vectors are generated again from the
+patched model. The bench of the copy runs from the project's root like the other, and a `+vectors` plusarg points it
+at the copy's vectors. `make eco-bench` runs the lock, design and bench groups of
+`signoff/cherimoya_tvc_pass_through.toml` on the copy, and CI runs it after the base bench.
+
+Most runs composite frames without ever running a tracking pass, and under the new rule they would only pass frames
+through. Before the first latch with compositing on, the patched generator therefore sends a flat ROI frame with
+tracking on and waits for its pass. A flat frame has no edge, so every score is 0 whatever the template store holds
+(random in gate-level runs), and the angle is 0, the same matrix that those frames took in release 1.3. This
+happens at every enable without a measured angle, after core resets too, unless a case sets `flat_pass` false. The
+flat frame draws nothing from the run's random generator, so the vehicle beats, expected outputs, tile sources, tile
+requests and bus words of all 12 runs are the same as in the vectors of release 1.3. We compared every file.
+
+The flat pass is padded to a whole number of the common period of both clocks (2,222.5 ns, which is 2,500 `clk`
+and 889 `hclk` cycles) with two new program steps, a phase mark and an align, so each later step meets the clocks
+at the phase it met in release 1.3. Without the padding the `reset_transfer` part failed once. The read in the
+first cycle after `rst_n` at sweep delay 0 got OKAY where the vectors expect ERROR. The interface document allows
+either response at the third `hclk` edge after the core reset ends, and whether the read lands there depends on the
+phase of the two clocks when the sweep starts. This expectation of release 1.3's bench therefore holds only at the
+phases it was tuned to, and it stays a weakness of that bench.
+
+The `pass_through` part follows `tracking` in the same run and keeps its coefficients, silhouette lines and
+calibrated templates. It sends one ROI frame, stored once, for every pass. Its frames are checked beat by beat
+against the model, as in every run, and the generator also stops unless every beat of a passed frame equals its
+vehicle beat and more than half of the beats of a composited frame differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it checks
+   * - before the first pass
+     - The frames latched at the enable and at the next frame end are passed through, ANGLE_USED reads 0 and
+       `angle_stale` is set.
+   * - first pass
+     - The frame latched before the pass ended is passed through, although it is sent after the pass. The next two
+       frames are composited with the measured angle.
+   * - compositing off and on
+     - A frame with compositing off passes unchanged, and the frame latched at the enable after the pass is
+       composited.
+   * - core reset in mid-frame
+     - After a reset at beat 200 of a composited frame, frames are passed through again. One of them meets the
+       14-cycle latency limit, first beat included, after a blanking of 1,161 cycles, with its tile requests
+       checked in order. After the next pass the second frame is composited.
+   * - pass at a frame-end latch
+     - After a core reset each time, a pass ends one cycle before, in and one cycle after the latch at the end of
+       the first frame. The table of the warp specification gives the frame, ANGLE_USED and `angle_stale` at that
+       latch and at the next. The three cases differ in what they show, so a drift of the alignment fails the run.
+       The delay of 296 cycles from the end of the ROI frame to the frame's last beat aligns `pass_done` with the
+       latch in this bench, found with a debug print of both in a scratch copy.
+
+Results of the patched bench on the RTL, from the ECO configuration with `-j 4` where it applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Release 1.2 (r15)
+   * - bench
+     - 12 of 12 runs pass, rate 2.000, latency 12
+     - 12 of 12
+   * - coverage
+     - 99.74% lines (1518 of 1522), 99.18% branches (604 of 609)
+     - 99.7%, 99.2%
+   * - mutants
+     - 29 of 30, 19 of 20 control
+     - 29 of 30, 19 of 20
+
+The two survivors are the ones described under Mutants, `coord_pop` stuck at 1 in the bank read enable and bit 7 of
+`partial_carry`. No mutant of the draw lies on `angle_measured` or its clear, so three probes in a scratch copy of
+the patched RTL, outside the repository, show that the bench sees the flag:
+
+- `angle_measured` held high: `tracking` fails at output beat 4096, the first frame of `pass_through`, which is
+  composited where it must be passed through;
+- `angle_measured` loaded in the cycle after the latch: `tracking` fails at beat 12800, the frame of the pass that
+  ends one cycle after its latch;
+- `angle_measured` held low: `backpressure` fails at beat 0, since every frame is passed through.
+
+The generator's own checks were shown to fail as well. With the model of release 1.3 the patched generator stops at
+the first frame of `pass_through` ("latched at the enable is not passed through").
+
+The flat passes, their padding and the new part lengthen the runs, which the table gives in simulated time, from
+one run of each bench on the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Release 1.3 bench (us)
+     - Patched bench (us)
+   * - `frames`
+     - 39
+     - 42
+   * - `backpressure`
+     - 14
+     - 15
+   * - `tile_miss`
+     - 53
+     - 55
+   * - `workload`
+     - 33
+     - 35
+   * - `reset_core`
+     - 18
+     - 34
+   * - `reset_host`
+     - 14
+     - 19
+   * - `reset_both`
+     - 52
+     - 61
+   * - `geometry`
+     - 33
+     - 38
+   * - `peaks`
+     - 41
+     - 45
+   * - `silhouette`
+     - 22
+     - 28
+   * - `tracking`
+     - 59
+     - 92
+   * - `tile_errors`
+     - 27
+     - 32
+   * - Total
+     - 405
+     - 496
+
+The sign-off command timed the patched runs at 33.4 s against 25.0 s for release 1.3's on the same machine. That is
+inside 40 s, but a loaded machine, such as the one of r09, would take the patched bench past it. Gate-level runs of
+the patch have not been made, because the ECO database does not exist yet.

@@ -1,7 +1,7 @@
 ECO_PATCH := eco/pass_through.patch
 ECO_COPY  := build/eco/pass_through
 
-.PHONY: eco-copy
+.PHONY: eco-copy eco-bench
 
 # PATCHED COPY
 # The RTL, model and bench of release 1.3 stay as they are, so that make rebuilds its database. The patch goes onto
@@ -16,6 +16,9 @@ eco-copy:
 	cd $(ECO_COPY) && $(PYTHON) -m model.cherimoya_tvc
 	$(PYTHON) $(ECO_COPY)/tb/gen_vectors.py --out $(ECO_COPY)/tb/vectors
 	$(PYTHON) eco/copy_design.py $(ECO_COPY)
+
+eco-bench: eco-copy
+	signoff run signoff/cherimoya_tvc_pass_through.toml --only lock,design,bench --out build/signoff/eco_bench
 
 # ECO DATABASE
 # The target eco-pass-through will synthesize the patched copy as the ECO's reference netlist and run the ECO script

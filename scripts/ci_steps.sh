@@ -25,6 +25,10 @@ step bench make bench
 step mutants make mutants NUM_CORES=8
 grep -h "^figures\|^SIGNOFF\|survivor" build/ci/bench.log build/ci/mutants.log | head -20
 
+# PASS-THROUGH ECO
+step eco-bench make eco-bench
+grep -h "^figures\|^SIGNOFF" build/ci/eco-bench.log
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place NUM_CORES=8
 step floorplan make flow-check

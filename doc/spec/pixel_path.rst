@@ -345,3 +345,34 @@ stream at 60 frames a second needs about 0.11 pixels a cycle at 1.125 GHz, so th
 about three. Warps that walk tiles faster (strong rotation, minification towards the supported limit) fall below
 this figure. The warps of the `tile_miss` run, with DMA latency and gaps, ran at 0.057 pixels a cycle in the r09
 sign-off bench.
+
+Pass-through without a measured angle
+-------------------------------------
+
+From release 1.3.1 the pixel path passes a frame through when the coordinate path latched it without a measured
+angle, as the warp specification gives in its section of the same name. Release 1.3 has no such input and blends
+every admitted beat with the alpha of its entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Port of `pixel_path`
+     - Dir
+     - Use
+   * - `angle_measured`
+     - in
+     - low while the frame being admitted was latched with `angle_valid` low
+   * - `reset_copy_n`
+     - out
+     - copy 0 of the tile cache's core reset copies, which also clears `angle_measured` in the coordinate path
+
+`veh_ingest` loads its stage-one alpha registers with 0 while `angle_measured` is low, in the same way as for a beat
+that uses no entry. Both alpha registers share one clear, so the change is one gate. The clear comes after the FIFO
+on purpose. The tile cache takes its need bit from the alpha of each pushed entry, and the bank read enable from the
+alpha at the head, and both still see the entry's own alpha. A passed frame therefore makes the same tile requests,
+fills and bank reads, and waits for the same fills, as a composited one.
+
+With alpha 0 the blend gives 256 w + 128 before the shift by 8, so every output pixel equals its vehicle pixel
+exactly. The flag changes one edge after the latch, when no entry of the old frame is left to pop and the new
+frame's first entry is still 55 cycles away, so each beat takes the flag of its own frame.

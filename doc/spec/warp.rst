@@ -395,6 +395,153 @@ first cycle after reset, with the stale pulse described above. A reset in
 mid-frame therefore restarts the frame from line 0, and the pixel path, which
 shares ``rst_n``, starts from the same point.
 
+Pass-through without a measured angle
+-------------------------------------
+
+Up to release 1.3 a frame latched while ``angle_valid`` is low takes an angle
+of 0, so from reset until the first tracking pass ends the trailer view is
+warped as if the trailer stood straight behind the vehicle. That picture is
+wrong for any other trailer angle, and the vehicle view alone is the safe one.
+From release 1.3.1 such a frame is passed through. Alpha is 0 for every pixel
+of the frame, so every output pixel equals its vehicle pixel. Release 1.3 does
+not have this rule, and its RTL stays as it is. The change is a metal-only ECO
+on release 1.3's routed database, and its RTL, model and bench changes are the
+patch ``eco/pass_through.patch``.
+
+Everything else about the frame stays as it was:
+
+- ``angle_used`` and ANGLE_USED read 0 and ``ev_angle_stale`` pulses, as the
+  angle choice above gives;
+- the FIFO entries, alpha included, and so the tile requests, the fills and the
+  bank reads are those of a composited frame;
+- admission waits for fills as before, so the latency and the rate do not
+  change.
+
+The first frame latched after the first pass ends is composited. The frame that
+was already latched when the pass ended is still passed through, even if its
+first beat arrives after the pass. A core reset clears the flag below, so after
+a reset in mid-traffic the frames are passed through again until the next pass
+ends. Switching compositing off and on after a pass latches a frame with the
+measured angle, which is composited.
+
+Flag and forcing point
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ============== ===============================================================
+signal                  where          behaviour
+======================= ============== ===============================================================
+``angle_measured``      ``coord_path`` register, loaded with ``angle_valid`` at every latch, cleared by
+                                       copy 0 of the tile cache's core reset copies
+``alpha_enable``        ``veh_ingest`` ``use_coord`` and ``angle_measured``, the clear of both stage-one
+                                       alpha registers
+======================= ============== ===============================================================
+
+The logic is one flop and two gates in the RTL (the load and clear of the
+flag, and the AND into the alpha clear). Synthesis already builds the stage-one
+alpha registers as NOR gates on one inverted ``use_coord`` net, so the ECO
+adds one gate in front of that net.
+
+The plan put the forcing point in ``alpha_gen``, where one alpha value was to
+feed both alpha output registers. Reading the RTL, that does not work, for two
+reasons:
+
+- The tile cache requests tiles only for entries with a nonzero alpha (its need
+  bit is taken from bits 95 to 80 of the pushed entry), and admission waits
+  only for those fills. An alpha forced to 0 ahead of the FIFO would drop every
+  tile request and fill of a passed frame, and its first beat would no longer
+  wait for a fill, so the tile traffic and the latency would change.
+- ``alpha_gen`` has no point where one alpha value feeds both registers. Each
+  pixel computes its own 8-bit alpha. The only register that steers both is
+  ``hard_edge_e4``, which with the two ``in_silhouette_e4`` bits would take three
+  gates.
+
+The clear is therefore placed behind the FIFO, at the input of ``veh_ingest``'s
+stage-one alpha registers, where ``use_coord`` already clears both of them.
+
+The flag's clear comes from a registered reset copy, because those are the
+copies that the fanout rule counts. We chose copy 0 of the tile cache from the
+routed database of release 1.2 (r15), since release 1.3's database was not at
+hand. Leaf pins are counted as the fanout check counts them, scan input
+included. The fanout check on the ECO database must confirm the choice.
+
+=================================== ========= =================================================
+copy                                leaf pins distance from ``angle_used`` (r15)
+=================================== ========= =================================================
+``u_pixel.u_tile_cache`` copy 0     6         42 um, chosen
+``u_pixel.u_tile_cache`` copy 1     10        51 um
+``u_pixel.u_reset`` copy 0          19        62 um
+``u_pixel.u_tile_cache`` copy 2     8         84 um
+``u_pixel.u_reset`` copy 2          10        122 um
+``u_pixel.u_reset`` copies 3 to 5   13 to 15  about 135 um
+``u_pixel.u_tile_cache`` copy 3     23        85 um, no room
+``u_pixel.u_reset`` copy 1          24        133 um, no room
+=================================== ========= =================================================
+
+Distances are straight lines between the cell origins. Copy 0 of the tile cache
+has the most room and is the nearest to the latch, whose ``angle_used``
+registers sit about 25 um from the stage-one alpha registers of ``veh_ingest``.
+
+The copy is released one cycle after ``rst_n``. A latch in that cycle would
+load 0 anyway, because the same reset clears ``angle_valid``.
+
+Pass ending at a latch
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pass_done``, ``angle_valid`` and the new angle all change on the same edge.
+A latch in the ``pass_done`` cycle therefore takes the new angle and composites
+its frame, but the stale flag has not yet seen the pass, so ``ev_angle_stale``
+still pulses, and the pass counts toward the next latch. The rule is the same
+for every pass, the first after reset included.
+
+====================================== ============ ================ ============== ===================
+``pass_done`` of the first pass        frame        ANGLE_USED       stale at latch stale at next latch
+====================================== ============ ================ ============== ===================
+one cycle before the latch             composited   new angle        no             yes
+in the latch cycle                     composited   new angle        yes            no
+one cycle after the latch              passed       0                yes            no
+====================================== ============ ================ ============== ===================
+
+In the last row the next frame is composited.
+
+Entries around a latch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan reads that every entry of the previous frame is already in the
+coordinate FIFO when the latch comes (WAIT_END), so that the flag changes only
+between the entries of two frames. Reading the RTL for each kind of latch gives
+the following.
+
+- Frame end. WAIT_END alone does not give it. The state moves to WAIT_END two
+  cycles after the frame-end entry is issued, and an entry is written 5 cycles
+  after it is issued, so for up to 3 cycles of WAIT_END the last entries are
+  still in the entry pipeline. The latch, however, needs
+  ``frame_end_admitted``, which means that the frame-end entry has been pushed,
+  has reached the head and has been popped. Every entry of the frame is then
+  in the FIFO or already admitted, and in fact all of them are admitted.
+- Restart. The reading does not hold. ``frame_restart`` can come in SETUP, RUN
+  or WAIT_END, with entries of the old frame not yet issued, in the entry
+  pipeline or in the FIFO. The latch flushes all of them, so none of them is
+  pushed or popped after the latch.
+- First enabled cycle after idle. The reading holds trivially. IDLE is reached
+  only through reset or the flush of compositing off, and nothing is generated
+  in IDLE, so no entry of an earlier frame is anywhere.
+
+What the flag needs holds for all three. The flag changes on the edge after
+the latch cycle. The last entry of the old frame leaves the FIFO at the latest
+in the cycle before the latch (the pop that raises ``frame_end_admitted``, or
+the last admission before the restart, which blocks admission), and the first
+entry of the new frame reaches the head 55 cycles after the latch. Every
+popped entry therefore meets the flag of its own frame at stage one.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model of the patch keeps the entries and their alpha and returns
+the vehicle beat for every beat of a frame latched without an angle, and its
+self-test covers the table above. The patched bench runs the ``pass_through``
+part (Testbench document, section Pass-through bench), which checks every rule
+of this section at the ports and registers.
+
 Size and timing
 ---------------
 
