@@ -436,14 +436,13 @@ signal                  where          behaviour
                                        alpha registers
 ======================= ============== ===============================================================
 
-The logic is one flop and two gates in the RTL (the load and clear of the
-flag, and the AND into the alpha clear). Synthesis already builds the stage-one
-alpha registers as NOR gates on one inverted ``use_coord`` net, so the ECO
-adds one gate in front of that net.
+The logic is one flop and three gates (the load and the clear of the flag,
+and the AND into the alpha clear). In release 1.2's synthesized netlist the
+stage-one alpha registers are NOR gates on one inverted ``use_coord`` net, so
+the ECO adds one gate in front of that net.
 
-The plan put the forcing point in ``alpha_gen``, where one alpha value was to
-feed both alpha output registers. Reading the RTL, that does not work, for two
-reasons:
+A forcing point in ``alpha_gen``, where one alpha value would feed both alpha
+output registers, does not work, for two reasons:
 
 - The tile cache requests tiles only for entries with a nonzero alpha (its need
   bit is taken from bits 95 to 80 of the pushed entry), and admission waits
@@ -506,10 +505,10 @@ In the last row the next frame is composited.
 Entries around a latch
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The plan reads that every entry of the previous frame is already in the
-coordinate FIFO when the latch comes (WAIT_END), so that the flag changes only
-between the entries of two frames. Reading the RTL for each kind of latch gives
-the following.
+The state table above suggests that every entry of the previous frame is
+already in the coordinate FIFO when the latch comes (WAIT_END), so that the
+flag changes only between the entries of two frames. Reading the RTL for each
+kind of latch gives the following.
 
 - Frame end. WAIT_END alone does not give it. The state moves to WAIT_END two
   cycles after the frame-end entry is issued, and an entry is written 5 cycles
