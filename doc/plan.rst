@@ -590,6 +590,159 @@ above 50,000 cells at every allowed value. We therefore set `OFFSET_RANGE` = 2, 
 the matcher scores offsets from -2 to +2 (20 AND-popcounts, 80 score accumulators). With it the block synthesized to
 120,924 cells in r03.
 
+Pass-through ECO
+================
+
+Release 1.3.1 adds the pass-through rule (Pass-through without a measured angle) to release 1.3's routed database in
+metal, on spare cells. The patched RTL is synthesized with the flow's own settings by `make eco-synth` (about 4.5
+minutes on 4 threads) into the flow variant `pass_through`, and that netlist is the reference of the ECO's
+equivalence check. The gates themselves are mapped by hand onto one spare group, on nets of the base netlist.
+
+What synthesis changes
+----------------------
+
+The resynthesized netlist holds the flag register `u_coord.angle_measured$_SDFFE_PN0P_` (DFFHQNx1, D the next flag,
+QN its complement) and four new gates:
+
+- an OA211, a NAND2 and an inverter on `angle_valid` for the flag's next state (load `angle_valid` at a latch, hold
+  otherwise), cleared through the existing inverter behind reset copy 0;
+- an OR2 of the flag's QN and the inverted `use_coord` net, which takes the place of that net on the 16 NOR2 clear
+  gates of the stage-one alpha registers.
+
+ABC maps the flat netlist against the clock period, and the small change moves its choices throughout the block, so
+the two netlists differ far beyond the change:
+
+=====================================  ===========  ===========
+Figure                                 Base         Patched
+=====================================  ===========  ===========
+Cells                                  122,496      122,796
+Cell area (um2)                        27,907.3     27,942.4
+Registers                              19,928       19,929
+Logic gates, buffers aside             61,875       61,988
+Logic gates without a structural twin  28,407       28,520
+Registers with a rebuilt input cone    --           4,413
+=====================================  ===========  ===========
+
+The rebuilt cones lie in every unit (1,366 registers in `coord_gen`, 761 in the register file, 427 in the tracker),
+and the threshold mix moves as well (XNOR2x2, for example, 386 fewer RVT and 246 more SLVT). The patched netlist's
+cones therefore cannot be copied into the database. The ECO is the hand mapping below, and the equivalence check
+proves the rest by function.
+
+Tapped nets
+-----------
+
+Release 1.3's synthesized netlist has the same instance and net names as release 1.2's. In release 1.2's final
+netlist (r15) every gate and root net below kept its synthesis name, although placement replaced the synthesis
+buffers (`placeN`, `netN`), repair resized some drivers (`_090774_` to NOR2x2, `_088589_` to AO21x2) and scan swapped
+every flop for SDFHx1 by name. The ECO script finds each tap from register names and pins, and checks it against the
+root net name. Any buffered copy of a tapped net carries the same function, so the copy nearest the spare group can
+be tapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Root net
+     - Driver
+     - Found from
+   * - `latch`
+     - `_047298_`
+     - NOR2 `_090774_`
+     - input A2 of the OA21 in front of each `u_coord.angle_used[k]` register, back through buffers
+   * - `latch`, inverted
+     - `_047301_`
+     - OR2 `_090777_`
+     - the input of the OR3 on that OA21's B pin that is neither `angle_valid` QN nor `angle[k]` QN
+   * - `angle_valid`, inverted
+     - `_000722_`
+     - QN of `u_tracking.u_peak_finder.angle_valid$_SDFFE_PN0P_`
+     - the register
+   * - reset copy 0
+     - `_047359_`
+     - INVx1 `_090871_`
+     - the inverter on QN (`_018693_`) of `u_pixel.u_tile_cache.u_reset.g_copy[0].copy$_DFF_P_`
+   * - `use_coord`, inverted
+     - `_045403_`
+     - AO21 `_088589_`
+     - the clear input of the NOR2 in front of each stage-one alpha register, back through buffers
+
+The `angle_used` registers are not behind a clock gate. They sit on the free-running clock, and `latch` steers them
+through an OA21 and an OR3 ahead of a NOR2 with the core reset, so both polarities of the strobe exist as nets. No net
+carries `angle_valid` or `use_coord` in true polarity.
+
+The stage-one alpha registers `u_pixel.u_veh_ingest.stage_alpha0[0..7]` and `stage_alpha1[0..7]` take their D from
+the NOR2 gates `_090896_` to `_090909_`, `_120752_` and `_120753_`. Pin A of each carries the QN of FIFO head bits 80
+to 95, and pin B the inverted `use_coord`. Only those 16 B pins move to the new alpha clear. The other loads of
+`_045403_` (OAI21 `_088611_`, OR3 `_088612_`, NOR2 `_088666_`, OR2 `_088624_`) stay on it, because they build
+admission and `coord_pop`.
+
+Mapping onto a spare group
+--------------------------
+
+The spare flop takes the flag with the polarity of the resynthesized register: D is the next flag and QN its
+complement. All four gates then come from one group, and no inverter is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Output
+     - Inputs
+   * - `nand2_0`
+     - not (`latch` and not `angle_valid`)
+     - A `_047298_`, B `_000722_`
+   * - `nand2_1`
+     - `latch` and not `angle_valid`, or reset
+     - A `nand2_0`, B `_047359_`
+   * - `aoi21`
+     - next flag, to the flop's D
+     - A1 `_047301_`, A2 the flop's QN, B `nand2_1`
+   * - `flop`
+     - QN, the flag inverted
+     - D `aoi21`; CLK, SE and SI stay as placed, and QN stays on its chain
+   * - `or2`
+     - alpha clear, the 16 NOR2 B pins
+     - A the flop's QN, B `_045403_`
+
+The AOI21 gives D = `reset_copy_n` and (`latch` ? `angle_valid` : flag), which is the patch's register. The stage-one
+alpha register then loads its FIFO alpha bit only when `use_coord` and the flag are both high. Each used input comes
+off its group's tie net, the flop's D off the low one. With SE low the SDFHx1 loads D, as the scan configuration
+holds it.
+
+The other polarity, with the flop holding the complement (D from an OAI21 of two AND2, QN the flag, and a NAND2 of
+`use_coord` and the flag as the clear), is also correct. It needs two more gates, inverters for `angle_valid` and
+`use_coord`, and leaves the spare register inverted against the RTL's, so we do not use it.
+
+The group is chosen on release 1.3's placement among those near `u_coord.angle_used` and the stage-one alpha
+registers, about 25 um apart in release 1.2. The OR2 and the detour come on top of the `use_coord` paths into the
+alpha registers, so release 1.3's setup slack on those paths decides how near the group must be. Hold on the new
+paths is fixed with the group's BUFx2.
+
+Equivalence
+-----------
+
+The ECO configuration compares the final netlist with `make eco-synth`'s netlist, register by register. There the
+flag is `u_coord.angle_measured$_SDFFE_PN0P_`, and in the ECO database it is a spare flop named
+`spare_<column>_<row>_flop`. The configuration has no key that maps one register name onto another, so the check must
+pair the spare flop by its function, as it does for renamed registers. The mapping above keeps the register's phase
+and next-state function, so the pair is a plain correspondence. The unused spare flops load a constant and drive only
+the scan chain, as in release 1.3. The rtl check pairs the flop with the patched RTL in the same way.
+
+Renaming the spare flop to the RTL's name in the ECO script would let the check pair it by name. We keep the spare
+name instead, because the floorplan check counts each group's cells by their prefix (a group without its flop
+fails), the clock report finds the spare flops the same way, and the frozen check would see a renamed cell as one
+removed and one added.
+
+Open points:
+
+- Whether the equivalence check pairs the spare flop is known only once the ECO database exists. If it leaves the
+  flop unpaired, renaming it is the fallback.
+- The check must also prove the 4,413 registers whose cones ABC rebuilt, against a layout built from the base
+  netlist, so it can run much longer than release 1.3's.
+- Release 1.3's routed names are taken from release 1.2's final netlist, because release 1.3's layout was not
+  finished when the mapping was made.
+- The group, the setup slack of the alpha clear and the hold buffers need release 1.3's routed database.
+
 Tracking
 ========
 
