@@ -462,8 +462,11 @@ For the SoC the difference is small:
 
 The RTL, model and bench changes are the patch `eco/pass_through.patch`. `make eco-copy` applies it to a copy under
 `build/eco/pass_through`, and the configuration `signoff/cherimoya_tvc_pass_through.toml` signs the ECO off against
-release 1.3's routed database with the same limits. The ECO database and its sign-off run do not exist yet. Only the
-bench of the patched copy has been run, with the figures in the Testbench document, section Pass-through bench.
+release 1.3's routed database with the same limits. `make eco-synth` synthesizes the copy with the flow's own
+settings into the flow variant `pass_through`, which is that configuration's reference netlist. The ECO database and
+its sign-off run do not exist yet. Only the bench of the patched copy and its synthesis have been run, with the bench
+figures in the Testbench document, section Pass-through bench, and the synthesis in the plan, section Pass-through
+ECO.
 
 Open items
 ==========
