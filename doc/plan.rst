@@ -634,8 +634,8 @@ Tapped nets
 Release 1.3's synthesized netlist has the same instance and net names as release 1.2's. In release 1.2's final
 netlist (r15) every gate and root net below kept its synthesis name, although placement replaced the synthesis
 buffers (`placeN`, `netN`), repair resized some drivers (`_090774_` to NOR2x2, `_088589_` to AO21x2) and scan swapped
-every flop for SDFHx1 by name. The ECO script finds each tap from register names and pins, and checks it against the
-root net name. Any buffered copy of a tapped net carries the same function, so the copy nearest the spare group can
+every flop for SDFHx1 by name. The ECO script will find each tap from register names and pins, and check it against
+the root net name. Any buffered copy of a tapped net carries the same function, so the copy nearest the spare group can
 be tapped.
 
 .. list-table::
@@ -680,7 +680,8 @@ Mapping onto a spare group
 --------------------------
 
 The spare flop takes the flag with the polarity of the resynthesized register: D is the next flag and QN its
-complement. All four gates then come from one group, and no inverter is needed:
+complement. All four gates then come from one group, and no inverter is needed. The spares are
+`spare_<column>_<row>_` followed by the names below:
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +693,7 @@ complement. All four gates then come from one group, and no inverter is needed:
      - not (`latch` and not `angle_valid`)
      - A `_047298_`, B `_000722_`
    * - `nand2_1`
-     - `latch` and not `angle_valid`, or reset
+     - (`latch` and not `angle_valid`) or reset copy 0 low
      - A `nand2_0`, B `_047359_`
    * - `aoi21`
      - next flag, to the flop's D
@@ -706,8 +707,8 @@ complement. All four gates then come from one group, and no inverter is needed:
 
 The AOI21 gives D = `reset_copy_n` and (`latch` ? `angle_valid` : flag), which is the patch's register. The stage-one
 alpha register then loads its FIFO alpha bit only when `use_coord` and the flag are both high. Each used input comes
-off its group's tie net, the flop's D off the low one. With SE low the SDFHx1 loads D, as the scan configuration
-holds it.
+off its group's tie net, the flop's D off the low one. With SE low the SDFHx1 loads D, and the sign-off
+configuration holds SE low in functional mode.
 
 The other polarity, with the flop holding the complement (D from an OAI21 of two AND2, QN the flag, and a NAND2 of
 `use_coord` and the flag as the clear), is also correct. It needs two more gates, inverters for `angle_valid` and
