@@ -112,7 +112,10 @@ for {set round 0} {$round < 6} {incr round} {
   if {$worst >= $setup_target} {
     break
   }
+  # Cells are listed from every path first and swapped after, since a swap frees the timing paths that are still
+  # to be read (r17 crashed here).
   set changed 0
+  set swaps [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $setup_target] {
     foreach point [get_property $path_end points] {
@@ -137,13 +140,17 @@ for {set round 0} {$round < 6} {incr round} {
         continue
       }
       set faster_master [[ord::get_db] findMaster $faster]
-      if {$faster_master eq "NULL"} {
+      if {$faster_master eq "NULL" || [dict exists $swaps $inst]} {
         continue
       }
-      $inst swapMaster $faster_master
-      lappend setup_swapped "[$inst getName] $master -> $faster"
-      incr changed
+      dict set swaps $inst [list $faster_master "[$inst getName] $master -> $faster"]
     }
+  }
+  dict for {inst swap} $swaps {
+    lassign $swap faster_master line
+    $inst swapMaster $faster_master
+    lappend setup_swapped $line
+    incr changed
   }
   if {!$changed || [slvt_share] > $slvt_ceiling} {
     break
