@@ -42,8 +42,9 @@ if {$step eq "find"} {
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
-      # Spare cells keep their masters, for the metal-only changes that they are there for.
-      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match spare_* [[$iterm getInst] getName]]} {
+      # A spare flop that launches a chain link is swapped like any flop, since a metal-only change uses it by
+      # function. r17 had three such links under the target (worst +0.15 ps) and nothing else to swap on them.
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
         continue
       }
       lappend pins [get_full_name $pin]

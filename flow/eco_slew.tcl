@@ -49,10 +49,6 @@ for {set round 0} {$round < 4} {incr round} {
     if {[dict exists $swapped_names [$driver getName]]} {
       continue
     }
-    if {[string match spare_* [$driver getName]]} {
-      puts "Spare cell [$driver getName] keeps its master for $pin_name"
-      continue
-    }
     set master [[$driver getMaster] getName]
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
       puts "No faster twin of $master ([$driver getName]) for $pin_name"
@@ -129,8 +125,7 @@ for {set round 0} {$round < 6} {incr round} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [[$iterm getNet] getSigType] eq "CLOCK" ||
-          [string match spare_* [$inst getName]]} {
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [[$iterm getNet] getSigType] eq "CLOCK"} {
         continue
       }
       if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
