@@ -403,3 +403,58 @@ findings, each with what was done and the run that covers it:
        RTL with all twelve gate enables tied to 1 passes every bench run, as the case says.
      - mutants check (mutants table), bench on the probe copy
      - r15, mutants check
+
+Review of the spare cells and the first metal-only ECO (releases 1.3 and 1.3.1)
+===============================================================================
+
+The plan's section on spare cells and the first metal-only ECO was given one review pass before release 1.3's
+first run. Its findings, and one change to the ECO's logic found while its patch was written (PT-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 25 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run and place
+   * - DR-29
+     - The ECO changes the pins of the nets it taps (``angle_valid``, the latch strobe, a reset copy, the alpha
+       clear and the used spares' tie nets). An incremental route destroys and reroutes each such net, and the
+       detailed router also moves neighbouring wires and the clock trunks, which run on M6 and M7, so the
+       [frozen] layers check on M6 to M9 fails. Lowering the top layer on the routed database stops at the old
+       guides.
+     - high
+     - The ECO is routed in a scratch session from release 1.3's DEF, with every untouched net, the clock nets
+       and the existing wiring of each tapped net as special wires. Only the new branches are routed, on M1 to
+       M5, and their wiring is spliced back. V5 to V8 are kept with M6 to M9.
+     - the ECO configuration's frozen check on M6 to M9 and V5 to V8, its routing and DRC checks
+     - open: release 1.3.1's ECO has not been run
+   * - DR-30
+     - With no delay buffers to match gated and ungated branches, a spare flop that lands among the clock gates
+       at a tap is clustered with the gates' clock pins and clocked one gate and one leaf level ahead of the
+       registers, about 30 to 60 ps at the slow corner, against a skew margin held at 56.1 ps of 80 in release
+       1.2.
+     - medium
+     - The spare flops hang on the clk port through placement, are taken off while the tree is built, and are
+       then hung on the leaf net of the nearest ungated register. A spare flop that still arrives after the
+       latest register (in r16 the 18 in the empty northeast corner and beside the line buffers, up to 360.3 ps
+       against 344.6 ps) gets a BUFx4 SLVT of its own at its group's centroid on the tap above it. Moving such
+       flops up their register branch instead loaded the group buffers and made the latest register 22.8 ps
+       later (r16). Routed in r17 the spare flops arrive at 268.2 to 317.7 ps, and insertion and skew are
+       318.0 ps and 55.2 ps with them and without them.
+     - clock report with the spare flops among the sinks (``make clock-report``), at the tree stage and routed
+     - r16 and r17, ``flow/clock_tree.tcl``, ``flow/clock_tree_repair.tcl``
+   * - PT-1
+     - The plan forces alpha to 0 in ``alpha_gen``, where one alpha value would feed both alpha output registers.
+       The tile cache requests tiles only for entries with a nonzero alpha, and admission waits only for those
+       fills, so a frame passed through that way would lose its tile requests and fills and change latency,
+       against the specification. ``alpha_gen`` also has no single alpha value that feeds both registers.
+     - high
+     - The clear goes behind the coordinate FIFO, into the clear of ``veh_ingest``'s two stage-one alpha
+       registers, which ``use_coord`` already drives (``alpha_enable`` = ``use_coord`` and the flag). The entries,
+       requests, fills and admission of a passed frame stay those of a composited one.
+     - the patched bench (the ``pass_through`` part and all other runs), the copy's coverage and mutants
+     - ``eco/pass_through.patch``, bench on the patched copy; the ECO layout is open

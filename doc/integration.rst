@@ -7,9 +7,11 @@ rear-view display. The die is 186.57 x 259.47 um, a core of 182.25 x 255.15 um w
 flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M9 carry only the power mesh. The SoC
 routes nothing across the block.
 
-Each measured figure below names the run that made it. r15 (release 1.2) is the latest run, from a clean checkout
+Each measured figure below names the run that made it. r17 (release 1.3) is the latest run, from a clean checkout
 beside the locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run ends ``SIGNOFF PASS``.
-Against r14 it gates each macro clock pin on its own enable and adds delay ahead of the earliest register branches.
+Against r15 (release 1.2) it adds 177 groups of spare cells to the base layout and changes nothing at the block's
+pins, so the tables of r15 below stand for release 1.3 where r17 is not named. Against r14, r15 gates each macro
+clock pin on its own enable and adds delay ahead of the earliest register branches.
 Figures of r12 and r14 stand where r15 did not change them: the floorplan, the pins and the clock structure above
 the macros are the same scripts, and r12's tables below are of that structure. r08 and r09 ran before the outline
 was locked, and their dies were slightly larger (48,417 um2 and 48,523 um2).
@@ -476,8 +478,8 @@ the fanout of the coefficient request registers (69 leaf pins to a largest fanou
 and the die area (48,409 um2 against 48,417 um2). r11 bounded the scan links, and r12 routed with no pin over the
 slew limit. r14 closed the rtl comparison (synthesis keeps every register's name and encoding) and brought hold at
 the fast corner to +7.24 ps with a routed ECO. r15 (release 1.2) gated the macro clocks, which took the power at the
-workload from 90.1 to 57.5 mW, and brought the `clk` skew from 79.5 to 56.1 ps. No item is open. These figures
-have the least margin.
+workload from 90.1 to 57.5 mW, and brought the `clk` skew from 79.5 to 56.1 ps. r17 (release 1.3) added the spare
+cells at 57.9 mW and 55.2 ps. No item is open. These figures have the least margin.
 
 .. list-table::
    :header-rows: 1
@@ -486,14 +488,14 @@ have the least margin.
      - Figure (run)
      - Effect on integration
    * - hold at the fast corner
-     - +7.11 ps on a scan link (r15), over the hand-off margin of 6 ps
+     - +7.40 ps on a scan link (r17), over the hand-off margin of 6 ps
      - the timing models carry the block's own figure; no timing of the block inside a top has been run
    * - hold on macro inputs at the fast corner
-     - +7.3 ps at the silhouette table's `wd_in[4]` (r15), an estimate on the memory's typical-only view
+     - +8.9 ps at tile bank 1's `addr_in[2]` (r17), an estimate on the memory's typical-only view
      - inside the block; none at the block's pins
    * - setup at the slow corner
-     - +14.3 ps on a register file path (r15)
-     - inside the block; the port paths have their own budgets
+     - +17.0 ps on the path from `out_tready` into the output stage (r17)
+     - a port path, within its own budget of the port's input delay
    * - contents of the memories across a scan shift
-     - the macros are clocked during shift and may be written at any address (release 1.2, as in release 1.1)
+     - the macros are clocked during shift and may be written at any address (releases 1.2 and 1.3, as in release 1.1)
      - after a shift the host loads the silhouette table and the templates again, as the interface document says

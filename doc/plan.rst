@@ -446,6 +446,66 @@ The last repair before routing judges slew on global-route parasitics. r09's fiv
 23% more after routing than at that stage, so that repair aims 20% below the Liberty limits
 (``flow/global_route_pre.tcl``).
 
+Spare cells
+===========
+
+From release 1.3 the base layout carries spare cells, so that a small change of function after the base layers
+are fixed can be made in metal. A typical fix found late (a missing qualifier, a forced value, one more state bit)
+needs one register and a handful of two-input gates near the logic it changes, plus a buffer or two for hold.
+Each group therefore holds:
+
+================  ======================  =====
+Cell              Master (LVT)            Count
+================  ======================  =====
+Inverter          INVx1                   2
+NAND2             NAND2x1                 2
+NOR2              NOR2x1                  2
+AND2              AND2x2                  2
+OR2               OR2x2                   1
+AOI21             AOI21x1                 1
+OAI21             OAI21x1                 1
+XOR2              XOR2x2                  1
+Buffer            BUFx2                   1
+Scan flop         SDFHx1                  1
+Tie low, high     TIELOx1, TIEHIx1        2
+================  ======================  =====
+
+That is 16 cells and 1.62 um2 a group. XOR2x2 is the smaller of the two XOR2 sizes (0.594 against 0.648 um
+wide). The flop is the SDFHx1 that every register of the design uses, so a spare register keeps full scan.
+
+The groups stand on a grid of 12 columns and 17 rows over the locked core, 15.19 x 15.01 um tiles, one group in
+every tile that holds standard-cell rows. A site then lies at most half a tile's diagonal (10.7 um) from its
+tile's group, so a fix anywhere finds two or three groups within 25 um. Of the 204 tiles, 177 hold rows: the
+macros cover the rest. The estimate of about 150 groups counted only tiles mostly clear of macros, but the
+tiles beside the tile banks' east edges hold a sliver of rows (7% of the tile), and without a group there those
+sites would lie up to 11.6 um from the next group (measured at the group points before legalisation). In r17
+the largest distance from a row site to a group is 10.84 um. 177 groups are 2,832 cells and 286.5 um2, 2.3% of the
+cell area at the floorplan and 0.6 points of core utilization. Utilization is still judged at the floorplan (54%), before
+the spares exist.
+
+Placement and connection (``flow/spare_cells.tcl``, after global placement and before the chains are stitched):
+
+- A group aims at the centroid of its tile's row area and goes to the nearest row point at least 2 um inside its
+  row piece, in two rows of cells centred on that point. The legaliser moves the cells onto free sites.
+- Names are ``spare_<column>_<row>_<cell>``, so later scripts find the spares by the prefix.
+- The group's TIELO ties the inputs of the inverters, buffer, XOR2, NAND2, AND2 and AOI21 and the flop's D. Its
+  TIEHI ties the NOR2, OR2 and OAI21 inputs. Gate outputs float.
+- Gates, ties and the tie nets are dont_touch, so repair and buffer removal leave them. The flop is not, because
+  the tree builder stops on a dont_touch flop. The routed hold ECO swaps a spare flop like any flop where it
+  launches a chain link under the hold target, since a metal-only change uses the flop by function.
+- The flop's SE is on ``scan_en``, and its SI and QN are stitched into the chain of its column like any other
+  flop (about 12 spares a chain).
+
+The flops hang on the ``clk`` port through placement, so that placement times their chain links. They are taken
+off the clock while the tree is built and then hung on the leaf net of the nearest ungated register, so that each
+arrives with its neighbours and not with the clock gates at a tap (DR-30). A spare flop far from every register
+(the empty northeast corner, and above the line buffers) would still arrive last at the end of its wire, and
+moving it up its register branch would load the group buffer and delay that branch's registers. Any spare flop
+that arrives after the latest register therefore gets a BUFx4 SLVT of its own, one for each tap above such flops,
+at their centroid on that tap's net. In r17 that took 18 flops onto two buffers, and the 177 spare flops arrive
+at 268.2 to 317.7 ps routed, inside the registers' spread (insertion 318.0 ps and skew 55.2 ps with and without
+them).
+
 Power grid and IR drop
 ======================
 

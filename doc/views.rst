@@ -170,11 +170,11 @@ the outputs see 5 fF, no path runs between the clocks, and no input has a drivin
 setup and hold path is compared at two ports of each interface (32 checks a corner). The 2 ps tolerance covers the
 interpolation in the clock-to-output tables.
 
-Results on r09, r12, r14 and r15
-================================
+Results on r09, r12, r14, r15 and r17
+=====================================
 
-We built the views from the final databases of runs r09, r12, r14 and r15 with `make views` and ran
-`make views-check` on them; in r12, r14 and r15 both ran beside the sign-off run, from a clean checkout. Every
+We built the views from the final databases of runs r09, r12, r14, r15 and r17 with `make views` and ran
+`make views-check` on them; in r12, r14, r15 and r17 both ran beside the sign-off run, from a clean checkout. Every
 check passes:
 
 .. list-table::
@@ -185,8 +185,10 @@ check passes:
      - Result on r12
      - Result on r14
      - Result on r15
+     - Result on r17
    * - layout
      - M1 to M9 covered by obstructions and pins over the whole outline, 523 pins with their labels
+     - the same, 523 LEF pins and 523 GDS labels
      - the same, 523 LEF pins and 523 GDS labels
      - the same, 523 LEF pins and 523 GDS labels
      - the same, 523 LEF pins and 523 GDS labels
@@ -195,12 +197,15 @@ check passes:
      - the same
      - the same
      - the same
+     - 521 signal ports and 2 supplies, six models
    * - timing_slow, timing_typ, timing_fast
      - 32 port checks each, largest difference 0.06, 0.06 and 0.05 ps
      - 32 port checks each, largest difference -0.09, 0.08 and 0.03 ps (all at `out_tdata[59]`)
      - 32 port checks each, largest difference -0.04, -0.04 and 0.04 ps (all at `out_tdata[59]`)
      - 32 port checks each, largest difference -0.05, -0.05 and -0.06 ps (all at `out_tdata[59]`)
+     - 32 port checks each, largest difference -0.04 (`roi_tready`), -0.04 and 0.05 ps (`out_tdata[59]`)
    * - sdc, both modes at three corners
+     - every file reads clean
      - every file reads clean
      - every file reads clean
      - every file reads clean

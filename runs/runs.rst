@@ -10,7 +10,7 @@ after the flow's repair from r05. Area is the standard-cell and macro area after
 The memories have abstract views with typical timing only. Power and IR drop therefore are estimates in every run,
 and so is a timing figure on a path into or out of a memory. Of the figures below, r09's hold figure is such a path
 (its worst hold endpoint is a data input of the silhouette table), and so are the hold figures of r11 to r13
-(write enable of the edge patch register file in r12 and r13). The worst hold endpoints of r14 and r15 are scan
+(write enable of the edge patch register file in r12 and r13). The worst hold endpoints of r14, r15 and r17 are scan
 links between two flops.
 
 .. list-table::
@@ -193,3 +193,27 @@ links between two flops.
      - 0
      - 27,630
      - `r15_power_recovery.rst`
+   * - r16
+     - as r15; spare cell groups after global placement, spare flops on the chains and on register leaf nets after
+       the tree (trial, before `07dac90`)
+     - tree, after its repair (r15's synthesis and floorplan)
+     - 122,487
+     - +0.2
+     - 0.0
+     - +4.3 (FF)
+     - not routed
+     - not routed
+     - 27,887
+     - `r17_spare_cells.rst`
+   * - r17
+     - as r16 (`35ca95e`)
+     - GDS after the routed ECOs, whole sign-off run (SIGNOFF PASS, 57.9 mW) and views from a clean checkout beside
+       the lock
+     - 122,487
+     - +17.0
+     - 0.0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r17_spare_cells.rst`

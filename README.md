@@ -5,15 +5,43 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: signed off at release 1.2.** Run r15 took the committed RTL and flow from a clean checkout (`95cab9c`),
-placed beside the locked limits and the locked testbench, to a routed GDS, through the whole sign-off run, our own
-checks and the hand-off views, and ends `SIGNOFF PASS` with 29 checks passed, the lock judged and the power goal of
-at most 81.0 mW met at 57.5 mW (90.1 mW in release 1.1). Our own checks (floorplan and utilization, fanout, clock
-report, SLVT share, scan shift, four-state) pass, and each of them is shown to fail on a planted fault by the run's
-faults check. The record `runs/r15_power_recovery.rst` gives the details. The table gives each target against the
-latest measured figure and the run that made it.
+**Status: signed off at release 1.3.** Run r17 took the committed RTL and flow from a clean checkout (brought
+forward to `35ca95e` between stages, as below), placed beside the locked limits, RTL and testbench, to a routed GDS, through the whole sign-off run, our own checks
+and the hand-off views, and ends `SIGNOFF PASS` with 29 checks passed, the lock judged and the power goal of at most
+81.0 mW met at 57.9 mW. Release 1.3 adds 177 groups of spare cells (2,832 cells, 286.5 um2) to the base layout for
+later metal-only changes, and changes nothing else. Our own checks (floorplan, utilization and spare groups, fanout,
+clock report, SLVT share, scan shift, four-state) pass, and each of them is shown to fail on a planted fault by the
+run's faults check. The record `runs/r17_spare_cells.rst` gives the details. The table gives each target against
+the latest measured figure and the run that made it.
 
-<img src="runs/images/r15_final.png" width="260" alt="routed layout of run r15">
+<img src="runs/images/r17_final.png" width="260" alt="routed layout of run r17">
+<img src="runs/images/r17_spares.png" width="260" alt="placed design of run r17 with the spare groups highlighted">
+
+## Release 1.3
+
+Release 1.3 is the design and flow of `35ca95e` as run r17 built them from a clean checkout, with its GDS and
+hand-off views. Its RTL and testbench are release 1.2's. After global placement the flow puts a group of spare
+cells in every tile of a 15 um grid that holds standard-cell rows (177 groups, each of two inverters, two NAND2, two
+NOR2, two AND2, an OR2, an AOI21, an OAI21, an XOR2, a buffer, a scan flop and a tie cell of each value, in LVT;
+the routed hold ECO took three of the flops to RVT), so every row site lies within 10.84 um of a group. The spare
+flops are stitched into the scan chains and hung on the leaf nets of their nearest registers after the tree (18
+far from any register on two clock buffers of their own), and the spare gates' inputs are tied. Release 1.3.1
+will make its first change of function on them as a metal-only ECO; its patch, bench and configuration are in
+`eco/` and `signoff/cherimoya_tvc_pass_through.toml`, and its layout is not made yet.
+
+r17 ran in one clean checkout that was brought forward between stages: the flow to the routed database on
+`07dac90`, the routed ECOs and all after them on `2c82b8f`, and the sign-off run on `35ca95e`. Each of the later
+commits fixes a step that runs after the stages before it (a crash of the setup ECO, spare flops in the hold ECO, a
+fault script), so a clean checkout of `35ca95e` gives every stage the files that r17's run of that stage read. A
+rebuild from an empty build folder at `35ca95e` has not been run. `runs/r17_spare_cells.rst` gives the sequence. `ec339a3` adds r17's `runs/signoff.csv` to `35ca95e`, and the commits after it change records and
+documents only. To rebuild release 1.3, check out `35ca95e` and run `make signoff NUM_CORES=8` beside the locked
+limits, RTL and testbench.
+
+| Step | Result | Where |
+|---|---|---|
+| `make signoff NUM_CORES=8` from a clean checkout, beside the locked limits, RTL and testbench | `SIGNOFF PASS`, 29 passed, power goal 57.85 mW (at most 81); own checks and views check pass | r17 |
+| `make views-check` on r17's views | passes: layout, ports, timing at three corners, six SDC files | r17 |
+| `signoff run signoff/cherimoya_tvc.toml --release -j 8` on r17's database, clean checkout of `ec339a3` beside the locked limits | `SIGNOFF PASS`, 30 passed (record 17 of 17 against `runs/signoff.csv`, power goal met) | r17 release run |
 
 ## Release 1.2
 
@@ -60,34 +88,35 @@ chains were stitched. To rebuild release 1.0, check out `adf13aa` and run `make 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r15 sign-off |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r15 sign-off |
-| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r15 sign-off |
-| Bench time, all runs | 40 s (the command's note) | 35.3 s of simulation | r15 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r15 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r15 sign-off |
-| Power, sustained workload | at most 81.0 mW (our goal for release 1.2) | 57.5 mW: macros 27.7 (5.2 Liberty, 22.5 specification), clock network 16.1, registers 10.5, logic 3.2 (estimate) | r15 sign-off |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +14.3 ps (func), +617.0 ps (shift) | r15 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +7.1 ps at FF (a scan link), +16.7 ps at TT, +29.2 ps at SS | r15 sign-off |
-| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.11 ps after the routed hold ECO (+3.79 ps before it) | r15 sign-off, `make eco` |
-| Hold on macro inputs, FF | WNS >= 0 | at least +7.3 ps (silhouette table), estimate | r15, `make macro-gates` |
-| Macro clock gate enables, setup at SS with the tree | WNS >= 0 | at least +292.6 ps | r15, `make macro-gates` |
-| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r15, `make final-timing` |
-| Clock insertion / skew, slow corner | 350 ps / 80 ps, our targets 345 ps / 75 ps | 317.7 ps / 56.1 ps routed | r15, `make clock-report` |
-| Port registers near the mean arrival | within 44 ps | worst 23.6 ps | r15 sign-off |
-| SLVT share | at most 25% | 17.20% of 87,035 cells, routed | r15, `make slvt-share` |
-| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.1%: (12,565 um2 cells + 12,594 um2 macros) / 46,501 um2 core | r15, `make flow-check` |
-| Die area | at most 48,417 um2 | 48,409 um2 | r15 sign-off |
-| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r15, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 17 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction) | r15 sign-off |
-| Slew | Liberty limit (320 ps) | 0 pins over, worst 280.8 ps | r15 sign-off |
-| Static IR drop per rail | at most 2% | 0.71% VDD, 1.07% VSS (estimate) | r15 sign-off |
-| Scan shift through all 16 chains | passes | passes on the routed database (3,277 bits checked) | r15, `scripts/scan_shift.sh` |
-| Control outputs known after reset (four-state) | no X or Z | passes | r15, `scripts/four_state.sh` |
-| Final netlist against the RTL (rtl) | passes | passes, 7 of 7 items; 6 of 60,978 points rest on random runs | r15 sign-off |
-| Own checks fail on planted faults | each check once | 8 of 8 faults caught | r15 sign-off, faults |
-| Hand-off views against flat timing | within 2 ps | largest difference 0.06 ps, all checks pass | r15, `make views-check` |
-| Cells | about 50,000 (estimate) | 122,487 at synthesis | r15 |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r17 sign-off |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r17 sign-off |
+| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r17 sign-off |
+| Bench time, all runs | 40 s (the command's note) | 25.3 s of simulation | r17 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r17 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r17 sign-off |
+| Power, sustained workload | at most 81.0 mW (our goal since release 1.2) | 57.9 mW: macros 27.7 (5.2 Liberty, 22.5 specification), clock network 16.2, registers 10.8, logic 3.2 (estimate) | r17 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +17.0 ps (func), +617.9 ps (shift) | r17 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +7.4 ps at FF, +16.4 ps at TT, +30.2 ps at SS | r17 sign-off |
+| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.40 ps after the routed hold ECO (+0.15 ps before it, on a spare flop's chain link) | r17 sign-off, `make eco` |
+| Hold on macro inputs, FF | WNS >= 0 | at least +8.9 ps (tile bank 1), estimate | r17, `make macro-gates` |
+| Macro clock gate enables, setup at SS with the tree | WNS >= 0 | at least +301.5 ps | r17, `make macro-gates` |
+| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r17, `make final-timing` |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps, our targets 345 ps / 75 ps | 318.0 ps / 55.2 ps routed, the same without the spare flops (spare flops 268.2 to 317.7 ps) | r17, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | worst 15.6 ps | r17 sign-off |
+| SLVT share | at most 25% | 16.64% of 89,996 cells, routed | r17, `make slvt-share` |
+| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.1%: (12,565 um2 cells + 12,594 um2 macros) / 46,501 um2 core; spare cells added after placement, 286.5 um2 | r17, `make flow-check` |
+| Die area | at most 48,417 um2 | 48,409 um2 | r17 sign-off |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r17, `make fanout-check` |
+| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 17 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction) | r17 sign-off |
+| Slew | Liberty limit (320 ps) | 0 pins over, worst 279.2 ps | r17 sign-off |
+| Static IR drop per rail | at most 2% | 0.75% VDD, 0.93% VSS (estimate) | r17 sign-off |
+| Scan shift through all 16 chains | passes | passes on the routed database with the 177 spare flops on the chains (3,276 bits checked) | r17, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes | r17, `scripts/four_state.sh` |
+| Final netlist against the RTL (rtl) | passes | passes, 7 of 7 items; 6 of 61,123 points rest on random runs; no spare cell among the points | r17 sign-off |
+| Own checks fail on planted faults | each check once | 9 of 9 faults caught | r17 sign-off, faults |
+| Hand-off views against flat timing | within 2 ps | all checks pass | r17, `make views-check` |
+| Cells | about 50,000 (estimate) | 122,487 at synthesis | r17 |
+| Spare cells | about 150 groups on a 15 um grid, each site within about 11 um | 177 groups on a 12 x 17 grid, 2,832 cells, 286.5 um2; largest site distance 10.84 um | r17, `make flow-check` |
 
 Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
 own beyond what the sign-off power configuration states. Flat timing across a hierarchy does not apply: the block
@@ -101,20 +130,30 @@ is flat, with no hardened partition.
 - Eight of the twelve macro clock gates (the four tile banks and the two line buffers' write and read gates) sit in
   the channels between facing macros, beside their pins, where release 1.1's macro buffers stood, although the plan
   keeps clock cells out of row segments bounded by macros: the nearest point outside lies about 86 um along the
-  tile banks' channel, which would make those pins tens of ps later (DR-24). Sign-off's IR check reads 0.71% and
-  1.07% with them there.
-- The tile bank pins arrive about 10 ps later than in release 1.1 (261.6 to 262.7 ps routed, against 251.3 to
-  252.1 ps), because the tap above them does; they are now the earliest sinks of the tree. Their inputs took no more
-  hold buffers in count (547 macro-input hold buffers routed, 575 in r14), and their worst input hold at the fast
-  corner is +8.1 ps.
+  tile banks' channel, which would make those pins tens of ps later (DR-24). Sign-off's IR check reads 0.75% and
+  0.93% with them there (r17).
+- The tile bank pins arrive about 10 ps later than in release 1.1 (262.8 to 265.0 ps routed in r17, against 251.3
+  to 252.1 ps in r14), because the tap above them does; they are the earliest sinks of the tree. Their inputs took
+  no more hold buffers in count (549 macro-input hold buffers routed in r17, 575 in r14), and their worst input hold
+  at the fast corner is +8.9 ps.
+- The spare groups are 177, not the plan's estimate of about 150: tiles beside the tile banks' east edges hold a
+  sliver of rows, and without a group there those sites would lie up to 11.6 um from one. The 286.5 um2 they take
+  is 2.3% of the cell area.
+- 18 spare flops far from any register (13 in the empty northeast corner, 5 above the line buffers) hang on two
+  clock buffers of their own on the tap above them, not on a register leaf net as the others do, since on a leaf
+  net they came up to 15.7 ps after the latest register (r16). The far end of the northeast one has the block's worst
+  clock slew at the typical corner, 55.56 ps against 60.
+- Release 1.3.1's layout (the pass-through ECO on these spares) has not been made, so no change of function has
+  yet been routed on the spare cells.
 - Two levers of the power plan were weighed on r14's report and not taken: gating the 794 flops that have an
   enable and sit on ungated branches (at most about 1 mW) and dropping release 1.1's naming keep (about 0.4 mW).
 - No mutant of the mutants check's draw lies on a macro gate's enable, so the check gave no verdict on one. A copy
   of the RTL with every macro gate's enable tied high passes every bench run, as DR-28 says: the locked bench
   cannot tell a gate held open from a working one.
 - The early-sink step after the tree is set at 50 ps of spread at the tree stage, read off r14's growth from
-  63.0 ps there to 79.5 ps routed; r15 grew from 52.8 to 56.1 ps. The figure rests on those two runs.
-- rtl compares functional mode only (scan enable and test mode held at 0), and 6 of its 60,978 compare points rest
+  63.0 ps there to 79.5 ps routed; r15 grew from 52.8 to 56.1 ps and r17 from 55.0 to 55.2 ps. The figure rests on
+  those runs.
+- rtl compares functional mode only (scan enable and test mode held at 0), and 6 of its 61,123 compare points (r17) rest
   on 64 random runs of 20,000 cycles, not on a proof. Shift mode rests on our scan shift simulation.
 - The block holds about 2.4 times the estimated cell count, mostly in flops (19,928 with every register kept by
   name), replicated registers for the fanout rule and kept adder structures. `OFFSET_RANGE` is at its smallest
@@ -123,21 +162,24 @@ is flat, with no hardened partition.
   blanking waits for them. The minimum blanking for the 14-cycle latency on a frame's first beat is
   59 + n (256 + L) cycles for n tiles in the first entry's window and a DMA latency of L per tile (coordinate path
   specification, Latency and blanking).
-- Hold at the fast corner is +7.11 ps after the routed hold ECO, which swaps cells one threshold slower; before it
-  r15 stood at +3.79 ps on ten paths. Setup at the slow corner is +14.3 ps (+26.2 ps in r14), on a register file
-  path (`coef_read_bin` to `bin_select`). No timing of the block inside a top has been run.
-- The scan link bound costs hold cells: 555 on scan links across clock branches at the tree stage in r15, against
-  323 with arrival order alone (r10), for no pin over the slew limit.
+- Hold at the fast corner is +7.40 ps after the routed hold ECO, which swaps cells one threshold slower; before it
+  r17 stood at +0.15 ps, on a chain link launched by a spare flop. The ECO swapped 13 launching flops to RVT, three
+  of them spare flops, so three of the 177 groups hold an RVT flop where the plan has LVT. Setup at the slow corner
+  is +17.0 ps after the routed setup ECO swapped 7 cells to SLVT (+0.67 ps before it), on the port path from
+  `out_tready`. No timing of the block inside a top has been run.
+- The scan link bound costs hold cells: 594 on scan links across clock branches at the tree stage in r16 (555 in
+  r15 before the spare flops joined the chains), against 323 with arrival order alone (r10), for no pin over the
+  slew limit.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
   admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
-- The bench's wall time varies with the load on the machine: 35.3 s of simulation in r15's sign-off run and 29.3 s
-  in its release run, 49.0 s in r14's with the faults check's copies running beside it, against the 40 s at which
+- The bench's wall time varies with the load on the machine: 25.3 s of simulation in r17's sign-off run, 35.3 s
+  in r15's and 29.3 s in its release run, 49.0 s in r14's with the faults check's copies running beside it, against the 40 s at which
   the command notes that gate-level simulation and mutants grow slow.
 - IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch).
 - The views check samples 16 ports a corner (two per interface), in functional mode only; the timing models are of
   functional mode.
-- `make views` took 39 minutes in r15 (41 in r14) on 2 threads beside the sign-off run, since each corner's models
+- `make views` took about 40 minutes in r17 (39 in r15, 41 in r14) on 2 threads beside the sign-off run, since each corner's models
   are written in a session of its own.
 
 ## Test command
@@ -148,8 +190,11 @@ bash .ci/run
 
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
-the early sign-off run on the placed database. The full flow to GDS with the whole sign-off run and our own checks
-is `make signoff`; it took 2 hours 19 minutes on 8 cores (r15), with the views built beside the sign-off run, and runs outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+the early sign-off run on the placed database, and the groups lock, design and bench of the pass-through ECO's
+configuration on its patched copy (`make eco-bench`). The full flow to GDS with the whole sign-off run and our own checks
+is `make signoff`; in r15 it took 2 hours 19 minutes on 8 cores, with the views built beside the sign-off run, and
+in r17 the flow to the routed database took 63 minutes, the rest 57 minutes and the sign-off run 29. It runs
+outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
@@ -170,7 +215,8 @@ is `make signoff`; it took 2 hours 19 minutes on 8 cores (r15), with the views b
 | `tests/faults/` | deliberately broken inputs that each of our own checks must fail on (the sign-off faults check) |
 | `flow/` | ORFS configuration, constraints by mode and the flow hooks |
 | `scripts/` | own checks and flow scripts |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations (the block, and the pass-through ECO of release 1.3.1), locked limits and the list of open items |
+| `eco/` | the pass-through ECO's patch to the RTL, model and bench, and its make rules |
 | `doc/` | the plan (specification), interface, integration notes and design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
@@ -205,3 +251,5 @@ The document Hand-off views gives how each view is made and checked.
 | `make views` | hand-off views of the final database: GDS, LEF, netlist, and SPEF, Liberty and SDC per corner |
 | `make views-check` | LEF against GDS and netlist, Liberty against flat timing, SDC read in OpenSTA |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and our own checks |
+| `make eco-copy`, `make eco-bench` | the pass-through ECO's patched copy of the RTL, model and bench under `build/eco/pass_through`, and its bench |
+| `make eco-synth` | the patched RTL synthesized into the flow variant `pass_through`, the ECO's reference netlist |
