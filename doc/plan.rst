@@ -800,9 +800,55 @@ Open points:
   flop unpaired, renaming it is the fallback.
 - The check must also prove the 4,413 registers whose cones ABC rebuilt, against a layout built from the base
   netlist, so it can run much longer than release 1.3's.
-- Release 1.3's routed names are taken from release 1.2's final netlist, because release 1.3's layout was not
-  finished when the mapping was made.
-- The group, the setup slack of the alpha clear and the hold buffers need release 1.3's routed database.
+- The group, the setup slack of the alpha clear and the hold buffers need release 1.3's routed database, and the
+  first figures are below.
+
+Connections on release 1.3 (trial)
+----------------------------------
+
+``flow/eco_pass_through.tcl`` makes the connections above on a copy of release 1.3's routed database (r17, read
+from ``ECO_BASE_ODB``) and writes the edited database and its DEF. No cell is added, removed, moved or resized.
+On r17 every tapped root net and clear gate was found under its synthesis name, and the group nearest the centre
+of the taps is ``spare_06_09``, 1.7 um from it.
+
+In r17 the 16 clear gates hang on a buffered copy of the inverted ``use_coord`` (``net3996`` behind the BUFx2
+``place3997``), which also feeds one other gate (``_088624_``). The script therefore moves that gate's input to
+the root net and the buffer's input to the OR2, so the clear gates keep their wires: two pins change net instead
+of 16. The connection log on r17::
+
+   Spare group spare_06_09, 1.7 um from the centre of the taps
+   ECO move _088624_/A from net3996 to _045403_
+   ECO move place3997/A from _045403_ to spare_06_09_or2_y
+
+Timing through the tapped nets, with placement estimates for every net of both databases (so the base figures
+differ from sign-off's), at the slow corner for setup and the fast corner for hold:
+
+====================================  ===============  ===============
+Worst path through                    r17              r17 with the ECO
+====================================  ===============  ===============
+inverted ``use_coord``, setup         +20.30 ps        +10.84 ps
+``latch``, setup                      +327.42 ps       +322.63 ps
+``angle_valid`` (inverted), setup     +339.06 ps       +309.27 ps
+reset copy 0, setup                   +567.99 ps       +508.25 ps
+spare flop D, setup                   --               +477.04 ps
+spare flop D, hold                    --               +27.45 ps
+reset copy 0, hold                    +44.71 ps        +37.42 ps
+====================================  ===============  ===============
+
+The worst path through the inverted ``use_coord`` ends at the FIFO head, not at the alpha registers: the OR2 adds
+load on the AO21's net. The new flop's input needs no hold buffer by this estimate.
+
+Routing stage (not yet built)
+-----------------------------
+
+The routing follows DR-29: a scratch session from the edited DEF, every untouched net and the clock nets as special
+wires, only the new branches routed on M1 to M5, and their wiring spliced back. Writing the connections showed one
+more need. Every pin that leaves a net keeps the old wire that reached it, and that wire would short it to its new
+net: the gate inputs that leave their group's tie nets, the flop's D, ``place3997/A`` on the AO21's net and
+``_088624_/A`` on ``net3996``. The splice must therefore also cut each such stub from its net's wiring, back to
+the last junction that still serves another pin. The tie nets run on M1 and M2 inside the group and can be routed
+again whole. The AO21's net and ``net3996`` must be cut, because routing them again whole could move their wires on
+M6 and M7.
 
 Tracking
 ========

@@ -144,7 +144,9 @@ is flat, with no hardened partition.
   net they came up to 15.7 ps after the latest register (r16). The far end of the northeast one has the block's worst
   clock slew at the typical corner, 55.56 ps against 60.
 - Release 1.3.1's layout (the pass-through ECO on these spares) has not been made, so no change of function has
-  yet been routed on the spare cells.
+  yet been routed on the spare cells. Its connection stage (`flow/eco_pass_through.tcl`) has run on a copy of r17's
+  database; its routing stage, which must also cut the old wire stubs of every pin that leaves a net, is not built
+  (plan, Pass-through ECO).
 - Two levers of the power plan were weighed on r14's report and not taken: gating the 794 flops that have an
   enable and sit on ungated branches (at most about 1 mW) and dropping release 1.1's naming keep (about 0.4 mW).
 - No mutant of the mutants check's draw lies on a macro gate's enable, so the check gave no verdict on one. A copy
