@@ -30,5 +30,53 @@ eco-synth: eco-copy
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$$(echo $(abspath $(ECO_COPY))/rtl/*.sv)" synth synth-report
 
 # ECO DATABASE
-# The target eco-pass-through will run the ECO script on release 1.3's routed database, with results in
-# build/flow/results/asap7/cherimoya_tvc/pass_through/. It does not exist yet.
+# Release 1.3's final database, after its routed ECO, is edited in four sessions (plan, Pass-through ECO): the
+# connection stage maps the change onto one spare group; the routing stage cuts the wires of pins that left a net,
+# routes the new nets and branches on M1 to M5 in a scratch design that holds every other wire, and splices them in.
+# The flow's final report and GDS stream then run on the result in the flow variant's own folders, so the DEF that
+# is streamed lies in the results folder. ORFS's run target hides the tool's exit status, so each log must end in
+# its line of figures.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/cherimoya_tvc/$(ECO_VARIANT)
+ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/cherimoya_tvc/$(ECO_VARIANT)
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/cherimoya_tvc/$(ECO_VARIANT)
+ECO_ENV      = ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_EDIT_ODB=$(ECO_OBJECTS)/7_1_connect.odb \
+  ECO_CUT_ODB=$(ECO_OBJECTS)/7_2_cut.odb ECO_SCRATCH_DEF=$(ECO_OBJECTS)/7_2_scratch.def \
+  ECO_ROUTED_NETS=$(ECO_OBJECTS)/7_2_routed_nets.txt ECO_SCRATCH_ODB=$(ECO_OBJECTS)/7_3_scratch_routed.odb \
+  ECO_DRC=$(ECO_OBJECTS)/7_3_scratch_drc.rpt ECO_FILL_ODB=$(ECO_RESULTS)/6_1_fill.odb
+ECO_RUN      = $(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
+
+.PHONY: eco-pass-through eco-layout eco-splice eco-timing
+
+eco-pass-through: eco-synth eco-layout
+
+eco-layout: $(FLOW_RESULTS)/6_2_eco.done
+	rm -rf $(ECO_OBJECTS)/7_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/7_* $(ECO_LOGS)/6_*
+	mkdir -p $(ECO_OBJECTS) $(ECO_RESULTS) $(ECO_LOGS)
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_pass_through.tcl RUN_LOG_NAME_STEM=7_1_connect
+	grep '^ECO group' $(ECO_LOGS)/7_1_connect.log
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route_prepare.py RUN_LOG_NAME_STEM=7_2_prepare
+	grep '^ECO_ROUTE scratch written' $(ECO_LOGS)/7_2_prepare.log
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_3_route
+	grep -E '^ECO_ROUTE scratch routed: [0-9]+ nets, 0 markers, unrouted: 0 $$' $(ECO_LOGS)/7_3_route.log
+	$(MAKE) --no-print-directory eco-splice
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+	# Only the stream's two known warnings may stand: a lost via would show as another.
+	! grep -i 'warning' $(ECO_LOGS)/6_1_merge.log | grep -v -e 'DEF UNITS does not match reader DBU' \
+	  -e "ignored. Matches GDS_ALLOW_EMPTY"
+
+# The splice alone, on the saved cut and scratch databases (its fault drops a routed branch).
+eco-splice:
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route_splice.py RUN_LOG_NAME_STEM=7_4_splice
+	grep '^ECO_ROUTE spliced' $(ECO_LOGS)/7_4_splice.log
+
+# Slack through the tapped nets and the used spares, on release 1.3 and on the ECO, for the run record.
+eco-timing:
+	for variant in base $(ECO_VARIANT); do for corner in slow fast; do \
+	  log=$(FLOW_WORK)/logs/asap7/cherimoya_tvc/$$variant/7_5_eco_timing_$$corner.log; rm -f $$log; \
+	  $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_timing.tcl \
+	    RUN_LOG_NAME_STEM=7_5_eco_timing_$$corner CORNERS=$$corner TIMING_MODE=func > /dev/null; \
+	  grep -q '^eco_timing func' $$log || exit 1; \
+	  sed -n "s/^eco_path/$$variant/p" $$log; \
+	done; done

@@ -142,4 +142,3 @@ $hi setDoNotTouch 1
 puts "ECO group $group: [join [lmap cell {nand2_0 nand2_1 aoi21 or2 flop} { [dict get $spare $cell] getName }] { }]"
 
 write_db $::env(ECO_EDIT_ODB)
-write_def $::env(ECO_EDIT_DEF)

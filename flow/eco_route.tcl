@@ -1,0 +1,56 @@
+# PASS-THROUGH ECO, ROUTING STAGE 2 OF 3: ROUTE THE SCRATCH DESIGN
+# A session of its own, from the scratch DEF (read from the .odb, the same design crashes the router). Every held
+# net is special there, so only the new nets and branch nets are routed, on M1 to M5.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
+if {[info exists ::env(ADDITIONAL_LEFS)]} {
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(ECO_SCRATCH_DEF)
+set block [ord::get_db_block]
+
+set routed {}
+set file [open $::env(ECO_ROUTED_NETS)]
+foreach name [split [string trim [read $file]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    error "ECO_ROUTE: $name is missing or special in the scratch design"
+  }
+  lappend routed $net
+}
+close $file
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [lsearch -exact $routed $net] < 0 && [llength [$net getITerms]] > 1} {
+    error "ECO_ROUTE: [$net getName] would be routed but is not an ECO net"
+  }
+}
+
+# ROUTE
+set_routing_layers -signal M1-M5
+global_route -allow_congestion -verbose
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+
+# MARKERS AND WIRES
+set markers 0
+if {![file exists $::env(ECO_DRC)]} {
+  error "ECO_ROUTE: no marker report"
+}
+set file [open $::env(ECO_DRC)]
+foreach line [split [read $file] "\n"] {
+  if {[string match "*violation type*" $line]} {
+    incr markers
+  }
+}
+close $file
+set unrouted {}
+foreach net $routed {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+write_db $::env(ECO_SCRATCH_ODB)
+puts "ECO_ROUTE scratch routed: [llength $routed] nets, $markers markers, unrouted: [llength $unrouted] $unrouted"

@@ -1,0 +1,91 @@
+# PASS-THROUGH ECO, ROUTING STAGE 3 OF 3: SPLICE
+# Copies the routed wires of the scratch design into the cut database: a new net's wire as it is, a branch net's
+# wire after the wire of the net it belongs to. Then every net whose pins changed must join all its pins in one
+# piece of metal and touch no pin it left, and every new piece must lie on M1 to M5; the stage fails otherwise.
+# Run: openroad -python -exit flow/eco_route_splice.py
+import os
+import sys
+import time
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_wires  # noqa: E402
+
+BRANCH_PREFIX = "eco_branch_"
+ECO_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
+start = time.time()
+base_db = odb.dbDatabase.create()
+odb.read_db(base_db, os.environ["ECO_BASE_ODB"])
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["ECO_CUT_ODB"])
+scratch_db = odb.dbDatabase.create()
+odb.read_db(scratch_db, os.environ["ECO_SCRATCH_ODB"])
+base = base_db.getChip().getBlock()
+block = db.getChip().getBlock()
+scratch = scratch_db.getChip().getBlock()
+failures = []
+
+
+def pins_of(net):
+    return {eco_wires.pin_name(iterm): iterm for iterm in net.getITerms()}
+
+
+# SPLICE
+with open(os.environ["ECO_ROUTED_NETS"]) as names:
+    routed = names.read().split()
+dbu = db.getTech().getDbUnitsPerMicron()
+for name in routed:
+    source = scratch.findNet(name)
+    target = block.findNet(name[len(BRANCH_PREFIX):] if name.startswith(BRANCH_PREFIX) else name)
+    if source is None or target is None:
+        sys.exit("ECO_ROUTE FAIL %s: no such net in the scratch or the cut database" % name)
+    pieces = eco_wires.wire_pieces(source)
+    if not pieces:
+        failures.append("%s has no wire in the scratch design" % name)
+        continue
+    layers = {layer for piece in pieces for layer, _ in piece.rects}
+    if layers - ECO_LAYERS:
+        failures.append("%s is routed on %s" % (name, " ".join(sorted(layers - ECO_LAYERS))))
+    length = {}
+    for piece in pieces:
+        if piece.kind == "seg":
+            x1, y1, x2, y2 = piece.box
+            length[piece.layer.getName()] = length.get(piece.layer.getName(), 0) + max(x2 - x1, y2 - y1)
+    vias = sum(1 for piece in pieces if piece.kind == "via")
+    eco_wires.encode_pieces(target, pieces, append=target.getWire() is not None)
+    print("ECO_ROUTE splice %s into %s: %d pieces, %d vias, %s" % (
+        name, target.getName(), len(pieces), vias,
+        " ".join("%s %.2f um" % (layer, value / dbu) for layer, value in sorted(length.items()))))
+
+# CHECKS ON EVERY CHANGED NET
+checked = 0
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    old = base.findNet(net.getName())
+    now = pins_of(net)
+    before = pins_of(old) if old is not None else {}
+    if set(now) == set(before):
+        continue
+    checked += 1
+    pieces = eco_wires.wire_pieces(net)
+    pins = [(name, eco_wires.pin_rects(iterm)) for name, iterm in sorted(now.items())]
+    groups = eco_wires.components(pieces, pins)
+    if len(groups) != 1:
+        failures.append("open on %s: %s" % (net.getName(), " | ".join(" ".join(group) for group in groups)))
+    contacts = eco_wires.pin_contacts(pieces, pins)
+    for name, touching in contacts.items():
+        if not touching:
+            failures.append("open on %s: no wire reaches %s" % (net.getName(), name))
+    for name in sorted(set(before) - set(now)):
+        if eco_wires.overlaps([rect for piece in pieces for rect in piece.rects], eco_wires.pin_rects(before[name])):
+            failures.append("short on %s: its wire still reaches %s" % (net.getName(), name))
+    print("ECO_ROUTE check %s: %d pins, %d pieces, %d group(s)" % (net.getName(), len(pins), len(pieces), len(groups)))
+
+for failure in failures:
+    print("ECO_ROUTE FAIL " + failure)
+if failures or checked == 0:
+    sys.exit(1)
+odb.write_db(db, os.environ["ECO_FILL_ODB"])
+print("ECO_ROUTE spliced: %d nets routed, %d changed nets joined, %.0f s" % (len(routed), checked, time.time() - start))
