@@ -45,7 +45,7 @@ ECO_ENV      = ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_EDIT_ODB=$(ECO_OBJEC
   ECO_DRC=$(ECO_OBJECTS)/7_3_scratch_drc.rpt ECO_FILL_ODB=$(ECO_RESULTS)/6_1_fill.odb
 ECO_RUN      = $(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
 
-.PHONY: eco-pass-through eco-layout eco-splice eco-timing
+.PHONY: eco-pass-through eco-layout eco-splice eco-timing eco-views eco-views-check
 
 eco-pass-through: eco-synth eco-layout
 
@@ -80,3 +80,11 @@ eco-timing:
 	  grep -q '^eco_timing func' $$log || exit 1; \
 	  sed -n "s/^eco_path/$$variant/p" $$log; \
 	done; done
+
+# HAND-OFF VIEWS OF THE ECO
+# The views makefile reads the ECO's results instead of the base's and writes into folders of its own.
+ECO_VIEWS_VARS = FLOW_RESULTS=$(ECO_RESULTS) VIEWS=$(FLOW_REPOSITORY)/build/views_eco \
+  VIEWS_CHECKS=$(FLOW_REPOSITORY)/build/views_check_eco VIEWS_WORK=$(FLOW_REPOSITORY)/build/views_work_eco
+
+eco-views eco-views-check:
+	$(MAKE) --no-print-directory -f $(FLOW_REPOSITORY)/flow/views.mk $(patsubst eco-%,%,$@) $(ECO_VIEWS_VARS)

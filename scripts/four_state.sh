@@ -1,7 +1,10 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/four_state
+
+# The sources default to release 1.3's; FOUR_STATE_SOURCE names another copy (the ECO's patched copy).
+source=${FOUR_STATE_SOURCE:-.}
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p $out
 
 fail() {
@@ -17,7 +20,7 @@ done
 # Icarus warns that always_* blocks with constant part selects are sensitive to the whole vector. That is
 # only pessimistic, so these lines are let through and any other message stops the run.
 rm -f $out/four_state.vvp
-iverilog -g2012 -s four_state_tb -o $out/four_state.vvp tb/four_state_tb.sv rtl/*.sv sim/*.v > $out/build.log 2>&1 ||
+iverilog -g2012 -s four_state_tb -o $out/four_state.vvp $source/tb/four_state_tb.sv $source/rtl/*.sv $source/sim/*.v > $out/build.log 2>&1 ||
   fail "iverilog build error, see $out/build.log: $(grep -v 'sorry: constant selects' $out/build.log | head -n 1)"
 unexpected=$(grep -v "sorry: constant selects in always_\* processes are not" $out/build.log)
 [ -z "$unexpected" ] || fail "unexpected iverilog message, see $out/build.log: $(echo "$unexpected" | head -n 1)"
