@@ -11,6 +11,7 @@ export FLOW_HOME
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/probes.mk
 .DEFAULT_GOAL := bench
 
 # MODEL AND VECTORS

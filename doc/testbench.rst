@@ -273,14 +273,21 @@ Results of the patched bench on the RTL, from the ECO configuration with `-j 4` 
      - 29 of 30, 19 of 20
 
 The two survivors are the ones described under Mutants, `coord_pop` stuck at 1 in the bank read enable and bit 7 of
-`partial_carry`. No mutant of the draw lies on `angle_measured` or its clear, so three probes in a scratch copy of
-the patched RTL, outside the repository, show that the bench sees the flag:
+`partial_carry`. No mutant of the draw lies on `angle_measured` or its clear, so three probes show that the bench
+sees the flag. Each probe is a deliberate bug in `eco/probes`, written as a patch on the patched RTL, and has one run
+that must catch it.
 
-- `angle_measured` held high: `tracking` fails at output beat 4096, the first frame of `pass_through`, which is
-  composited where it must be passed through;
-- `angle_measured` loaded in the cycle after the latch: `tracking` fails at beat 12800, the frame of the pass that
-  ends one cycle after its latch;
-- `angle_measured` held low: `backpressure` fails at beat 0, since every frame is passed through.
+- `flag_held_high` holds `angle_measured` high. `tracking` fails at output beat 4096, the first frame of
+  `pass_through`, which is composited where it must be passed through.
+- `flag_loaded_late` loads `angle_measured` in the cycle after the latch. `tracking` fails at beat 12800, the frame
+  of the pass that ends one cycle after its latch.
+- `flag_held_low` holds `angle_measured` low. `backpressure` fails at beat 0, since every frame is passed through.
+
+`make eco-probes` applies each probe to its own copy of the patched copy under `build/eco`, runs the bench group of
+the ECO configuration on the probe's run alone, and prints a line for each probe and the count. A probe passes only
+when its run ends in the bench's mismatch report, so a run that passes, a build error or a missing tool fails the
+target. With an empty patch in place of `flag_held_low` the target failed with 2 of 3 probes. The three probes take
+about two minutes together, and CI runs them after `make eco-bench`.
 
 The generator's own checks were shown to fail as well. With the model of release 1.3 the patched generator stops at
 the first frame of `pass_through` ("latched at the enable is not passed through").

@@ -28,6 +28,8 @@ grep -h "^figures\|^SIGNOFF\|survivor" build/ci/bench.log build/ci/mutants.log |
 # PASS-THROUGH ECO
 step eco-bench make eco-bench
 grep -h "^figures\|^SIGNOFF" build/ci/eco-bench.log
+step eco-probes make eco-probes
+grep -h "^PROBE" build/ci/eco-probes.log
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place NUM_CORES=8

@@ -192,11 +192,12 @@ bash .ci/run
 
 It runs `make ci`: the model self-tests, a check that the committed vectors match the generator, the
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
-the early sign-off run on the placed database, and the groups lock, design and bench of the pass-through ECO's
-configuration on its patched copy (`make eco-bench`). The full flow to GDS with the whole sign-off run and our own checks
-is `make signoff`; in r15 it took 2 hours 19 minutes on 8 cores, with the views built beside the sign-off run, and
-in r17 the flow to the routed database took 63 minutes, the rest 57 minutes and the sign-off run 29. It runs
-outside CI. It needs the tools below on the PATH and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
+the early sign-off run on the placed database, the groups lock, design and bench of the pass-through ECO's
+configuration on its patched copy (`make eco-bench`), and the three probes of the ECO's flag (`make eco-probes`).
+The full flow to GDS with the whole sign-off run and our own checks is `make signoff`; in r15 it took 2 hours 19
+minutes on 8 cores, with the views built beside the sign-off run, and in r17 the flow to the routed database took
+63 minutes, the rest 57 minutes and the sign-off run 29. It runs outside CI. It needs the tools below on the PATH
+and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
@@ -254,4 +255,5 @@ The document Hand-off views gives how each view is made and checked.
 | `make views-check` | LEF against GDS and netlist, Liberty against flat timing, SDC read in OpenSTA |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and our own checks |
 | `make eco-copy`, `make eco-bench` | the pass-through ECO's patched copy of the RTL, model and bench under `build/eco/pass_through`, and its bench |
+| `make eco-probes` | three deliberate bugs in the patched copy's pass-through flag, each of which must fail its named bench run |
 | `make eco-synth` | the patched RTL synthesized into the flow variant `pass_through`, the ECO's reference netlist |
