@@ -179,10 +179,13 @@ def overlaps(rects_a, rects_b):
 
 
 def adjacency(pieces):
-    """Which pieces touch which, on a routing layer."""
+    """Which conducting pieces touch which, on a routing layer. Patches fix minimum area only, and extraction
+    takes no current through them, so they join nothing."""
     neighbours = [set() for _ in pieces]
     by_layer = {}
     for index, piece in enumerate(pieces):
+        if piece.kind == "rect":
+            continue
         for layer, box in piece.rects:
             by_layer.setdefault(layer, []).append((box, index))
     for items in by_layer.values():
@@ -198,9 +201,19 @@ def adjacency(pieces):
 
 
 def pin_contacts(pieces, pins):
-    """For each pin (name, rects), the pieces that touch it."""
-    return {name: {index for index, piece in enumerate(pieces) if overlaps(piece.rects, rects)}
+    """For each pin (name, rects), the conducting pieces that touch it."""
+    return {name: {index for index, piece in enumerate(pieces) if piece.kind != "rect" and overlaps(piece.rects, rects)}
             for name, rects in pins}
+
+
+def patch_hosts(pieces):
+    """For each patch, the conducting pieces it lies on."""
+    hosts = {}
+    for index, piece in enumerate(pieces):
+        if piece.kind == "rect":
+            hosts[index] = {other for other, host in enumerate(pieces)
+                            if host.kind != "rect" and overlaps(piece.rects, host.rects)}
+    return hosts
 
 
 def components(pieces, pins, removed=frozenset()):
@@ -272,14 +285,19 @@ def cut_stubs(pieces, kept_pins, leaving_pins):
             removed.discard(index)
             continue
         queue.extend(sorted(neighbours[index] - removed))
-    # Fragments that no longer reach a kept pin (patches on removed pieces) go too.
+    # Fragments that no longer reach a kept pin go too, and so does a patch with no kept piece under it.
     roots = _roots(neighbours, kept, removed)
     live = {roots[name] for name in kept}
-    for index in range(len(pieces)):
-        if index not in removed and roots.get(index) not in live:
+    for index, piece in enumerate(pieces):
+        if piece.kind != "rect" and index not in removed and roots.get(index) not in live:
             removed.add(index)
-    for name, touching in leaving.items():
-        if touching - removed:
+    for index, hosts in patch_hosts(pieces).items():
+        if not hosts - removed:
+            removed.add(index)
+    for name, rects in leaving_pins:
+        touching = {index for index, piece in enumerate(pieces)
+                    if index not in removed and overlaps(piece.rects, rects)}
+        if touching:
             raise EcoError("a kept piece still touches the leaving pin %s: %s" %
-                           (name, [pieces[i].describe() for i in sorted(touching - removed)]))
+                           (name, [pieces[i].describe() for i in sorted(touching)]))
     return removed

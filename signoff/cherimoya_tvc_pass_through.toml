@@ -19,6 +19,18 @@ keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "the ECO reconnects release 1.3's spare cells on M1 to M5, so the base masks and those from V5 up are reused"
 
+# FAULTS
+# The routing stage's splice must report an open when a routed branch is missing.
+[[fault]]
+name = "eco_branch_dropped"
+build = "openroad -python -exit tests/faults/eco_branch_dropped.py"
+command = "make eco-splice"
+says = "ECO_ROUTE FAIL open on"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb",
+         "build/flow/objects/asap7/cherimoya_tvc/pass_through/7_2_cut.odb",
+         "build/flow/objects/asap7/cherimoya_tvc/pass_through/7_2_routed_nets.txt",
+         "build/flow/objects/asap7/cherimoya_tvc/pass_through/7_3_scratch_routed.odb"]
+
 # MODES
 [[mode]]
 name = "func"
