@@ -33,17 +33,20 @@ eco-synth: eco-copy
 # Release 1.3's final database, after its routed ECO, is edited in four sessions (plan, Pass-through ECO): the
 # connection stage maps the change onto one spare group; the routing stage cuts the wires of pins that left a net,
 # routes the new nets and branches on M1 to M5 in a scratch design that holds every other wire, and splices them in.
-# The flow's final report and GDS stream then run on the result in the flow variant's own folders, so the DEF that
-# is streamed lies in the results folder. ORFS's run target hides the tool's exit status, so each log must end in
-# its line of figures.
+# The router's own rule check then compares the ECO's window with release 1.3's, and each new marker is blocked for
+# another round, up to three. The flow's final report and GDS stream then run on the result in the flow variant's
+# own folders, so the DEF that is streamed lies in the results folder. ORFS's run target hides the tool's exit
+# status, so each log must end in its line of figures.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/cherimoya_tvc/$(ECO_VARIANT)
 ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/cherimoya_tvc/$(ECO_VARIANT)
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/cherimoya_tvc/$(ECO_VARIANT)
 ECO_ENV      = ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_EDIT_ODB=$(ECO_OBJECTS)/7_1_connect.odb \
   ECO_CUT_ODB=$(ECO_OBJECTS)/7_2_cut.odb ECO_SCRATCH_DEF=$(ECO_OBJECTS)/7_2_scratch.def \
-  ECO_ROUTED_NETS=$(ECO_OBJECTS)/7_2_routed_nets.txt ECO_SCRATCH_ODB=$(ECO_OBJECTS)/7_3_scratch_routed.odb \
+  ECO_ROUTED_NETS=$(ECO_OBJECTS)/7_2_routed_nets.txt ECO_WINDOW=$(ECO_OBJECTS)/7_2_window.txt \
+  ECO_BLOCKAGES=$(ECO_OBJECTS)/7_3_blockages.txt ECO_SCRATCH_ODB=$(ECO_OBJECTS)/7_3_scratch_routed.odb \
   ECO_DRC=$(ECO_OBJECTS)/7_3_scratch_drc.rpt ECO_FILL_ODB=$(ECO_RESULTS)/6_1_fill.odb
 ECO_RUN      = $(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
+ECO_ROUNDS   = 1 2 3
 
 .PHONY: eco-pass-through eco-layout eco-splice eco-timing eco-views eco-views-check
 
@@ -56,9 +59,22 @@ eco-layout: $(FLOW_RESULTS)/6_2_eco.done
 	grep '^ECO group' $(ECO_LOGS)/7_1_connect.log
 	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route_prepare.py RUN_LOG_NAME_STEM=7_2_prepare
 	grep '^ECO_ROUTE scratch written' $(ECO_LOGS)/7_2_prepare.log
-	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_3_route
-	grep -E '^ECO_ROUTE scratch routed: [0-9]+ nets, 0 markers, unrouted: 0 $$' $(ECO_LOGS)/7_3_route.log
-	$(MAKE) --no-print-directory eco-splice
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=7_3_markers_base \
+	  ECO_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb ECO_CHECK_REPORT=$(ECO_OBJECTS)/7_3_markers_base.rpt
+	grep '^ECO_ROUTE markers' $(ECO_LOGS)/7_3_markers_base.log
+	touch $(ECO_OBJECTS)/7_3_blockages.txt
+	for round in $(ECO_ROUNDS); do \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_3_route_$$round; \
+	  grep -E '^ECO_ROUTE scratch routed: [0-9]+ nets, 0 markers, unrouted: 0 $$' $(ECO_LOGS)/7_3_route_$$round.log \
+	    || exit 1; \
+	  $(MAKE) --no-print-directory eco-splice || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=7_5_markers_$$round \
+	    ECO_CHECK_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_CHECK_REPORT=$(ECO_OBJECTS)/7_5_markers_$$round.rpt; \
+	  grep '^ECO_ROUTE markers' $(ECO_LOGS)/7_5_markers_$$round.log || exit 1; \
+	  $(PYTHON) $(FLOW_REPOSITORY)/flow/eco_route_markers.py $(ECO_OBJECTS)/7_3_markers_base.rpt \
+	    $(ECO_OBJECTS)/7_5_markers_$$round.rpt $(ECO_OBJECTS)/7_3_blockages.txt && break; \
+	  [ $$round != $(lastword $(ECO_ROUNDS)) ] || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds

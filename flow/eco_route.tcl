@@ -29,7 +29,25 @@ foreach net [$block getNets] {
   }
 }
 
+# BLOCKAGES
+# Markers that the router's check finds after the splice (eco_route_markers.py) lie against held wires, which the
+# router takes as special and checks less strictly. Each is blocked on its layer for the next round.
+if {[info exists ::env(ECO_BLOCKAGES)] && [file exists $::env(ECO_BLOCKAGES)]} {
+  set file [open $::env(ECO_BLOCKAGES)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    puts "ECO_ROUTE blockage $line"
+  }
+  close $file
+}
+
 # ROUTE
+# The detailed router's result depends on its thread count, so the count is pinned whatever the flow's is.
+set_thread_count 4
 set_routing_layers -signal M1-M5
 global_route -allow_congestion -verbose
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1

@@ -129,5 +129,14 @@ print("ECO_ROUTE scratch: %d nets held with %d special shapes, %d nets to route:
     held, shapes, len(routed), " ".join(sorted(routed))))
 with open(os.environ["ECO_ROUTED_NETS"], "w") as out:
     out.write("\n".join(sorted(routed)) + "\n")
+
+# Window for the marker check: the routed nets' pins and 5 um round them.
+margin = 5 * block.getDbUnitsPerMicron()
+boxes = [iterm.getBBox() for name in routed for iterm in block.findNet(name).getITerms()]
+window = (min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+          max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+with open(os.environ["ECO_WINDOW"], "w") as out:
+    out.write("%d %d %d %d\n" % window)
+print("ECO_ROUTE window %.2f %.2f %.2f %.2f um" % tuple(value / block.getDbUnitsPerMicron() for value in window))
 odb.write_def(block, os.environ["ECO_SCRATCH_DEF"])
 print("ECO_ROUTE scratch written, %.0f s" % (time.time() - start))

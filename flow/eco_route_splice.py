@@ -35,6 +35,8 @@ def pins_of(net):
 with open(os.environ["ECO_ROUTED_NETS"]) as names:
     routed = names.read().split()
 dbu = db.getTech().getDbUnitsPerMicron()
+with open(os.environ["ECO_WINDOW"]) as text:
+    window = tuple(int(value) for value in text.read().split())
 for name in routed:
     source = scratch.findNet(name)
     target = block.findNet(name[len(BRANCH_PREFIX):] if name.startswith(BRANCH_PREFIX) else name)
@@ -45,6 +47,10 @@ for name in routed:
         failures.append("%s has no wire in the scratch design" % name)
         continue
     layers = {layer for piece in pieces for layer, _ in piece.rects}
+    outside = [piece.describe() for piece in pieces
+               if not all(eco_wires.touch(box, window) for _, box in piece.rects + piece.cuts)]
+    if outside:
+        failures.append("%s leaves the marker check's window: %s" % (name, " ".join(outside[:3])))
     if layers - ECO_LAYERS:
         failures.append("%s is routed on %s" % (name, " ".join(sorted(layers - ECO_LAYERS))))
     length = {}

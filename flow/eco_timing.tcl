@@ -31,7 +31,7 @@ foreach {label pin} {
   }
   set path [lindex $paths 0]
   puts [format "eco_path %-22s %s %s %8.2f ps  %s -> %s" $label $timing_corner $kind \
-    [sta::time_sta_ui [get_property $path slack]] \
+    [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 puts "eco_timing $timing_mode $timing_corner done"
