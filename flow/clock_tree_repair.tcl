@@ -291,6 +291,10 @@ proc drives_macro {inst} {
   return 0
 }
 
+proc compare_names {first second} {
+  return [string compare [$first getName] [$second getName]]
+}
+
 set early_count 0
 for {set round 1} {$round <= 3} {incr round} {
   lassign [early_sinks] latest earliest
@@ -303,7 +307,10 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   set changed 0
-  dict for {cell time} $earliest {
+  # By name, because the dictionary follows the timer's pin order, which is that of memory addresses: buffer
+  # names, and every later stage with them, changed from run to run (r17 and r18).
+  foreach cell [lsort -command compare_names [dict keys $earliest]] {
+    set time [dict get $earliest $cell]
     if {$time >= $latest - $early_target} {
       continue
     }
