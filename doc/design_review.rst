@@ -408,7 +408,8 @@ Review of the spare cells and the first metal-only ECO (releases 1.3 and 1.3.1)
 ===============================================================================
 
 The plan's section on spare cells and the first metal-only ECO was given one review pass before release 1.3's
-first run. Its findings, and one change to the ECO's logic found while its patch was written (PT-1):
+first run. Its findings, one change to the ECO's logic found while its patch was written (PT-1), and three found
+while its layout was built and judged (PT-2 to PT-4):
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +432,9 @@ first run. Its findings, and one change to the ECO's logic found while its patch
        and the existing wiring of each tapped net as special wires. Only the new branches are routed, on M1 to
        M5, and their wiring is spliced back. V5 to V8 are kept with M6 to M9.
      - the ECO configuration's frozen check on M6 to M9 and V5 to V8, its routing and DRC checks
-     - open: release 1.3.1's ECO has not been run
+     - r19 on r17's database (frozen 14 of 14, no start cell moved, M6 to M9 and V5 to V8 unchanged),
+       ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``; the whole run of
+       release 1.3.1 is open
    * - DR-30
      - With no delay buffers to match gated and ungated branches, a spare flop that lands among the clock gates
        at a tap is clustered with the gates' clock pins and clocked one gate and one leaf level ahead of the
@@ -457,4 +460,34 @@ first run. Its findings, and one change to the ECO's logic found while its patch
        registers, which ``use_coord`` already drives (``alpha_enable`` = ``use_coord`` and the flag). The entries,
        requests, fills and admission of a passed frame stay those of a composited one.
      - the patched bench (the ``pass_through`` part and all other runs), the copy's coverage and mutants
-     - ``eco/pass_through.patch``, bench on the patched copy; the ECO layout is open
+     - ``eco/pass_through.patch``, bench on the patched copy, r19 (equiv, rtl and gatesim on the ECO database)
+   * - PT-2
+     - The first cut of the tie net ``spare_06_09_lo`` removed an M3 segment whose two vias stayed joined only
+       through a minimum-area patch. Extraction takes no current through a patch, so sign-off's parasitics check
+       found the net split in two (``and2_0``'s inputs cut off), while the splice's own check, which counted the
+       patch, passed.
+     - high
+     - Patches join nothing, both when a cut decides what may go and in the splice's open check; a patch goes
+       with the pieces under it. The check now finds that split on the first database.
+     - the splice's open check on every changed net, sign-off's parasitics check, fault ``eco_branch_dropped``
+     - r19, ``flow/eco_wires.py``
+   * - PT-3
+     - In the scratch design the router spaces a new wire from a held special wire by fewer rules than from a
+       routed one: the reset copy's new branch came 20 nm corner to corner from a held M2 wire of ``_001223_``.
+       The scratch route reported no marker, and sign-off's routing and DRC checks failed on it.
+     - high
+     - After each splice the router's own check compares the ECO's window with release 1.3's. A new marker is
+       blocked on its layer for another routing round, up to three.
+     - ``flow/eco_route_markers.py`` in ``make eco-layout`` (round 1 found the marker, round 2 none), sign-off's
+       routing and DRC checks
+     - r19, ``flow/eco_route_check.tcl``, ``flow/eco_route_markers.py``
+   * - PT-4
+     - r18, a clean ``make signoff`` of r17's commit, did not rebuild r17's database: the seven early-branch clock
+       buffers took other names (the repair script named them in the timer's pin order, which follows memory
+       addresses), and 130 cells at global route and 33,174 routed wires differed after it. The ECO's taps were
+       found on r18 all the same, but its routing cannot be judged ahead on a database that moves.
+     - medium
+     - The buffers are named in the order of their cells' names. Two tree stages from r17's placed database then
+       gave the same database.
+     - two runs of the tree stage from one placed database, compared cell by cell
+     - ``flow/clock_tree_repair.tcl``; a whole run that repeats a whole run is open

@@ -794,14 +794,9 @@ name instead, because the floorplan check counts each group's cells by their pre
 fails), the clock report finds the spare flops the same way, and the frozen check would see a renamed cell as one
 removed and one added.
 
-Open points:
-
-- Whether the equivalence check pairs the spare flop is known only once the ECO database exists. If it leaves the
-  flop unpaired, renaming it is the fallback.
-- The check must also prove the 4,413 registers whose cones ABC rebuilt, against a layout built from the base
-  netlist, so it can run much longer than release 1.3's.
-- The group, the setup slack of the alpha clear and the hold buffers need release 1.3's routed database, and the
-  first figures are below.
+The equivalence check paired the spare flop with the flag by function: on the ECO database of r19 it passed
+6 of 6 items in about two minutes with no point left unproved (``points.txt`` empty), so the flop keeps its spare name. The
+check also proved the 4,413 registers with rebuilt cones in that time.
 
 Connections on release 1.3 (trial)
 ----------------------------------
@@ -838,17 +833,44 @@ reset copy 0, hold                    +44.71 ps        +37.42 ps
 The worst path through the inverted ``use_coord`` ends at the FIFO head, not at the alpha registers: the OR2 adds
 load on the AO21's net. The new flop's input needs no hold buffer by this estimate.
 
-Routing stage (not yet built)
------------------------------
+Routing stage
+-------------
 
-The routing follows DR-29: a scratch session from the edited DEF, every untouched net and the clock nets as special
-wires, only the new branches routed on M1 to M5, and their wiring spliced back. Writing the connections showed one
-more need. Every pin that leaves a net keeps the old wire that reached it, and that wire would short it to its new
-net: the gate inputs that leave their group's tie nets, the flop's D, ``place3997/A`` on the AO21's net and
-``_088624_/A`` on ``net3996``. The splice must therefore also cut each such stub from its net's wiring, back to
-the last junction that still serves another pin. The tie nets run on M1 and M2 inside the group and can be routed
-again whole. The AO21's net and ``net3996`` must be cut, because routing them again whole could move their wires on
-M6 and M7.
+The routing follows DR-29 in three sessions after the connection stage, run by ``make eco-layout``:
+
+- ``flow/eco_route_prepare.py`` compares each net's pins with release 1.3's. Every pin that left a net has its old
+  wire cut back to the last junction that still serves another pin: a piece goes when the kept pins stay joined
+  without it, and a minimum-area patch goes with the pieces under it. The cut database is saved. Then, in memory, it
+  builds the scratch design: every net whose wiring stays (clock and tapped nets included) becomes special, with its
+  shapes as special wires. A new net is routed whole. The pins that a kept net gained are routed as a branch net
+  together with the kept pin nearest them (the anchor), whose own via is left out of the scratch design so that the
+  branch can land on it. The scratch design is written as DEF.
+- ``flow/eco_route.tcl`` reads that DEF in a session of its own and routes the branch and new nets on M1 to M5 at a
+  pinned 4 threads (the detailed router's result moved with the thread count). The stage fails on a router marker
+  or an unrouted net.
+- ``flow/eco_route_splice.py`` copies the routed pieces into the cut database, after the wire of the net each branch
+  belongs to. Every net whose pins changed must then join all its pins through segments and vias (patches carry no
+  current in extraction and join nothing here), touch no pin it left, and keep its new pieces on M1 to M5.
+
+The scratch router checks a wire against a special wire less strictly than against a routed one: on r17 it left a
+corner-to-corner spacing of M2 between the reset copy's new branch and a held wire of ``_001223_`` that sign-off's
+routing and DRC checks found. After each splice the router's own check (``drt::check_drc``) therefore compares the
+ECO's window (the routed nets' pins and 5 um round them) with release 1.3's. Each new marker is blocked on its layer,
+18 nm round it, and the route runs again, up to three rounds. On r17 the second round left none. The final report
+and the GDS are then made by the flow's own steps in the variant's results folder, and the stage fails on any stream
+warning beyond the two that release 1.3's stream gives.
+
+The tie nets keep their other pins and are cut, never routed again. The AO21's net and ``net3996`` are cut only,
+since their wires reach M6 and M7. On r17 every cut lies on M2 to M4:
+
+==============================  ==================================  ===============
+Net                             Pin that left it                    Pieces removed
+==============================  ==================================  ===============
+``_045403_``                    ``place3997/A``                     10 of 50
+``net3996``                     ``_088624_/A``                      4 of 75
+``spare_06_09_hi``              the OR2's two inputs                2 of 31
+``spare_06_09_lo``              the gates' eight inputs, flop D     13 of 71
+==============================  ==================================  ===============
 
 Tracking
 ========

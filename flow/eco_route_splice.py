@@ -89,6 +89,26 @@ for net in block.getNets():
             failures.append("short on %s: its wire still reaches %s" % (net.getName(), name))
     print("ECO_ROUTE check %s: %d pins, %d pieces, %d group(s)" % (net.getName(), len(pins), len(pieces), len(groups)))
 
+# LAYERS CHANGED
+# Pieces of the changed nets added and removed against release 1.3, by layer, cut layers included.
+added, removed = {}, {}
+for net in block.getNets():
+    old = base.findNet(net.getName())
+    if net.isSpecial() or (old is not None and set(pins_of(net)) == set(pins_of(old))):
+        continue
+
+    def shapes(pieces):
+        return {(layer, box) for piece in pieces for layer, box in piece.rects + piece.cuts}
+
+    now = shapes(eco_wires.wire_pieces(net))
+    before = shapes(eco_wires.wire_pieces(old)) if old is not None else set()
+    for layer, _ in now - before:
+        added[layer] = added.get(layer, 0) + 1
+    for layer, _ in before - now:
+        removed[layer] = removed.get(layer, 0) + 1
+for layer in sorted(set(added) | set(removed), key=lambda name: db.getTech().findLayer(name).getNumber()):
+    print("ECO_ROUTE layer %s: %d shapes added, %d removed" % (layer, added.get(layer, 0), removed.get(layer, 0)))
+
 for failure in failures:
     print("ECO_ROUTE FAIL " + failure)
 if failures or checked == 0:
