@@ -386,6 +386,10 @@ proc check_floorplan {} {
   # ROUTING LAYERS
   set top_signals {}
   set supply_top {M8 0 M9 0}
+  set top_layer_ids {}
+  foreach layer_name {M8 M9} {
+    dict set top_layer_ids [[[ord::get_db_tech] findLayer $layer_name] getId] $layer_name
+  }
   foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -404,11 +408,13 @@ proc check_floorplan {} {
         }
       }
     }
+    # A routed wire's paths name their layer by id in the path opcode (0), so the opcodes are read directly.
     set wire [$net getWire]
     if {!$supply && $wire ne "NULL"} {
-      foreach layer_name {M8 M9} {
-        if {[$wire getLength] > 0 && [string first $layer_name [$wire getRawWireData]] >= 0} {
-          lappend top_signals "[$net getName] routed on $layer_name"
+      for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1F) == 0 && [dict exists $top_layer_ids [$wire getData $index]]} {
+          lappend top_signals "[$net getName] routed on [dict get $top_layer_ids [$wire getData $index]]"
+          break
         }
       }
     }
