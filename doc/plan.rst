@@ -802,7 +802,7 @@ Connections on release 1.3 (trial)
 ----------------------------------
 
 ``flow/eco_pass_through.tcl`` makes the connections above on a copy of release 1.3's routed database (r17, read
-from ``ECO_BASE_ODB``) and writes the edited database and its DEF. No cell is added, removed, moved or resized.
+from ``ECO_BASE_ODB``) and writes the edited database. No cell is added, removed, moved or resized.
 On r17 every tapped root net and clear gate was found under its synthesis name, and the group nearest the centre
 of the taps is ``spare_06_09``, 1.7 um from it.
 

@@ -217,3 +217,25 @@ links between two flops.
      - 0
      - 27,932
      - `r17_spare_cells.rst`
+   * - r18
+     - as r16 (`082973a`, release 1.3's flow files)
+     - release 1.3 rebuilt from an empty build folder, whole sign-off run (SIGNOFF PASS, 57.8 mW) and views
+     - 122,487
+     - +13.2
+     - 0.0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r19_pass_through_eco.rst`
+   * - r19
+     - release 1.3's with `eco/pass_through.patch` (reference netlist 122,790 cells)
+     - pass-through ECO on r17's database, routed on M1 to M5; the ECO configuration's whole sign-off run
+     - 122,790
+     - +17.0
+     - 0.0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r19_pass_through_eco.rst`

@@ -11,8 +11,11 @@ and the hand-off views, and ends `SIGNOFF PASS` with 29 checks passed, the lock 
 81.0 mW met at 57.9 mW. Release 1.3 adds 177 groups of spare cells (2,832 cells, 286.5 um2) to the base layout for
 later metal-only changes, and changes nothing else. Our own checks (floorplan, utilization and spare groups, fanout,
 clock report, SLVT share, scan shift, four-state) pass, and each of them is shown to fail on a planted fault by the
-run's faults check. The record `runs/r17_spare_cells.rst` gives the details. The table gives each target against
-the latest measured figure and the run that made it.
+run's faults check. The record `runs/r17_spare_cells.rst` gives the details. Run r18 rebuilt release 1.3 from an
+empty build folder in one uninterrupted `make signoff` and also ends `SIGNOFF PASS` with 29 passed, within r17's
+record. Release 1.3.1, the pass-through ECO in metal on the spare cells, is built and judged on r17's database (run
+r19, `runs/r19_pass_through_eco.rst`) but not yet released: its one `make signoff` from a clean checkout has not
+been run. The table gives each target against the latest measured figure and the run that made it.
 
 <img src="runs/images/r17_final.png" width="260" alt="routed layout of run r17">
 <img src="runs/images/r17_spares.png" width="260" alt="placed design of run r17 with the spare groups highlighted">
@@ -26,14 +29,17 @@ NOR2, two AND2, an OR2, an AOI21, an OAI21, an XOR2, a buffer, a scan flop and a
 the routed hold ECO took three of the flops to RVT), so every row site lies within 10.84 um of a group. The spare
 flops are stitched into the scan chains and hung on the leaf nets of their nearest registers after the tree (18
 far from any register on two clock buffers of their own), and the spare gates' inputs are tied. Release 1.3.1
-will make its first change of function on them as a metal-only ECO; its patch, bench and configuration are in
-`eco/` and `signoff/cherimoya_tvc_pass_through.toml`, and its layout is not made yet.
+makes its first change of function on them (below).
 
 r17 ran in one clean checkout that was brought forward between stages: the flow to the routed database on
 `07dac90`, the routed ECOs and all after them on `2c82b8f`, and the sign-off run on `35ca95e`. Each of the later
 commits fixes a step that runs after the stages before it (a crash of the setup ECO, spare flops in the hold ECO, a
-fault script), so a clean checkout of `35ca95e` gives every stage the files that r17's run of that stage read. A
-rebuild from an empty build folder at `35ca95e` has not been run. `runs/r17_spare_cells.rst` gives the sequence. `ec339a3` adds r17's `runs/signoff.csv` to `35ca95e`, and the commits after it change records and
+fault script), so a clean checkout of `35ca95e` gives every stage the files that r17's run of that stage read.
+`runs/r17_spare_cells.rst` gives the sequence. r18 is `make signoff NUM_CORES=8` from a clean checkout of
+`082973a` (every file release 1.3's stages read is as in `35ca95e`) with an empty build folder, in one run of 2 h
+19 min: `SIGNOFF PASS`, 29 passed, and our own checks and the views check pass. Its figures lie within r17's record
+(setup +13.2 ps against +17.0, hold +7.38 ps, 57.85 mW), but its database is not r17's: seven clock buffers were
+named in an address-dependent order, and every stage after the tree differed (PT-4, fixed in `3fc3fe7`). `ec339a3` adds r17's `runs/signoff.csv` to `35ca95e`, and the commits after it change records and
 documents only. To rebuild release 1.3, check out `35ca95e` and run `make signoff NUM_CORES=8` beside the locked
 limits, RTL and testbench.
 
@@ -42,6 +48,36 @@ limits, RTL and testbench.
 | `make signoff NUM_CORES=8` from a clean checkout, beside the locked limits, RTL and testbench | `SIGNOFF PASS`, 29 passed, power goal 57.85 mW (at most 81); own checks and views check pass | r17 |
 | `make views-check` on r17's views | passes: layout, ports, timing at three corners, six SDC files | r17 |
 | `signoff run signoff/cherimoya_tvc.toml --release -j 8` on r17's database, clean checkout of `ec339a3` beside the locked limits | `SIGNOFF PASS`, 30 passed (record 17 of 17 against `runs/signoff.csv`, power goal met) | r17 release run |
+| `make signoff NUM_CORES=8` from a clean checkout of `082973a` with an empty build folder | `SIGNOFF PASS`, 29 passed, 57.85 mW; 13 steps passed, 0 failed | r18 |
+
+## Release 1.3.1 (built and judged, not released)
+
+Release 1.3.1 adds the pass-through rule (a frame latched without a measured angle is passed through unchanged) as a
+metal-only ECO on release 1.3's routed database. Its RTL is release 1.3's with `eco/pass_through.patch`, which
+make applies to a copy (`make eco-copy`); the patch is merged into `rtl/` at the next base-layer release. The flag
+and the alpha clear are mapped by hand onto the spare group `spare_06_09` (two NAND2, an AOI21, an OR2 and the
+flop), and two pins move (`place3997/A` to the OR2, `_088624_/A` to the root of the inverted `use_coord`). No cell is
+added, removed, moved or resized. `make eco-pass-through` synthesizes the patched copy as the reference netlist and
+runs the stages on release 1.3's final database: the connection stage, the routing stage (cuts of the wires of
+pins that left a net, a scratch route of the new nets and branches on M1 to M5 with every other wire held as
+special wires, the splice, and up to three rounds against the router's new markers), then the flow's final report
+and GDS in the flow variant `pass_through`. Its configuration, `signoff/cherimoya_tvc_pass_through.toml`, has the
+same limits and a `[frozen]` table that keeps the base layers, placement, pins, outline, clock tree and the masks
+M6 to M9 and V5 to V8.
+
+r19 ran the stages on r17's database (`5af07de` and later) and judged it with the ECO's configuration. The masks that
+change are M1 to M5 and V1 to V4, and the frozen check passes with no cell added, removed, resized or moved and 13
+nets rerouted. The record `runs/r19_pass_through_eco.rst` gives the spares used, the nets, the layers, the slack on
+every new path and the pictures.
+
+| Step | Result | Where |
+|---|---|---|
+| `make eco-layout` on r17's final database | group `spare_06_09`; 10 nets routed on M1 to M5, 13 changed nets joined; round 1 left one router marker, round 2 none | r19 |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml -j 6 --record` on r19's database | `SIGNOFF PASS`, 30 passed (frozen 14 of 14, equiv and rtl against the patched design, gatesim 24 of 24, routing and DRC clean), 57.73 mW; setup +17.0 ps, hold +7.40 ps as in release 1.3; record written | r19 |
+| `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
+
+<img src="runs/images/r19_eco_whole.png" width="260" alt="r19, the changed nets over the cells, group spare_06_09 highlighted">
+<img src="runs/images/r19_eco_near.png" width="390" alt="r19, the changed nets near spare_06_09">
 
 ## Release 1.2
 
@@ -117,6 +153,7 @@ chains were stitched. To rebuild release 1.0, check out `adf13aa` and run `make 
 | Hand-off views against flat timing | within 2 ps | all checks pass | r17, `make views-check` |
 | Cells | about 50,000 (estimate) | 122,487 at synthesis | r17 |
 | Spare cells | about 150 groups on a 15 um grid, each site within about 11 um | 177 groups on a 12 x 17 grid, 2,832 cells, 286.5 um2; largest site distance 10.84 um | r17, `make flow-check` |
+| Pass-through ECO in metal (release 1.3.1) | base layers, placement, clock tree and M6 to M9, V5 to V8 unchanged | frozen check passes, no cell added, removed, resized or moved, 13 nets rerouted, masks M1 to M5 and V1 to V4 changed; not yet released | r19 |
 
 Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
 own beyond what the sign-off power configuration states. Flat timing across a hierarchy does not apply: the block
@@ -143,10 +180,20 @@ is flat, with no hardened partition.
   clock buffers of their own on the tap above them, not on a register leaf net as the others do, since on a leaf
   net they came up to 15.7 ps after the latest register (r16). The far end of the northeast one has the block's worst
   clock slew at the typical corner, 55.56 ps against 60.
-- Release 1.3.1's layout (the pass-through ECO on these spares) has not been made, so no change of function has
-  yet been routed on the spare cells. Its connection stage (`flow/eco_pass_through.tcl`) has run on a copy of r17's
-  database; its routing stage, which must also cut the old wire stubs of every pin that leaves a net, is not built
-  (plan, Pass-through ECO).
+- Release 1.3.1 is not released: its stages were judged on r17's database (r19), and the one `make signoff` from a
+  clean checkout that builds release 1.3 and routes the ECO on that rebuild has not been run. Since a rebuild does
+  not reproduce r17's wires (PT-4), that run routes the ECO afresh, and its markers, wires and slack may differ from
+  r19's.
+- The ECO's scratch router spaces new wires from held special wires by fewer rules than from routed ones (PT-3).
+  The stage compares the router's own check with release 1.3's in the ECO's window and blocks each new marker for
+  another round, so a marker outside that window, or of a rule the router's check lacks, is left to sign-off.
+- The floorplan check is written for the placed database. On a final database its rule `scan_chains` finds no
+  chain (scan links run through hold buffers), and `spare_cells` fails on the three spare flops that the routed hold
+  ECO took to RVT; it still counts 177 groups there.
+- The locked bench's `reset_transfer` part expects ERROR from the read in the first `hclk` cycle after `rst_n` at
+  sweep delay 0, where the interface allows either response at that edge. The expectation holds only at the clock
+  phases the bench was tuned to, and the patched bench pads its flat passes to keep them (testbench document,
+  Pass-through bench). The bench is locked, so the expectation stays.
 - Two levers of the power plan were weighed on r14's report and not taken: gating the 794 flops that have an
   enable and sit on ungated branches (at most about 1 mW) and dropping release 1.1's naming keep (about 0.4 mW).
 - No mutant of the mutants check's draw lies on a macro gate's enable, so the check gave no verdict on one. A copy
