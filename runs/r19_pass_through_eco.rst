@@ -244,7 +244,14 @@ Our own checks on r19's database
 - ``make eco-probes``: the three probes of the flag fail their runs (``tracking``, ``tracking``,
   ``backpressure``), 1 min 50 s.
 
-VIEWS_PLACEHOLDER
+``make eco-views`` then ``make eco-views-check`` on r19's database (2 threads, beside other runs): the views check
+passes on the ECO's views (layout, ports, timing at three corners within 2 ps of the flat block, six SDC files)::
+
+   PASS layout: LEF outline, layers and pins agree with the GDS, and every metal of the block is obstructed over the
+        whole outline
+   PASS ports: LEF pins and Liberty pins match the netlist ports by name and direction
+   PASS timing: every port's setup and hold slack in the model is within 2 ps of the flat block  (three corners)
+   PASS sdc: .../cherimoya_tvc_func_slow.sdc reads clean with the hand-off netlist  (six files)
 
 Not done in r18 and r19
 =======================

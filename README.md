@@ -74,6 +74,7 @@ every new path and the pictures.
 |---|---|---|
 | `make eco-layout` on r17's final database | group `spare_06_09`; 10 nets routed on M1 to M5, 13 changed nets joined; round 1 left one router marker, round 2 none | r19 |
 | `signoff run signoff/cherimoya_tvc_pass_through.toml -j 6 --record` on r19's database | `SIGNOFF PASS`, 30 passed (frozen 14 of 14, equiv and rtl against the patched design, gatesim 24 of 24, routing and DRC clean), 57.73 mW; setup +17.0 ps, hold +7.40 ps as in release 1.3; record written | r19 |
+| `make eco-views`, `make eco-views-check` on r19's database | passes: layout, ports, timing at three corners, six SDC files | r19 |
 | `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
 
 <img src="runs/images/r19_eco_whole.png" width="260" alt="r19, the changed nets over the cells, group spare_06_09 highlighted">
@@ -241,7 +242,8 @@ It runs `make ci`: the model self-tests, a check that the committed vectors matc
 `signoff` groups lock, design, bench and coverage, the mutants, the flow through placement, the floorplan check and
 the early sign-off run on the placed database, the groups lock, design and bench of the pass-through ECO's
 configuration on its patched copy (`make eco-bench`), and the three probes of the ECO's flag (`make eco-probes`).
-The full flow to GDS with the whole sign-off run and our own checks is `make signoff`; in r15 it took 2 hours 19
+The full flow to GDS with the whole sign-off run and our own checks is `make signoff`, which then builds release
+1.3.1's ECO on that database and judges it with its own configuration, checks and views; in r15 it took 2 hours 19
 minutes on 8 cores, with the views built beside the sign-off run, and in r17 the flow to the routed database took
 63 minutes, the rest 57 minutes and the sign-off run 29. It runs outside CI. It needs the tools below on the PATH
 and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
@@ -251,7 +253,7 @@ and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 - `signoff`, the project's sign-off command (only `SIGNOFF PASS` is signed off)
 - OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys (with `read_slang`), KLayout
 - Verilator 5 and Icarus Verilog
-- Python 3 (standard library only)
+- Python 3 (standard library only), and OpenROAD's own Python (`openroad -python`) for the ECO's wire scripts
 
 ## Layout of the repository
 
@@ -304,3 +306,7 @@ The document Hand-off views gives how each view is made and checked.
 | `make eco-copy`, `make eco-bench` | the pass-through ECO's patched copy of the RTL, model and bench under `build/eco/pass_through`, and its bench |
 | `make eco-probes` | three deliberate bugs in the patched copy's pass-through flag, each of which must fail its named bench run |
 | `make eco-synth` | the patched RTL synthesized into the flow variant `pass_through`, the ECO's reference netlist |
+| `make eco-pass-through`, `make eco-layout` | the ECO's reference netlist and database on release 1.3's final database: connection, cuts, scratch route on M1 to M5, splice and marker rounds, final report and GDS in the flow variant `pass_through` |
+| `make eco-splice` | the splice and its open check alone, on the saved cut and scratch databases |
+| `make eco-timing` | slack through the tapped nets and used spares on release 1.3 and on the ECO, for the run record |
+| `make eco-views`, `make eco-views-check` | the hand-off views of the ECO's database and their checks, in folders of their own |
