@@ -60,7 +60,7 @@ grep -h "^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/clock_tree.log build/f
 # PASS-THROUGH ECO
 # Release 1.3.1 is built on release 1.3's final database in a flow variant of its own and judged by its own
 # configuration, which records its figures. Its views are built beside the checks, as the base's are.
-eco=build/flow/results/asap7/cherimoya_tvc/pass_through
+eco=$PWD/build/flow/results/asap7/cherimoya_tvc/pass_through
 step eco_layout make eco-pass-through NUM_CORES=$cores
 rm -f build/full/eco_views.status build/full/eco_views_check.status
 (
