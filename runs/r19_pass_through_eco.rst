@@ -215,6 +215,10 @@ faults                          1 of 1 (``eco_branch_dropped``)
 ==============================  ==========================================================================
 
 
+The release bars of the same configuration on the same database, from a clean checkout of ``ab30295`` beside the
+locked limits (``--release -j 4``, 35 min): ``SIGNOFF PASS cherimoya_tvc_pass_through: 31 passed``, record 17 of 17
+against the rows above. This is not release 1.3.1's release run, which belongs to its whole run.
+
 Earlier runs of the same configuration on earlier ECO databases of r19 found the two faults now mended (PT-2, PT-3):
 
 - the first (routing stage as of ``d506173``): 26 passed; ``FAIL parasitics`` (``1 of 87636 loaded nets have no

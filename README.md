@@ -74,6 +74,7 @@ every new path and the pictures.
 |---|---|---|
 | `make eco-layout` on r17's final database | group `spare_06_09`; 10 nets routed on M1 to M5, 13 changed nets joined; round 1 left one router marker, round 2 none | r19 |
 | `signoff run signoff/cherimoya_tvc_pass_through.toml -j 6 --record` on r19's database | `SIGNOFF PASS`, 30 passed (frozen 14 of 14, equiv and rtl against the patched design, gatesim 24 of 24, routing and DRC clean), 57.73 mW; setup +17.0 ps, hold +7.40 ps as in release 1.3; record written | r19 |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r19's database, clean checkout of `ab30295` beside the locked limits | `SIGNOFF PASS`, 31 passed (record 17 of 17, nothing open) | r19 release bars |
 | `make eco-views`, `make eco-views-check` on r19's database | passes: layout, ports, timing at three corners, six SDC files | r19 |
 | `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
 
