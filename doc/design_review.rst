@@ -490,4 +490,7 @@ while its layout was built and judged (PT-2 to PT-4):
      - The buffers are named in the order of their cells' names. Two tree stages from r17's placed database then
        gave the same database.
      - two runs of the tree stage from one placed database, compared cell by cell
-     - ``flow/clock_tree_repair.tcl``; a whole run that repeats a whole run is open
+     - ``flow/clock_tree_repair.tcl``; a whole run that repeats a whole run is open. The rehearsal r20 (a clean
+       checkout of ``2685569``) showed a second source: its synthesized netlist differs from r18's in net names
+       beyond the source paths, and from the floorplan on 18 tie cells carry other names. The ECO's tap cells and
+       nets are the same in r17, r18 and r20.

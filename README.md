@@ -186,6 +186,11 @@ is flat, with no hardened partition.
   clean checkout that builds release 1.3 and routes the ECO on that rebuild has not been run. Since a rebuild does
   not reproduce r17's wires (PT-4), that run routes the ECO afresh, and its markers, wires and slack may differ from
   r19's.
+- A rebuild does not give the same database. The tree's early-branch buffers were named in an address-dependent
+  order until `3fc3fe7` (PT-4), and synthesis writes other net names from one checkout to the next (r20 against
+  r18), so 18 tie cells are named differently from the floorplan on. The figures stay within the record, and the
+  ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed afresh on every
+  rebuild.
 - The ECO's scratch router spaces new wires from held special wires by fewer rules than from routed ones (PT-3).
   The stage compares the router's own check with release 1.3's in the ECO's window and blocks each new marker for
   another round, so a marker outside that window, or of a rule the router's check lacks, is left to sign-off.
