@@ -434,7 +434,8 @@ while its layout was built and judged (PT-2 to PT-4):
      - the ECO configuration's frozen check on M6 to M9 and V5 to V8, its routing and DRC checks
      - r19 on r17's database (frozen 14 of 14, no start cell moved, M6 to M9 and V5 to V8 unchanged),
        ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``; the whole run of
-       release 1.3.1 is open
+       release 1.3.1 is open. On the rehearsal r20's rebuild the scratch route left two shorts where held wires
+       cover a used spare's pin access: open
    * - DR-30
      - With no delay buffers to match gated and ungated branches, a spare flop that lands among the clock gates
        at a tap is clustered with the gates' clock pins and clocked one gate and one leaf level ahead of the

@@ -257,10 +257,36 @@ passes on the ECO's views (layout, ports, timing at three corners within 2 ps of
    PASS timing: every port's setup and hold slack in the model is within 2 ps of the flat block  (three corners)
    PASS sdc: .../cherimoya_tvc_func_slow.sdc reads clean with the hand-off netlist  (six files)
 
+r20: a rehearsal of release 1.3.1's run
+=======================================
+
+r20 is ``make signoff NUM_CORES=8`` from a clean checkout of ``2685569`` with an empty build folder, started
+mid-session as a rehearsal. It is not the release run: ``2685569`` still gave the ECO's clock report a relative path
+(fixed in ``4f300e4``), and the run could not end before the session's stop. Up to the stop:
+
+- Release 1.3 rebuilt with the clock-buffer naming fix: ``SIGNOFF PASS cherimoya_tvc: 30 passed``, record 17 of 17
+  against r17's, setup +14.25 ps, hold +7.09 ps, 57.85 mW; insertion and skew 317.5 and 54.6 ps; floorplan,
+  fanout, clock, SLVT, macro gates, scan shift and four-state pass.
+- The ECO's stages found every tap and the group ``spare_06_09`` on r20's database, but the scratch route left two
+  shorts that 64 router iterations did not clear, and the stage stopped there as it must::
+
+     violation type: Short  srcs: net:eco_branch_spare_06_09_flop_QN net:spare_06_09_nand2_1_y
+        bbox = (100.8000, 145.0600) - (100.8180, 145.0710) on Layer M1
+     violation type: Short  srcs: net:net5698 net:eco_branch__047301_
+        bbox = (100.6510, 145.1700) - (100.7510, 145.1880) on Layer M2
+     ECO_ROUTE scratch routed: 10 nets, 2 markers, unrouted: 0
+
+  The first lies inside the group, between two of the ECO's own nets on M1; the second is a held M2 wire of
+  ``net5698`` over the access of ``spare_06_09_aoi21/A1``. r17's wiring left room at both places and r20's does not,
+  since a rebuild routes the base again (PT-4). The routing stage therefore cannot yet be relied on for release
+  1.3.1's run: a held wire that covers a used spare's pin access must be freed and routed again on M1 to M5 with the
+  ECO's nets, or the stage must fall back to another group.
+
 Not done in r18 and r19
 =======================
 
-- Release 1.3.1's one ``make signoff`` from a clean checkout, and the release runs of both configurations.
+- Release 1.3.1's one ``make signoff`` from a clean checkout, and the release runs of both configurations. The
+  rehearsal r20 shows that the routing stage must first be made to free held wires that block a used spare's pins.
 - The routing stage's result depends on the database it starts from. r19's wiring, markers and slack are those of
   r17's database, and the release run will route again on its own rebuild of release 1.3.
 - Equivalence of the spare flop is by function only: the check passed with no point left unproved, but it does not

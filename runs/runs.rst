@@ -239,3 +239,15 @@ links between two flops.
      - 0
      - 27,932
      - `r19_pass_through_eco.rst`
+   * - r20
+     - as r18, with the clock-buffer naming fix (`2685569`)
+     - rehearsal of release 1.3.1's run: release 1.3 rebuilt (SIGNOFF PASS, 57.8 mW); the ECO's routing stage
+       stopped on two shorts
+     - 122,487
+     - +14.3
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r19_pass_through_eco.rst`

@@ -15,7 +15,8 @@ run's faults check. The record `runs/r17_spare_cells.rst` gives the details. Run
 empty build folder in one uninterrupted `make signoff` and also ends `SIGNOFF PASS` with 29 passed, within r17's
 record. Release 1.3.1, the pass-through ECO in metal on the spare cells, is built and judged on r17's database (run
 r19, `runs/r19_pass_through_eco.rst`) but not yet released: its one `make signoff` from a clean checkout has not
-been run. The table gives each target against the latest measured figure and the run that made it.
+been run, and a rehearsal of it (r20) rebuilt release 1.3 to `SIGNOFF PASS` but stopped in the ECO's routing stage
+on two shorts that the rebuild's wiring left it. The table gives each target against the latest measured figure and the run that made it.
 
 <img src="runs/images/r17_final.png" width="260" alt="routed layout of run r17">
 <img src="runs/images/r17_spares.png" width="260" alt="placed design of run r17 with the spare groups highlighted">
@@ -76,6 +77,7 @@ every new path and the pictures.
 | `signoff run signoff/cherimoya_tvc_pass_through.toml -j 6 --record` on r19's database | `SIGNOFF PASS`, 30 passed (frozen 14 of 14, equiv and rtl against the patched design, gatesim 24 of 24, routing and DRC clean), 57.73 mW; setup +17.0 ps, hold +7.40 ps as in release 1.3; record written | r19 |
 | `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r19's database, clean checkout of `ab30295` beside the locked limits | `SIGNOFF PASS`, 31 passed (record 17 of 17, nothing open) | r19 release bars |
 | `make eco-views`, `make eco-views-check` on r19's database | passes: layout, ports, timing at three corners, six SDC files | r19 |
+| rehearsal r20: `make signoff NUM_CORES=8` from a clean checkout of `2685569` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17; the ECO's routing stage stopped on two shorts it could not clear | r20 (not a result) |
 | `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
 
 <img src="runs/images/r19_eco_whole.png" width="260" alt="r19, the changed nets over the cells, group spare_06_09 highlighted">
@@ -191,6 +193,10 @@ is flat, with no hardened partition.
   r18), so 18 tie cells are named differently from the floorplan on. The figures stay within the record, and the
   ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed afresh on every
   rebuild.
+- The ECO's routing stage holds every wire whose pins did not change, so a held wire that covers a used spare's pin
+  access cannot move. On r17's database the route came clean; on the rehearsal r20's rebuild it left two shorts (one
+  on M1 inside the group, one against a held M2 wire over `spare_06_09_aoi21/A1`) and stopped. Release 1.3.1's run
+  waits for the stage to free such wires or fall back to another group.
 - The ECO's scratch router spaces new wires from held special wires by fewer rules than from routed ones (PT-3).
   The stage compares the router's own check with release 1.3's in the ECO's window and blocks each new marker for
   another round, so a marker outside that window, or of a rule the router's check lacks, is left to sign-off.
