@@ -409,7 +409,7 @@ Review of the spare cells and the first metal-only ECO (releases 1.3 and 1.3.1)
 
 The plan's section on spare cells and the first metal-only ECO was given one review pass before release 1.3's
 first run. Its findings, one change to the ECO's logic found while its patch was written (PT-1), and three found
-while its layout was built and judged (PT-2 to PT-4):
+while its layout was built and judged (PT-2 to PT-5):
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +435,7 @@ while its layout was built and judged (PT-2 to PT-4):
      - r19 on r17's database (frozen 14 of 14, no start cell moved, M6 to M9 and V5 to V8 unchanged),
        ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``; the whole run of
        release 1.3.1 is open. On the rehearsal r20's rebuild the scratch route left two shorts where held wires
-       cover a used spare's pin access: open
+       cover a used spare's pin access (PT-5)
    * - DR-30
      - With no delay buffers to match gated and ungated branches, a spare flop that lands among the clock gates
        at a tap is clustered with the gates' clock pins and clocked one gate and one leaf level ahead of the
@@ -495,3 +495,20 @@ while its layout was built and judged (PT-2 to PT-4):
        checkout of ``2685569``) showed a second source: its synthesized netlist differs from r18's in net names
        beyond the source paths, and from the floorplan on 18 tie cells carry other names. The ECO's tap cells and
        nets are the same in r17, r18 and r20.
+   * - PT-5
+     - On the rehearsal r20's rebuild the scratch route left two shorts after 64 iterations: on M1 between two of
+       the ECO's own nets inside the group (``spare_06_09_flop/QN``'s branch and ``spare_06_09_nand2_1``'s output),
+       and on M2 between the held ``net5698``, which crosses ``spare_06_09_aoi21``, and the branch to its A1 pin.
+       A held wire over a pin leaves no access to it, and the stage routed on M1, which the flow never routes.
+     - high
+     - The ECO's nets route on M2 to M5 with M1 for access, as the flow's; a scratch route's markers free the
+       held nets at them (only nets without M6 and up, ports, macros, clocks or don't-touch), which are routed
+       again whole in the next round; a branch's contact with its own net's held wire is not counted; a new
+       marker after a splice blocks the held net's shapes near it, 20 nm wider (the corner spacing); a group
+       that fails six rounds gives way to the next nearest, up to three.
+       Freeing every held net over the used cells up front (31 to 49 nets on r21's rebuild) left 10 to 15 new
+       corner spacings against held wires, so nets are freed only at scratch markers.
+     - the stage's own checks (marker count, open and short checks on every changed and freed net), the ECO
+       configuration's frozen, routing and DRC checks
+     - ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``eco/eco.mk``; judged on a rebuild in the run
+       record; open until release 1.3.1's whole run

@@ -840,25 +840,52 @@ The routing follows DR-29 in three sessions after the connection stage, run by `
 
 - ``flow/eco_route_prepare.py`` compares each net's pins with release 1.3's. Every pin that left a net has its old
   wire cut back to the last junction that still serves another pin: a piece goes when the kept pins stay joined
-  without it, and a minimum-area patch goes with the pieces under it. The cut database is saved. Then, in memory, it
-  builds the scratch design: every net whose wiring stays (clock and tapped nets included) becomes special, with its
-  shapes as special wires. A new net is routed whole. The pins that a kept net gained are routed as a branch net
-  together with the kept pin nearest them (the anchor), whose own via is left out of the scratch design so that the
-  branch can land on it. The scratch design is written as DEF.
-- ``flow/eco_route.tcl`` reads that DEF in a session of its own and routes the branch and new nets on M1 to M5 at a
-  pinned 4 threads (the detailed router's result moved with the thread count). The stage fails on a router marker
-  or an unrouted net.
+  without it, and a minimum-area patch goes with the pieces under it. From the second round on, held nets with a
+  wire at a marker that the scratch route left before (the marker's box and 0.1 um round it, on its layer) are
+  freed: the net loses its wire and is routed again whole with the ECO's nets, if all its wiring lies on M1 to M5,
+  it has no port, joins only standard cells, and is neither a clock net (traced back from every clock pin through
+  buffers, inverters and clock gates' clock inputs) nor a don't-touch net. The cut database is saved. Then, in
+  memory, it builds the scratch design: every other net (clock and tapped nets included) becomes special, with its
+  shapes as special wires. A new net or a freed net is routed whole. The pins that a kept net gained are routed as a
+  branch net together with the kept pin nearest them (the anchor), whose own via is left out of the scratch design
+  so that the branch can land on it. The scratch design is written as DEF.
+- ``flow/eco_route.tcl`` reads that DEF in a session of its own and routes the branch, new and freed nets on M2 to
+  M5, with M1 for pin access only, as the flow routes signals, at a pinned 4 threads (the detailed router's result
+  moved with the thread count). A route that leaves a marker or an unrouted net is not spliced.
 - ``flow/eco_route_splice.py`` copies the routed pieces into the cut database, after the wire of the net each branch
-  belongs to. Every net whose pins changed must then join all its pins through segments and vias (patches carry no
-  current in extraction and join nothing here), touch no pin it left, and keep its new pieces on M1 to M5.
+  belongs to, and in place of a freed net's old wire. An old via whose cut a branch's via covers is removed: a
+  branch that draws the anchor's via again on the same spot (r21) would otherwise leave two cuts on one. Every net whose pins changed, and every freed net, must then
+  join all its pins through segments and vias (patches carry no current in extraction and join nothing here), touch
+  no pin it left, and keep its new pieces on M1 to M5.
 
-The scratch router checks a wire against a special wire less strictly than against a routed one: on r17 it left a
+Rounds. A branch is routed as a net of its own, so where it meets the held wire of the net it belongs to the scratch
+router reports a short that is one net after the splice: such a contact is listed and not counted, and the checks
+after the splice judge the joined metal. A scratch route that leaves other markers is run again from the prepare
+step with each marker as a zone in which held nets are freed; if no held net is there to free, the group fails. The
+scratch router also checks a wire against a special wire less strictly than against a routed one: on r17 it left a
 corner-to-corner spacing of M2 between the reset copy's new branch and a held wire of ``_001223_`` that sign-off's
 routing and DRC checks found. After each splice the router's own check (``drt::check_drc``) therefore compares the
-ECO's window (the routed nets' pins and 5 um round them) with release 1.3's. Each new marker is blocked on its layer,
-18 nm round it, and the route runs again, up to three rounds. On r17 the second round left none. The final report
-and the GDS are then made by the flow's own steps in the variant's results folder, and the stage fails on any stream
-warning beyond the two that release 1.3's stream gives.
+ECO's window (the routed nets' pins and 5 um round them) with release 1.3's, and each new marker is blocked for the
+next round. Against a held net, every shape of that net on the marker's layer within 0.2 um of it is blocked 20 nm
+wider all round (the corner spacing of M2 and M3), so the next route keeps clear of all its corners there: blocked
+only 18 nm round the marker, as in r19, r21's corner spacing with a held wire moved one track a round to the same
+net's next corner. A held net freed in a round is not blocked, and a marker between routed nets only is blocked 18
+nm round itself. There are six rounds in all (r21 needed four); if the group still fails, the connection stage runs
+again on the next nearest group, up to three groups. On r17 the second round left none. The final report and the GDS
+are then made by the flow's own steps in the variant's results folder, and the stage fails on any stream warning
+beyond the two that release 1.3's stream gives.
+
+Why nets are freed only at scratch markers, and M1 is left out: on r20, a rebuild of release 1.3, the first version
+of the stage (every other net held, routing on M1 to M5) left two shorts after 64 router iterations, one on M1
+between two of the ECO's own nets inside the group and one on M2 between a held wire that crossed
+``spare_06_09_aoi21`` and the branch to its A1 pin. A held wire over a pin can leave the router no access to it; an
+M1 route between the group's pins is one the flow never makes. On r21's rebuild, freeing every held net that crossed
+the used cells on M1 to M3 (49 nets), or on M1 and M2 (31 nets), routed clean in the scratch design but left 15 and
+10 new corner spacings against held wires after the splice, over a window that the long freed nets stretched across
+the die; freeing the held nets at such post-splice markers as well set off more of them (9 new after round 3). Each
+freed net is one more wire that can meet a held wire at a corner, so the stage frees only where the scratch router
+shows a conflict, and blocks the held net after a splice. Freed nets are rerouted on M1 to M5, which the ``frozen``
+check allows (it judges M6 to M9 and V5 to V8); the run record lists every freed net.
 
 The tie nets keep their other pins and are cut, never routed again. The AO21's net and ``net3996`` are cut only,
 since their wires reach M6 and M7. On r17 every cut lies on M2 to M4:

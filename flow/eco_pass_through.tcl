@@ -37,14 +37,16 @@ foreach name $clear_gates {
 }
 
 # SPARE GROUP
-# The group nearest the centre of the tapped drivers and the clear gates.
+# The group nearest the centre of the tapped drivers and the clear gates, leaving out any group in ECO_GROUP_SKIP
+# (groups on which the routing stage failed before).
+set skip [expr {[info exists ::env(ECO_GROUP_SKIP)] ? $::env(ECO_GROUP_SKIP) : {}}]
 set points [lmap name [concat _090774_ _090777_ {u_tracking.u_peak_finder.angle_valid$_SDFFE_PN0P_} _090871_ _088589_ \
   $clear_gates] { centre [$block findInst $name] }]
 set target_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
 set target_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 set group ""
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_[0-9]+_[0-9]+)_flop$} [$inst getName] -> prefix]} {
+  if {[regexp {^(spare_[0-9]+_[0-9]+)_flop$} [$inst getName] -> prefix] && $prefix ni $skip} {
     lassign [centre $inst] x y
     set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
     if {$group eq "" || $distance < $best} {
@@ -52,6 +54,9 @@ foreach inst [$block getInsts] {
       set best $distance
     }
   }
+}
+if {$group eq ""} {
+  error "no spare group left outside ECO_GROUP_SKIP"
 }
 puts [format "Spare group %s, %.1f um from the centre of the taps" $group [expr {$best / double([$block getDbUnitsPerMicron])}]]
 
@@ -106,6 +111,7 @@ set clear [new_net or2]
 
 # Where the clear gates share a buffered copy of the inverted use_coord, the buffer's input moves to the OR2 and
 # any other load of that copy moves to the root net, so the clear gates keep their wires.
+set clear_buffer ""
 proc move {pin net} {
   puts "ECO move [[$pin getInst] getName]/[[$pin getMTerm] getName] from [[$pin getNet] getName] to [$net getName]"
   $pin disconnect
@@ -128,6 +134,7 @@ if {$copy_driver ne "NULL" && [string match BUF* [[$copy_driver getMaster] getNa
     }
   }
   move [$copy_driver findITerm A] $clear
+  set clear_buffer [$copy_driver getName]
 } else {
   foreach name $clear_gates {
     move [[$block findInst $name] findITerm B] $clear
@@ -141,4 +148,9 @@ $lo setDoNotTouch 1
 $hi setDoNotTouch 1
 puts "ECO group $group: [join [lmap cell {nand2_0 nand2_1 aoi21 or2 flop} { [dict get $spare $cell] getName }] { }]"
 
+# The group and the moved buffer, for the timing report (eco_timing.tcl).
+set file [open $::env(ECO_CONNECT_INFO) w]
+puts $file [list group $group]
+puts $file [list clear_buffer $clear_buffer]
+close $file
 write_db $::env(ECO_EDIT_ODB)

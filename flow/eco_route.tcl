@@ -1,6 +1,7 @@
 # PASS-THROUGH ECO, ROUTING STAGE 2 OF 3: ROUTE THE SCRATCH DESIGN
 # A session of its own, from the scratch DEF (read from the .odb, the same design crashes the router). Every held
-# net is special there, so only the new nets and branch nets are routed, on M1 to M5.
+# net is special there, so only the new, branch and freed nets are routed, on M2 to M5 with M1 for pin access only,
+# as the flow routes signals (the platform's lowest routing layer is M2).
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
@@ -48,22 +49,35 @@ if {[info exists ::env(ECO_BLOCKAGES)] && [file exists $::env(ECO_BLOCKAGES)]} {
 # ROUTE
 # The detailed router's result depends on its thread count, so the count is pinned whatever the flow's is.
 set_thread_count 4
-set_routing_layers -signal M1-M5
+set_routing_layers -signal M2-M5
 global_route -allow_congestion -verbose
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 
 # MARKERS AND WIRES
+# A short between a branch net and the held wire of the net it belongs to is one net after the splice, so it is
+# listed and not counted; the checks after the splice judge the joined metal.
 set markers 0
+set same_net 0
 if {![file exists $::env(ECO_DRC)]} {
   error "ECO_ROUTE: no marker report"
 }
 set file [open $::env(ECO_DRC)]
-foreach line [split [read $file] "\n"] {
-  if {[string match "*violation type*" $line]} {
-    incr markers
-  }
-}
+set blocks [lrange [split [regsub -all {violation type:} [read $file] "\x01"] "\x01"] 1 end]
 close $file
+foreach block_text $blocks {
+  set type [string trim [lindex [split $block_text "\n"] 0]]
+  set sources {}
+  if {[regexp {srcs:([^\n]*)} $block_text -> text]} {
+    set sources [lsort [lmap item [string trim $text] { regsub {^net:} $item {} }]]
+  }
+  if {$type eq "Short" && [llength $sources] == 2 &&
+      "eco_branch_[lindex $sources 0]" eq [lindex $sources 1]} {
+    puts "ECO_ROUTE same-net contact, not counted: [string map {"\n" " "} [string trim $block_text]]"
+    incr same_net
+    continue
+  }
+  incr markers
+}
 set unrouted {}
 foreach net $routed {
   if {[$net getWire] eq "NULL"} {
@@ -71,4 +85,5 @@ foreach net $routed {
   }
 }
 write_db $::env(ECO_SCRATCH_ODB)
+puts "ECO_ROUTE same-net contacts: $same_net"
 puts "ECO_ROUTE scratch routed: [llength $routed] nets, $markers markers, unrouted: [llength $unrouted] $unrouted"

@@ -1,7 +1,8 @@
 # PASS-THROUGH ECO, ROUTING STAGE 3 OF 3: SPLICE
 # Copies the routed wires of the scratch design into the cut database: a new net's wire as it is, a branch net's
-# wire after the wire of the net it belongs to. Then every net whose pins changed must join all its pins in one
-# piece of metal and touch no pin it left, and every new piece must lie on M1 to M5; the stage fails otherwise.
+# wire after the wire of the net it belongs to, a freed net's wire in place of its old one. Then every net whose pins
+# changed, and every freed net, must join all its pins in one piece of metal and touch no pin it left, and every new
+# piece must lie on M1 to M5; the stage fails otherwise.
 # Run: openroad -python -exit flow/eco_route_splice.py
 import os
 import sys
@@ -59,12 +60,30 @@ for name in routed:
             x1, y1, x2, y2 = piece.box
             length[piece.layer.getName()] = length.get(piece.layer.getName(), 0) + max(x2 - x1, y2 - y1)
     vias = sum(1 for piece in pieces if piece.kind == "via")
-    eco_wires.encode_pieces(target, pieces, append=target.getWire() is not None)
+    # A branch's via whose cut overlaps a via of the net it joins (mostly the anchor's via, left out of the scratch
+    # design, drawn again at the same place) would make a cut short, a second cut on the first: the old via goes, and
+    # the checks below must still find the net joined.
+    old_pieces = eco_wires.wire_pieces(target) if name.startswith(BRANCH_PREFIX) else []
+    new_vias = [piece for piece in pieces if piece.kind == "via"]
+    dropped = [piece for piece in old_pieces if piece.kind == "via" and any(
+        eco_wires.overlaps(piece.cuts, via.cuts) for via in new_vias)]
+    for piece in dropped:
+        print("ECO_ROUTE splice %s: old via %s overlaps a new via's cut and is removed" % (
+            target.getName(), piece.describe()))
+    if dropped:
+        eco_wires.encode_pieces(target, [piece for piece in old_pieces if piece not in dropped] + pieces,
+                                append=False)
+    else:
+        eco_wires.encode_pieces(target, pieces, append=target.getWire() is not None)
     print("ECO_ROUTE splice %s into %s: %d pieces, %d vias, %s" % (
         name, target.getName(), len(pieces), vias,
         " ".join("%s %.2f um" % (layer, value / dbu) for layer, value in sorted(length.items()))))
 
-# CHECKS ON EVERY CHANGED NET
+# CHECKS ON EVERY CHANGED NET AND EVERY FREED NET
+# A freed net kept its pins and was routed again whole (eco_route_prepare.py).
+freed = {name for name in routed if not name.startswith(BRANCH_PREFIX) and base.findNet(name) is not None
+         and set(pins_of(base.findNet(name))) == set(pins_of(block.findNet(name)))}
+print("ECO_ROUTE splice: %d freed nets routed again whole" % len(freed))
 checked = 0
 for net in block.getNets():
     if net.isSpecial():
@@ -72,7 +91,7 @@ for net in block.getNets():
     old = base.findNet(net.getName())
     now = pins_of(net)
     before = pins_of(old) if old is not None else {}
-    if set(now) == set(before):
+    if set(now) == set(before) and net.getName() not in freed:
         continue
     checked += 1
     pieces = eco_wires.wire_pieces(net)
@@ -90,11 +109,11 @@ for net in block.getNets():
     print("ECO_ROUTE check %s: %d pins, %d pieces, %d group(s)" % (net.getName(), len(pins), len(pieces), len(groups)))
 
 # LAYERS CHANGED
-# Pieces of the changed nets added and removed against release 1.3, by layer, cut layers included.
+# Pieces of the changed and freed nets added and removed against release 1.3, by layer, cut layers included.
 added, removed = {}, {}
 for net in block.getNets():
     old = base.findNet(net.getName())
-    if net.isSpecial() or (old is not None and set(pins_of(net)) == set(pins_of(old))):
+    if net.isSpecial() or (old is not None and set(pins_of(net)) == set(pins_of(old)) and net.getName() not in freed):
         continue
 
     def shapes(pieces):
@@ -114,4 +133,5 @@ for failure in failures:
 if failures or checked == 0:
     sys.exit(1)
 odb.write_db(db, os.environ["ECO_FILL_ODB"])
-print("ECO_ROUTE spliced: %d nets routed, %d changed nets joined, %.0f s" % (len(routed), checked, time.time() - start))
+print("ECO_ROUTE spliced: %d nets routed, %d changed or freed nets joined, %.0f s" % (
+    len(routed), checked, time.time() - start))

@@ -5,21 +5,26 @@
 source $::env(FLOW_CONSTRAINTS_DIR)/signoff_timing.tcl
 
 set kind [expr {$timing_corner eq "fast" ? "min" : "max"}]
-foreach {label pin} {
-  latch                 _090774_/Y
-  latch_inverted        _090777_/Y
-  angle_valid_inverted  {u_tracking.u_peak_finder.angle_valid$_SDFFE_PN0P_/QN}
-  reset_copy            _090871_/Y
-  use_coord_inverted    _088589_/Y
-  use_coord_copy        _088624_/A
-  clear_buffer          place3997/Y
-  spare_nand2_0         spare_06_09_nand2_0/Y
-  spare_nand2_1         spare_06_09_nand2_1/Y
-  spare_aoi21           spare_06_09_aoi21/Y
-  spare_or2             spare_06_09_or2/Y
-  spare_flop_qn         spare_06_09_flop/QN
-  spare_flop_d          spare_06_09_flop/D
-} {
+# The spare group and the moved copy buffer, as the connection stage chose them.
+set file [open $::env(ECO_CONNECT_INFO)]
+set info [dict create {*}[read $file]]
+close $file
+set group [dict get $info group]
+set points [list \
+  latch                 _090774_/Y \
+  latch_inverted        _090777_/Y \
+  angle_valid_inverted  {u_tracking.u_peak_finder.angle_valid$_SDFFE_PN0P_/QN} \
+  reset_copy            _090871_/Y \
+  use_coord_inverted    _088589_/Y \
+  use_coord_copy        _088624_/A]
+if {[dict get $info clear_buffer] ne ""} {
+  lappend points clear_buffer [dict get $info clear_buffer]/Y
+}
+foreach {label cell pin} {spare_nand2_0 nand2_0 Y spare_nand2_1 nand2_1 Y spare_aoi21 aoi21 Y spare_or2 or2 Y
+                          spare_flop_qn flop QN spare_flop_d flop D} {
+  lappend points $label ${group}_$cell/$pin
+}
+foreach {label pin} $points {
   set pins [get_pins -quiet $pin]
   if {[llength $pins] == 0} {
     error "eco_timing: no pin $pin"
