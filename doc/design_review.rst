@@ -510,5 +510,6 @@ while its layout was built and judged (PT-2 to PT-5):
        corner spacings against held wires, so nets are freed only at scratch markers.
      - the stage's own checks (marker count, open and short checks on every changed and freed net), the ECO
        configuration's frozen, routing and DRC checks
-     - ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``eco/eco.mk``; judged on a rebuild in the run
-       record; open until release 1.3.1's whole run
+     - ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``, ``eco/eco.mk``;
+       r21's database in working copies (``spare_06_09`` clean in round 4, no new marker, the ECO
+       configuration's frozen and routing checks pass); open until release 1.3.1's whole run

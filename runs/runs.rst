@@ -251,3 +251,15 @@ links between two flops.
      - 0
      - 27,932
      - `r19_pass_through_eco.rst`
+   * - r21
+     - as r20 (`0f41965`)
+     - rehearsal: release 1.3 rebuilt (SIGNOFF PASS, 57.8 mW), the old routing stage stopped on r20's shorts; the
+       reworked stage (`063b064`) then routed the ECO clean on r21's database in working copies
+     - 122,487
+     - +13.4
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r21_eco_routing.rst`

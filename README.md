@@ -15,8 +15,9 @@ run's faults check. The record `runs/r17_spare_cells.rst` gives the details. Run
 empty build folder in one uninterrupted `make signoff` and also ends `SIGNOFF PASS` with 29 passed, within r17's
 record. Release 1.3.1, the pass-through ECO in metal on the spare cells, is built and judged on r17's database (run
 r19, `runs/r19_pass_through_eco.rst`) but not yet released: its one `make signoff` from a clean checkout has not
-been run, and a rehearsal of it (r20) rebuilt release 1.3 to `SIGNOFF PASS` but stopped in the ECO's routing stage
-on two shorts that the rebuild's wiring left it. The table gives each target against the latest measured figure and the run that made it.
+been run. Two rehearsals of it (r20, r21) rebuilt release 1.3 to `SIGNOFF PASS` but stopped in the ECO's routing
+stage on two shorts that the rebuild's wiring left it; the stage was reworked on r21's database, where it now routes
+the ECO clean (`runs/r21_eco_routing.rst`). The table gives each target against the latest measured figure and the run that made it.
 
 <img src="runs/images/r17_final.png" width="260" alt="routed layout of run r17">
 <img src="runs/images/r17_spares.png" width="260" alt="placed design of run r17 with the spare groups highlighted">
@@ -60,9 +61,10 @@ and the alpha clear are mapped by hand onto the spare group `spare_06_09` (two N
 flop), and two pins move (`place3997/A` to the OR2, `_088624_/A` to the root of the inverted `use_coord`). No cell is
 added, removed, moved or resized. `make eco-pass-through` synthesizes the patched copy as the reference netlist and
 runs the stages on release 1.3's final database: the connection stage, the routing stage (cuts of the wires of
-pins that left a net, a scratch route of the new nets and branches on M1 to M5 with every other wire held as
-special wires, the splice, and up to three rounds against the router's new markers), then the flow's final report
-and GDS in the flow variant `pass_through`. Its configuration, `signoff/cherimoya_tvc_pass_through.toml`, has the
+pins that left a net, a scratch route of the new nets and branches on M2 to M5 with every other wire held as
+special wires, the splice, and up to six rounds in which a scratch marker frees the held nets at it and a new
+marker after the splice blocks the held net's shapes near it; a group that fails gives way to the next nearest, up
+to three), then the flow's final report and GDS in the flow variant `pass_through`. Its configuration, `signoff/cherimoya_tvc_pass_through.toml`, has the
 same limits and a `[frozen]` table that keeps the base layers, placement, pins, outline, clock tree and the masks
 M6 to M9 and V5 to V8.
 
@@ -78,10 +80,14 @@ every new path and the pictures.
 | `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r19's database, clean checkout of `ab30295` beside the locked limits | `SIGNOFF PASS`, 31 passed (record 17 of 17, nothing open) | r19 release bars |
 | `make eco-views`, `make eco-views-check` on r19's database | passes: layout, ports, timing at three corners, six SDC files | r19 |
 | rehearsal r20: `make signoff NUM_CORES=8` from a clean checkout of `2685569` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17; the ECO's routing stage stopped on two shorts it could not clear | r20 (not a result) |
+| rehearsal r21: `make signoff NUM_CORES=8` from a clean checkout of `0f41965` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17 (setup +13.36 ps, hold +7.09 ps, 57.85 mW); the ECO's routing stage stopped on r20's two shorts | r21 (not a result) |
+| the routing stage of `063b064` (`make eco-layout`) on r21's database, in working copies | `spare_06_09` routed in round 4: 5 held nets freed, 10 ECO nets and branches routed, 18 changed and freed nets joined, no new router marker; the same again from an empty ECO folder; `spare_06_09`'s neighbour `spare_05_09` alone passed in round 2 | r21 trials |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml -j 8` on that database, in a working copy | `SIGNOFF PASS`, 31 passed, record 17 of 17 against r19's rows (frozen 14 of 14 with 0 cells added, removed, resized or moved and 18 nets rerouted; equiv 19,840 of 19,840 registers; routing, DRC, gatesim 24 of 24, rtl 7 of 7); 57.73 mW, setup +13.36 ps, hold +7.09 ps; no record written | r21 trials |
 | `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
 
 <img src="runs/images/r19_eco_whole.png" width="260" alt="r19, the changed nets over the cells, group spare_06_09 highlighted">
 <img src="runs/images/r19_eco_near.png" width="390" alt="r19, the changed nets near spare_06_09">
+<img src="runs/images/r21_eco_near.png" width="390" alt="r21 trial, the changed, cut and freed nets near spare_06_09">
 
 ## Release 1.2
 
@@ -193,10 +199,10 @@ is flat, with no hardened partition.
   r18), so 18 tie cells are named differently from the floorplan on. The figures stay within the record, and the
   ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed afresh on every
   rebuild.
-- The ECO's routing stage holds every wire whose pins did not change, so a held wire that covers a used spare's pin
-  access cannot move. On r17's database the route came clean; on the rehearsal r20's rebuild it left two shorts (one
-  on M1 inside the group, one against a held M2 wire over `spare_06_09_aoi21/A1`) and stopped. Release 1.3.1's run
-  waits for the stage to free such wires or fall back to another group.
+- The ECO's routing stage holds every wire whose pins did not change, and frees a held net only where the scratch
+  router leaves a marker, so the rerouted nets depend on the rebuild's wiring: on r21's rebuild five held nets were
+  freed and routed again on M2 to M5 (PT-5), one of 55 pins. How many rounds a rebuild needs is not known ahead; r21
+  needed four of six. If three groups fail, the stage stops and release 1.3.1's run with it.
 - The ECO's scratch router spaces new wires from held special wires by fewer rules than from routed ones (PT-3).
   The stage compares the router's own check with release 1.3's in the ECO's window and blocks each new marker for
   another round, so a marker outside that window, or of a rule the router's check lacks, is left to sign-off.
@@ -257,7 +263,8 @@ configuration on its patched copy (`make eco-bench`), and the three probes of th
 The full flow to GDS with the whole sign-off run and our own checks is `make signoff`, which then builds release
 1.3.1's ECO on that database and judges it with its own configuration, checks and views; in r15 it took 2 hours 19
 minutes on 8 cores, with the views built beside the sign-off run, and in r17 the flow to the routed database took
-63 minutes, the rest 57 minutes and the sign-off run 29. It runs outside CI. It needs the tools below on the PATH
+63 minutes, the rest 57 minutes and the sign-off run 29. In r21 release 1.3's part (flow 1 h 41 min, sign-off run
+41 min, own checks 12 min) took 2 hours 45 minutes before the ECO's stages began. It runs outside CI. It needs the tools below on the PATH
 and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
@@ -318,7 +325,7 @@ The document Hand-off views gives how each view is made and checked.
 | `make eco-copy`, `make eco-bench` | the pass-through ECO's patched copy of the RTL, model and bench under `build/eco/pass_through`, and its bench |
 | `make eco-probes` | three deliberate bugs in the patched copy's pass-through flag, each of which must fail its named bench run |
 | `make eco-synth` | the patched RTL synthesized into the flow variant `pass_through`, the ECO's reference netlist |
-| `make eco-pass-through`, `make eco-layout` | the ECO's reference netlist and database on release 1.3's final database: connection, cuts, scratch route on M1 to M5, splice and marker rounds, final report and GDS in the flow variant `pass_through` |
+| `make eco-pass-through`, `make eco-layout` | the ECO's reference netlist and database on release 1.3's final database: connection, cuts, scratch route on M2 to M5, splice and marker rounds (freeing held nets at scratch markers, blocking held nets at new markers), up to three groups, final report and GDS in the flow variant `pass_through` |
 | `make eco-splice` | the splice and its open check alone, on the saved cut and scratch databases |
 | `make eco-timing` | slack through the tapped nets and used spares on release 1.3 and on the ECO, for the run record |
 | `make eco-views`, `make eco-views-check` | the hand-off views of the ECO's database and their checks, in folders of their own |
