@@ -193,6 +193,13 @@ faults                      ``eco_branch_dropped`` caught (the splice reports an
 of its 142 lines, two differ from release 1.3's, by rounding at the last digit (tile 2_4's mean arrival 283.4 against
 283.5 ps, one register's source latency 301.57 against 301.58 ps), from the changed wires beside the clock nets.
 
+``scripts/scan_shift.sh`` on the trial database: ``SCAN SHIFT PASS 16 chains, 1446 shift cycles, 3276 bits
+checked``, with ``spare_06_09_flop`` on its chain. The four-state run on the patched copy: ``FOUR-STATE PASS 200 clk
+cycles after reset without X or Z``.
+
+``make eco-views`` and ``make eco-views-check`` on the trial database (47 min in all at 4 threads): layout, ports,
+timing at three corners (every port within 2 ps of the flat block) and the six SDC files pass.
+
 This is a trial in a working copy, on a database that ``make signoff`` did not build in one run, so it is not
 release 1.3.1's result and wrote no record.
 
@@ -200,9 +207,8 @@ Not done in r21
 ===============
 
 - Release 1.3.1's one ``make signoff`` from a clean checkout of the reworked stage, and the release runs of both
-  configurations. It takes about four hours (release 1.3's part alone took 2 h 45 min in r21), more than the time
-  left after the rework, so it is left for the start of the next session.
-- The ECO's views and their check, and the four-state run, were not run on the trial database.
+  configurations, have not been run. The whole run takes about four hours (release 1.3's part alone took 2 h 45 min
+  in r21).
 - Which register equivalence paired with ``spare_06_09_flop`` is not printed; every register was proved.
 - Freeing is decided by markers, so the nets rerouted on another rebuild may differ from the 5 freed here; the
   frozen check, not the stage, judges that M6 and up stay.

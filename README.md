@@ -83,6 +83,7 @@ every new path and the pictures.
 | rehearsal r21: `make signoff NUM_CORES=8` from a clean checkout of `0f41965` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17 (setup +13.36 ps, hold +7.09 ps, 57.85 mW); the ECO's routing stage stopped on r20's two shorts | r21 (not a result) |
 | the routing stage of `063b064` (`make eco-layout`) on r21's database, in working copies | `spare_06_09` routed in round 4: 5 held nets freed, 10 ECO nets and branches routed, 18 changed and freed nets joined, no new router marker; the same again from an empty ECO folder; `spare_06_09`'s neighbour `spare_05_09` alone passed in round 2 | r21 trials |
 | `signoff run signoff/cherimoya_tvc_pass_through.toml -j 8` on that database, in a working copy | `SIGNOFF PASS`, 31 passed, record 17 of 17 against r19's rows (frozen 14 of 14 with 0 cells added, removed, resized or moved and 18 nets rerouted; equiv 19,840 of 19,840 registers; routing, DRC, gatesim 24 of 24, rtl 7 of 7); 57.73 mW, setup +13.36 ps, hold +7.09 ps; no record written | r21 trials |
+| `make clock-report`, `scripts/scan_shift.sh`, `make eco-views`, `make eco-views-check` on that database; four-state on the patched copy | insertion 317.4 ps, skew 54.6 ps (two of 142 report lines differ by 0.1 ps or less from release 1.3's); scan shift passes, 16 chains; views check passes at three corners; four-state passes | r21 trials |
 | `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
 
 <img src="runs/images/r19_eco_whole.png" width="260" alt="r19, the changed nets over the cells, group spare_06_09 highlighted">
