@@ -11,9 +11,9 @@ r21: the rebuild
 ================
 
 r21 is ``make signoff NUM_CORES=8`` from a clean checkout of ``0f41965`` beside the locked limits, with an empty
-build folder, started at the beginning of the session and not interrupted. The flow took 1 h 41 min, release 1.3's
-sign-off run 41 min, our own checks 12 min. Release 1.3's configuration, compared with r17's record (not recorded
-again): ``SIGNOFF PASS cherimoya_tvc: 30 passed``, record 17 of 17.
+build folder, not interrupted. The flow took 1 h 41 min, release 1.3's sign-off run 41 min, our own checks 12 min.
+Release 1.3's configuration, compared with r17's record (not recorded again): ``SIGNOFF PASS cherimoya_tvc: 30
+passed``, record 17 of 17.
 
 ==========================  ==============  ==============  ==============  =================================
 Figure                      r17             r20             r21             Note
