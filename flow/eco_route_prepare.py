@@ -77,12 +77,13 @@ for net, added, left, kept, new in changes:
     print("ECO_ROUTE cut %s: %d of %d pieces removed" % (net.getName(), len(removed), len(pieces)))
 
 # FREED NETS
-# A held wire at a marker that the scratch route left in an earlier round (ECO_FREE_ZONES: each marker's box and
-# 0.1 um round it, on the marker's layer) can leave the router no access to a pin it must reach. Such a net is freed: its wire is removed and
-# it is routed again whole with the ECO's nets, on M2 to M5 as the flow routes signals, if all its wiring lies on M1
-# to M5 (so M6 and up keep theirs), it has no port, joins only standard cells and is neither a clock net nor a
-# don't-touch net. The first round frees nothing: every freed net is one more rerouted wire, and each new wire can
-# meet a held special wire at a corner, which the scratch router does not check (see the marker rounds).
+# A held wire at a marker that the scratch route left in an earlier round (ECO_FREE_ZONES: each marker's box and 0.1
+# um round it, on the marker's layer) can leave the router no access to a pin it must reach. Such a net is freed:
+# its wire is removed and it is routed again whole with the ECO's nets, on M2 to M5 as the flow routes signals, if
+# all its wiring lies on M1 to M5 (so M6 and up keep theirs), it has no port, joins only standard cells and is
+# neither a clock net nor a don't-touch net. The first round frees nothing: every freed net is one more rerouted
+# wire, and each new wire can meet a held special wire at a corner, which the scratch router does not check (see the
+# marker rounds).
 dbu = block.getDbUnitsPerMicron()
 ECO_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
 ZONE_MARGIN = int(0.1 * dbu)
