@@ -432,10 +432,11 @@ while its layout was built and judged (PT-2 to PT-5):
        and the existing wiring of each tapped net as special wires. Only the new branches are routed, on M1 to
        M5, and their wiring is spliced back. V5 to V8 are kept with M6 to M9.
      - the ECO configuration's frozen check on M6 to M9 and V5 to V8, its routing and DRC checks
-     - r19 on r17's database (frozen 14 of 14, no start cell moved, M6 to M9 and V5 to V8 unchanged),
-       ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``; the whole run of
-       release 1.3.1 is open. On the rehearsal r20's rebuild the scratch route left two shorts where held wires
-       cover a used spare's pin access (PT-5)
+     - r22, release 1.3.1's whole run: the ECO routed on release 1.3 rebuilt in the same run, frozen 14 of 14
+       (0 cells added, removed, resized or moved, 18 nets rerouted, M6 to M9 and V5 to V8 unchanged); earlier r19
+       on r17's database (frozen 14 of 14, 13 nets). ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``,
+       ``flow/eco_route_splice.py``. On the rehearsal r20's rebuild the scratch route left two shorts where held
+       wires cover a used spare's pin access (PT-5)
    * - DR-30
      - With no delay buffers to match gated and ungated branches, a spare flop that lands among the clock gates
        at a tap is clustered with the gates' clock pins and clocked one gate and one leaf level ahead of the
@@ -512,4 +513,5 @@ while its layout was built and judged (PT-2 to PT-5):
        configuration's frozen, routing and DRC checks
      - ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``, ``eco/eco.mk``;
        r21's database in working copies (``spare_06_09`` clean in round 4, no new marker, the ECO
-       configuration's frozen and routing checks pass); open until release 1.3.1's whole run
+       configuration's frozen and routing checks pass); r22, release 1.3.1's whole run, the same four rounds with
+       the same nets, no new marker, and the ECO configuration's sign-off passes

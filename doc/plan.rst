@@ -899,6 +899,17 @@ Net                             Pin that left it                    Pieces remov
 ``spare_06_09_lo``              the gates' eight inputs, flop D     13 of 71
 ==============================  ==================================  ===============
 
+In release 1.3.1's run (r22), on release 1.3 rebuilt in the same run, the cuts removed 12 of 44 pieces of
+``_045403_``, 1 of 73 of ``net3996``, 2 of 31 of ``spare_06_09_hi`` and 14 of 68 of ``spare_06_09_lo``. The stage
+needed four rounds of the first group: two M2 shorts of a held net in round 1, four nets freed in round 2 (clean
+scratch route, two new corner spacings after the splice), blockages in round 3, a fifth net freed in round 4 and no
+new marker after its splice. 18 changed and freed nets were joined (15 routed, the 3 tie nets cut only); the masks
+that changed are M1 to M5 and V1 to V4, and the ECO configuration's frozen check passes with 0 cells added,
+removed, resized or moved. Through the new points the least setup slack at SS is +48.59 ps (the inverted
+``use_coord``, +57.71 ps before) and the least hold slack at FF +19.52 ps (the spare flop's scan link, +13.55 ps
+before), so no hold buffer was used; the block's worst paths are release 1.3's (+13.69 ps, +7.09 ps). The run
+record gives the nets, layers and pictures.
+
 Tracking
 ========
 

@@ -263,3 +263,15 @@ links between two flops.
      - 0
      - 27,932
      - `r21_eco_routing.rst`
+   * - r22
+     - release 1.3.1: as r21 with the reworked routing stage (`85d54f8`)
+     - release 1.3 rebuilt (SIGNOFF PASS, 57.8 mW) and the pass-through ECO routed on it and signed off (SIGNOFF
+       PASS, 57.7 mW, masks M1 to M5 and V1 to V4), in one `make signoff`
+     - 122,487
+     - +13.7
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r22_release_1_3_1.rst`

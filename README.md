@@ -5,22 +5,71 @@ angle from a region of the rear camera and composites a warped view from the tra
 through the trailer silhouette. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with
 nine SRAM macros, built from SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-**Status: signed off at release 1.3.** Run r17 took the committed RTL and flow from a clean checkout (brought
-forward to `35ca95e` between stages, as below), placed beside the locked limits, RTL and testbench, to a routed GDS, through the whole sign-off run, our own checks
-and the hand-off views, and ends `SIGNOFF PASS` with 29 checks passed, the lock judged and the power goal of at most
-81.0 mW met at 57.9 mW. Release 1.3 adds 177 groups of spare cells (2,832 cells, 286.5 um2) to the base layout for
-later metal-only changes, and changes nothing else. Our own checks (floorplan, utilization and spare groups, fanout,
-clock report, SLVT share, scan shift, four-state) pass, and each of them is shown to fail on a planted fault by the
-run's faults check. The record `runs/r17_spare_cells.rst` gives the details. Run r18 rebuilt release 1.3 from an
-empty build folder in one uninterrupted `make signoff` and also ends `SIGNOFF PASS` with 29 passed, within r17's
-record. Release 1.3.1, the pass-through ECO in metal on the spare cells, is built and judged on r17's database (run
-r19, `runs/r19_pass_through_eco.rst`) but not yet released: its one `make signoff` from a clean checkout has not
-been run. Two rehearsals of it (r20, r21) rebuilt release 1.3 to `SIGNOFF PASS` but stopped in the ECO's routing
-stage on two shorts that the rebuild's wiring left it; the stage was reworked on r21's database, where it now routes
-the ECO clean (`runs/r21_eco_routing.rst`). The table gives each target against the latest measured figure and the run that made it.
+**Status: signed off at release 1.3.1.** Run r22 is one uninterrupted `make signoff NUM_CORES=8` from a clean
+checkout of `85d54f8`, placed beside the locked limits, RTL and testbench, with an empty build folder. It rebuilt
+release 1.3 from the RTL to a routed GDS (`SIGNOFF PASS`, 30 passed, record 17 of 17 against r17's), then routed
+release 1.3.1's pass-through ECO in metal on the spare cells of that database and signed it off in its own
+configuration: `SIGNOFF PASS`, 30 passed, with M1 to M5 and V1 to V4 changed, no cell added, removed, resized or
+moved, and the power goal of at most 81.0 mW met at 57.7 mW. Our own checks (floorplan and spare groups, fanout,
+clock report, SLVT share, scan shift, four-state) and the views checks of both databases pass, and each own check is
+shown to fail on a planted fault by the run's faults check. `ed38b81` adds the ECO's record from r22 to `85d54f8`;
+each configuration's `--release` run on r22's databases from a clean checkout of it ends `SIGNOFF PASS`. The record
+`runs/r22_release_1_3_1.rst` gives the details. The table gives each target against the latest measured figure and
+the run that made it.
 
 <img src="runs/images/r17_final.png" width="260" alt="routed layout of run r17">
 <img src="runs/images/r17_spares.png" width="260" alt="placed design of run r17 with the spare groups highlighted">
+
+## Release 1.3.1
+
+Release 1.3.1 adds the pass-through rule (a frame latched without a measured angle is passed through unchanged) as a
+metal-only ECO on release 1.3's routed database. Its RTL is release 1.3's with `eco/pass_through.patch`, which
+make applies to a copy (`make eco-copy`); the patch is merged into `rtl/` at the next base-layer release. The flag
+and the alpha clear are mapped by hand onto the spare group `spare_06_09` (two NAND2, an AOI21, an OR2 and the
+flop), and two pins move (`place3997/A` to the OR2, `_088624_/A` to the root of the inverted `use_coord`). No cell is
+added, removed, moved or resized. `make eco-pass-through` synthesizes the patched copy as the reference netlist and
+runs the stages on release 1.3's final database: the connection stage, the routing stage (cuts of the wires of
+pins that left a net, a scratch route of the new nets and branches on M2 to M5 with every other wire held as
+special wires, the splice, and up to six rounds in which a scratch marker frees the held nets at it and a new
+marker after the splice blocks the held net's shapes near it; a group that fails gives way to the next nearest, up
+to three), then the flow's final report and GDS in the flow variant `pass_through`. Its configuration,
+`signoff/cherimoya_tvc_pass_through.toml`, has the same limits and a `[frozen]` table that keeps the base layers,
+placement, pins, outline, clock tree and the masks M6 to M9 and V5 to V8.
+
+Release 1.3.1 is the ECO's database and GDS of run r22, with its hand-off views, built by `make signoff` from a
+clean checkout of `85d54f8` on release 1.3 rebuilt in the same run. `ed38b81` adds r22's record rows of the ECO's
+configuration to `85d54f8`; the commits after it change records and documents only. The masks changed against
+release 1.3 are M1 to M5 and V1 to V4; M6 to M9 and V5 to V8 and the base layers are unchanged (frozen 14 of 14).
+To rebuild release 1.3.1, check out `ed38b81` and run `make signoff NUM_CORES=8` beside the locked limits, RTL and
+testbench: it rebuilds release 1.3 and routes the ECO on it, so the ECO's wires follow that rebuild's (r22's
+routing stage freed five held nets near the group and routed them again on M2 to M5; `runs/r22_release_1_3_1.rst`).
+
+| Step | Result | Where |
+|---|---|---|
+| `make signoff NUM_CORES=8` from a clean checkout of `85d54f8` with an empty build folder, not interrupted | release 1.3 rebuilt and signed off (below); the ECO routed in round 4 of the first group, `spare_06_09` (5 held nets freed, 18 changed and freed nets joined, no new router marker); ECO timing: least setup +48.59 ps through the new points, least hold +19.52 ps | r22 |
+| the ECO configuration's sign-off in that run, `--record` | `SIGNOFF PASS`, 30 passed: frozen 14 of 14 (0 cells added, removed, resized or moved; 18 nets rerouted), equiv 19,840 of 19,840 registers against the patched netlist, rtl 7 of 7, gatesim 24 of 24, routing 0 opens of 87,669 nets and 0 shorts, DRC; setup +13.69 ps, hold +7.09 ps, 57.73 mW | r22 |
+| `make clock-report`, `scripts/scan_shift.sh`, four-state on the ECO's database and patched copy | clock report equal to release 1.3's on r22 in all 142 lines; scan shift passes (16 chains, 3,276 bits, the used spare flop on its chain); four-state passes; the floorplan check, run on the ECO's final database after the run, finds 177 spare groups and, as on any final database, fails its rules for the three RVT spare flops and the chains (known weaknesses) | r22 |
+| `make eco-views`, `make eco-views-check` in that run | views built; views check passes: layout, ports, timing at three corners (every port within 2 ps of the flat block), six SDC files; `make signoff` ends with 21 steps passed, 0 failed | r22 |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r22's ECO database, clean checkout of `ed38b81` beside the locked limits | `SIGNOFF PASS cherimoya_tvc_pass_through: 31 passed` (release bars, nothing open; record 17 of 17 against r22's rows, frozen 14 of 14), 55 min | r22 release run |
+
+Earlier runs of the ECO, which are not release 1.3.1's result: r19 ran the stages on r17's database (record
+`runs/r19_pass_through_eco.rst`); the rehearsals r20 and r21 rebuilt release 1.3 and stopped in the routing stage,
+which was then reworked on r21's database (`runs/r21_eco_routing.rst`).
+
+| Step | Result | Where |
+|---|---|---|
+| `make eco-layout` on r17's final database | group `spare_06_09`; 10 nets routed on M1 to M5, 13 changed nets joined; round 1 left one router marker, round 2 none | r19 |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml -j 6 --record` on r19's database | `SIGNOFF PASS`, 30 passed (frozen 14 of 14, equiv and rtl against the patched design, gatesim 24 of 24, routing and DRC clean), 57.73 mW; setup +17.0 ps, hold +7.40 ps as in release 1.3; record written | r19 |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r19's database, clean checkout of `ab30295` beside the locked limits | `SIGNOFF PASS`, 31 passed (record 17 of 17, nothing open) | r19 release bars |
+| `make eco-views`, `make eco-views-check` on r19's database | passes: layout, ports, timing at three corners, six SDC files | r19 |
+| rehearsal r20: `make signoff NUM_CORES=8` from a clean checkout of `2685569` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17; the ECO's routing stage stopped on two shorts it could not clear | r20 (not a result) |
+| rehearsal r21: `make signoff NUM_CORES=8` from a clean checkout of `0f41965` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17 (setup +13.36 ps, hold +7.09 ps, 57.85 mW); the ECO's routing stage stopped on r20's two shorts | r21 (not a result) |
+| the routing stage of `063b064` (`make eco-layout`) on r21's database, in working copies | `spare_06_09` routed in round 4: 5 held nets freed, 10 ECO nets and branches routed, 18 changed and freed nets joined, no new router marker; the same again from an empty ECO folder; `spare_06_09`'s neighbour `spare_05_09` alone passed in round 2 | r21 trials |
+| `signoff run signoff/cherimoya_tvc_pass_through.toml -j 8` on that database, in a working copy | `SIGNOFF PASS`, 31 passed, record 17 of 17 against r19's rows (frozen 14 of 14 with 0 cells added, removed, resized or moved and 18 nets rerouted; equiv 19,840 of 19,840 registers; routing, DRC, gatesim 24 of 24, rtl 7 of 7); 57.73 mW, setup +13.36 ps, hold +7.09 ps; no record written | r21 trials |
+| `make clock-report`, `scripts/scan_shift.sh`, `make eco-views`, `make eco-views-check` on that database; four-state on the patched copy | insertion 317.4 ps, skew 54.6 ps (two of 142 report lines differ by 0.1 ps or less from release 1.3's); scan shift passes, 16 chains; views check passes at three corners; four-state passes | r21 trials |
+
+<img src="runs/images/r22_eco_whole.png" width="260" alt="r22, release 1.3.1: the changed, cut and freed nets over the cells, group spare_06_09 highlighted">
+<img src="runs/images/r22_eco_near.png" width="390" alt="r22, release 1.3.1: the changed, cut and freed nets near spare_06_09">
 
 ## Release 1.3
 
@@ -45,50 +94,23 @@ named in an address-dependent order, and every stage after the tree differed (PT
 documents only. To rebuild release 1.3, check out `35ca95e` and run `make signoff NUM_CORES=8` beside the locked
 limits, RTL and testbench.
 
+r22, release 1.3.1's run, rebuilt release 1.3 in one uninterrupted `make signoff NUM_CORES=8` from a clean checkout
+of `85d54f8` with an empty build folder. For release 1.3's stages that checkout differs from `35ca95e` only in the
+clock buffers' naming by name rather than by address (PT-4) and in how the floorplan check reads a routed wire's
+layers. Release 1.3's configuration on that database is compared with r17's record, not recorded again: record 17
+of 17. The figures that moved are setup (+13.69 ps against +16.95) and the wire length (570,607 um against
+570,795); every rebuild (r18, r20, r21, r22) read setup between +13.2 and +14.3 ps. r17's clock buffers were named
+in the order of memory addresses (PT-4), so no rebuild reproduces its wires; r21 and r22, on the same files, also
+differ from each other by 13 um of wire and 0.33 ps of setup, and where they first differ was not traced.
+
 | Step | Result | Where |
 |---|---|---|
 | `make signoff NUM_CORES=8` from a clean checkout, beside the locked limits, RTL and testbench | `SIGNOFF PASS`, 29 passed, power goal 57.85 mW (at most 81); own checks and views check pass | r17 |
 | `make views-check` on r17's views | passes: layout, ports, timing at three corners, six SDC files | r17 |
 | `signoff run signoff/cherimoya_tvc.toml --release -j 8` on r17's database, clean checkout of `ec339a3` beside the locked limits | `SIGNOFF PASS`, 30 passed (record 17 of 17 against `runs/signoff.csv`, power goal met) | r17 release run |
 | `make signoff NUM_CORES=8` from a clean checkout of `082973a` with an empty build folder | `SIGNOFF PASS`, 29 passed, 57.85 mW; 13 steps passed, 0 failed | r18 |
-
-## Release 1.3.1 (built and judged, not released)
-
-Release 1.3.1 adds the pass-through rule (a frame latched without a measured angle is passed through unchanged) as a
-metal-only ECO on release 1.3's routed database. Its RTL is release 1.3's with `eco/pass_through.patch`, which
-make applies to a copy (`make eco-copy`); the patch is merged into `rtl/` at the next base-layer release. The flag
-and the alpha clear are mapped by hand onto the spare group `spare_06_09` (two NAND2, an AOI21, an OR2 and the
-flop), and two pins move (`place3997/A` to the OR2, `_088624_/A` to the root of the inverted `use_coord`). No cell is
-added, removed, moved or resized. `make eco-pass-through` synthesizes the patched copy as the reference netlist and
-runs the stages on release 1.3's final database: the connection stage, the routing stage (cuts of the wires of
-pins that left a net, a scratch route of the new nets and branches on M2 to M5 with every other wire held as
-special wires, the splice, and up to six rounds in which a scratch marker frees the held nets at it and a new
-marker after the splice blocks the held net's shapes near it; a group that fails gives way to the next nearest, up
-to three), then the flow's final report and GDS in the flow variant `pass_through`. Its configuration, `signoff/cherimoya_tvc_pass_through.toml`, has the
-same limits and a `[frozen]` table that keeps the base layers, placement, pins, outline, clock tree and the masks
-M6 to M9 and V5 to V8.
-
-r19 ran the stages on r17's database (`5af07de` and later) and judged it with the ECO's configuration. The masks that
-change are M1 to M5 and V1 to V4, and the frozen check passes with no cell added, removed, resized or moved and 13
-nets rerouted. The record `runs/r19_pass_through_eco.rst` gives the spares used, the nets, the layers, the slack on
-every new path and the pictures.
-
-| Step | Result | Where |
-|---|---|---|
-| `make eco-layout` on r17's final database | group `spare_06_09`; 10 nets routed on M1 to M5, 13 changed nets joined; round 1 left one router marker, round 2 none | r19 |
-| `signoff run signoff/cherimoya_tvc_pass_through.toml -j 6 --record` on r19's database | `SIGNOFF PASS`, 30 passed (frozen 14 of 14, equiv and rtl against the patched design, gatesim 24 of 24, routing and DRC clean), 57.73 mW; setup +17.0 ps, hold +7.40 ps as in release 1.3; record written | r19 |
-| `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r19's database, clean checkout of `ab30295` beside the locked limits | `SIGNOFF PASS`, 31 passed (record 17 of 17, nothing open) | r19 release bars |
-| `make eco-views`, `make eco-views-check` on r19's database | passes: layout, ports, timing at three corners, six SDC files | r19 |
-| rehearsal r20: `make signoff NUM_CORES=8` from a clean checkout of `2685569` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17; the ECO's routing stage stopped on two shorts it could not clear | r20 (not a result) |
-| rehearsal r21: `make signoff NUM_CORES=8` from a clean checkout of `0f41965` with an empty build folder | release 1.3 rebuilt: `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17 (setup +13.36 ps, hold +7.09 ps, 57.85 mW); the ECO's routing stage stopped on r20's two shorts | r21 (not a result) |
-| the routing stage of `063b064` (`make eco-layout`) on r21's database, in working copies | `spare_06_09` routed in round 4: 5 held nets freed, 10 ECO nets and branches routed, 18 changed and freed nets joined, no new router marker; the same again from an empty ECO folder; `spare_06_09`'s neighbour `spare_05_09` alone passed in round 2 | r21 trials |
-| `signoff run signoff/cherimoya_tvc_pass_through.toml -j 8` on that database, in a working copy | `SIGNOFF PASS`, 31 passed, record 17 of 17 against r19's rows (frozen 14 of 14 with 0 cells added, removed, resized or moved and 18 nets rerouted; equiv 19,840 of 19,840 registers; routing, DRC, gatesim 24 of 24, rtl 7 of 7); 57.73 mW, setup +13.36 ps, hold +7.09 ps; no record written | r21 trials |
-| `make clock-report`, `scripts/scan_shift.sh`, `make eco-views`, `make eco-views-check` on that database; four-state on the patched copy | insertion 317.4 ps, skew 54.6 ps (two of 142 report lines differ by 0.1 ps or less from release 1.3's); scan shift passes, 16 chains; views check passes at three corners; four-state passes | r21 trials |
-| `make signoff NUM_CORES=8` from a clean checkout (release 1.3 and the ECO on it), and each configuration's `--release` run | not run yet | |
-
-<img src="runs/images/r19_eco_whole.png" width="260" alt="r19, the changed nets over the cells, group spare_06_09 highlighted">
-<img src="runs/images/r19_eco_near.png" width="390" alt="r19, the changed nets near spare_06_09">
-<img src="runs/images/r21_eco_near.png" width="390" alt="r21 trial, the changed, cut and freed nets near spare_06_09">
+| `make signoff NUM_CORES=8` from a clean checkout of `85d54f8` with an empty build folder, not interrupted (release 1.3's part) | `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17 (setup +13.69 ps, hold +7.09 ps, 57.85 mW, 570,607 um); floorplan (177 spare groups), fanout, clock report (insertion 317.5 ps, skew 54.6 ps), SLVT share 16.64%, macro gates, scan shift (16 chains), four-state and the views check pass | r22 |
+| `signoff run signoff/cherimoya_tvc.toml --release -j 8` on r22's release 1.3 database, clean checkout of `ed38b81` beside the locked limits | `SIGNOFF PASS cherimoya_tvc: 30 passed` (release bars, nothing open; record 17 of 17 against r17's rows, power goal met at 57.85 mW), 48 min | r22 release run |
 
 ## Release 1.2
 
@@ -135,36 +157,36 @@ chains were stitched. To rebuild release 1.0, check out `adf13aa` and run `make 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r17 sign-off |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r17 sign-off |
-| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24) | r17 sign-off |
-| Bench time, all runs | 40 s (the command's note) | 25.3 s of simulation | r17 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r17 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r17 sign-off |
-| Power, sustained workload | at most 81.0 mW (our goal since release 1.2) | 57.9 mW: macros 27.7 (5.2 Liberty, 22.5 specification), clock network 16.2, registers 10.8, logic 3.2 (estimate) | r17 sign-off |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +17.0 ps (func), +617.9 ps (shift) | r17 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +7.4 ps at FF, +16.4 ps at TT, +30.2 ps at SS | r17 sign-off |
-| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.40 ps after the routed hold ECO (+0.15 ps before it, on a spare flop's chain link) | r17 sign-off, `make eco` |
-| Hold on macro inputs, FF | WNS >= 0 | at least +8.9 ps (tile bank 1), estimate | r17, `make macro-gates` |
-| Macro clock gate enables, setup at SS with the tree | WNS >= 0 | at least +301.5 ps | r17, `make macro-gates` |
-| Flow timing against sign-off | within 5 ps | equal in both modes at all corners | r17, `make final-timing` |
-| Clock insertion / skew, slow corner | 350 ps / 80 ps, our targets 345 ps / 75 ps | 318.0 ps / 55.2 ps routed, the same without the spare flops (spare flops 268.2 to 317.7 ps) | r17, `make clock-report` |
-| Port registers near the mean arrival | within 44 ps | worst 15.6 ps | r17 sign-off |
-| SLVT share | at most 25% | 16.64% of 89,996 cells, routed | r17, `make slvt-share` |
-| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.1%: (12,565 um2 cells + 12,594 um2 macros) / 46,501 um2 core; spare cells added after placement, 286.5 um2 | r17, `make flow-check` |
-| Die area | at most 48,417 um2 | 48,409 um2 | r17 sign-off |
-| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r17, `make fanout-check` |
-| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 17 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction) | r17 sign-off |
-| Slew | Liberty limit (320 ps) | 0 pins over, worst 279.2 ps | r17 sign-off |
-| Static IR drop per rail | at most 2% | 0.75% VDD, 0.93% VSS (estimate) | r17 sign-off |
-| Scan shift through all 16 chains | passes | passes on the routed database with the 177 spare flops on the chains (3,276 bits checked) | r17, `scripts/scan_shift.sh` |
-| Control outputs known after reset (four-state) | no X or Z | passes | r17, `scripts/four_state.sh` |
-| Final netlist against the RTL (rtl) | passes | passes, 7 of 7 items; 6 of 61,123 points rest on random runs; no spare cell among the points | r17 sign-off |
-| Own checks fail on planted faults | each check once | 9 of 9 faults caught | r17 sign-off, faults |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | bench `workload`, r22 sign-off (both configurations) |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | bench `workload`, r22 sign-off (both) |
+| Frames bit-exact against the model | all runs | 12 of 12 runs pass, also on the final netlist (gatesim, 24 of 24); release 1.3.1 with the patched bench and model | r22 sign-off (both) |
+| Bench time, all runs | 40 s (the command's note) | 38.0 s of simulation (release 1.3); 55.8 s (release 1.3.1's patched bench, with its views built beside it), over the note | r22 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r22 sign-off (both) |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20; 2 survivors that no input can expose | r22 sign-off (both) |
+| Power, sustained workload | at most 81.0 mW (our goal since release 1.2) | 57.7 mW: macros 27.7, clock network 16.2, registers 10.7, logic 3.1 (estimate; release 1.3: 57.8 mW) | r22 sign-off |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +13.7 ps (func), +617.4 ps (shift), both configurations | r22 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +7.1 ps at FF, +16.8 ps at TT, +31.3 ps at SS | r22 sign-off |
+| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.09 ps after the routed hold ECO, both configurations; the ECO's new paths at least +19.52 ps | r22 sign-off, `make eco-timing` |
+| Hold on macro inputs, FF | WNS >= 0 | at least +7.5 ps (edge patch write enable), estimate | r22, `make macro-gates` |
+| Macro clock gate enables, setup at SS with the tree | WNS >= 0 | at least +299.9 ps | r22, `make macro-gates` |
+| Flow timing against sign-off | within 5 ps | passes in both modes at all corners (SS setup +13.69 ps, FF hold +7.09 ps in both) | r22, `make final-timing` |
+| Clock insertion / skew, slow corner | 350 ps / 80 ps, our targets 345 ps / 75 ps | 317.5 ps / 54.6 ps routed, the same on the ECO's database | r22, `make clock-report` |
+| Port registers near the mean arrival | within 44 ps | worst 15.4 ps | r22 sign-off |
+| SLVT share | at most 25% | 16.64% of 89,996 cells, routed | r22, `make slvt-share` |
+| Utilization at the floorplan, locked outline | 54% (specification, at 1.4:1) | 54.1%: (12,565 um2 cells + 12,594 um2 macros) / 46,501 um2 core; spare cells added after placement, 286.5 um2 | r22, `make flow-check` |
+| Die area | at most 48,417 um2 | 48,409 um2 | r22 sign-off |
+| Flops on the warp and blend path over 24 sinks | none | none (largest 24) | r22, `make fanout-check` |
+| Routing, DRC, LVS | clean | 0 router markers; DRC clean on the 99 of 494 windows the command ran, with 16 rules that stock blocks break too not judged; LVS passes (metal traced to pins, no device extraction); both configurations | r22 sign-off |
+| Slew | Liberty limit (320 ps) | 0 pins over, worst 261.5 ps | r22 sign-off |
+| Static IR drop per rail | at most 2% | 0.75% VDD, 0.94% VSS (estimate) | r22 sign-off (release 1.3.1) |
+| Scan shift through all 16 chains | passes | passes on both routed databases with the 177 spare flops on the chains, the used one included (3,276 bits checked) | r22, `scripts/scan_shift.sh` |
+| Control outputs known after reset (four-state) | no X or Z | passes, release 1.3 and the patched copy | r22, `scripts/four_state.sh` |
+| Final netlist against the RTL (rtl) | passes | passes, 7 of 7 items; 6 of 61,125 points rest on random runs (61,123 in release 1.3); no spare cell among the points | r22 sign-off |
+| Own checks fail on planted faults | each check once | 9 of 9 faults caught (release 1.3), 1 of 1 (release 1.3.1, a dropped ECO branch) | r22 sign-off, faults |
 | Hand-off views against flat timing | within 2 ps | all checks pass | r17, `make views-check` |
-| Cells | about 50,000 (estimate) | 122,487 at synthesis | r17 |
-| Spare cells | about 150 groups on a 15 um grid, each site within about 11 um | 177 groups on a 12 x 17 grid, 2,832 cells, 286.5 um2; largest site distance 10.84 um | r17, `make flow-check` |
-| Pass-through ECO in metal (release 1.3.1) | base layers, placement, clock tree and M6 to M9, V5 to V8 unchanged | frozen check passes, no cell added, removed, resized or moved, 13 nets rerouted, masks M1 to M5 and V1 to V4 changed; not yet released | r19 |
+| Cells | about 50,000 (estimate) | 122,487 at synthesis (122,787 for the patched reference netlist) | r22 |
+| Spare cells | about 150 groups on a 15 um grid, each site within about 11 um | 177 groups on a 12 x 17 grid, 2,832 cells, 286.5 um2; largest site distance 10.84 um; 177 found again on the ECO's database | r22, `make flow-check` |
+| Pass-through ECO in metal (release 1.3.1) | base layers, placement, clock tree and M6 to M9, V5 to V8 unchanged | frozen check passes, no cell added, removed, resized or moved, 18 nets rerouted, masks M1 to M5 and V1 to V4 changed | r22 sign-off |
 
 Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
 own beyond what the sign-off power configuration states. Flat timing across a hierarchy does not apply: the block
@@ -191,19 +213,18 @@ is flat, with no hardened partition.
   clock buffers of their own on the tap above them, not on a register leaf net as the others do, since on a leaf
   net they came up to 15.7 ps after the latest register (r16). The far end of the northeast one has the block's worst
   clock slew at the typical corner, 55.56 ps against 60.
-- Release 1.3.1 is not released: its stages were judged on r17's database (r19), and the one `make signoff` from a
-  clean checkout that builds release 1.3 and routes the ECO on that rebuild has not been run. Since a rebuild does
-  not reproduce r17's wires (PT-4), that run routes the ECO afresh, and its markers, wires and slack may differ from
-  r19's.
+- Release 1.3.1's ECO is routed afresh on every rebuild of release 1.3, since a rebuild does not reproduce the
+  wires of the one before (PT-4, and r21 against r22). Its markers, freed nets, wires and slack may therefore
+  differ from r22's on a later rebuild; r21's trial and r22 gave the same nets and shape counts.
 - A rebuild does not give the same database. The tree's early-branch buffers were named in an address-dependent
   order until `3fc3fe7` (PT-4), and synthesis writes other net names from one checkout to the next (r20 against
   r18), so 18 tie cells are named differently from the floorplan on. The figures stay within the record, and the
   ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed afresh on every
   rebuild.
 - The ECO's routing stage holds every wire whose pins did not change, and frees a held net only where the scratch
-  router leaves a marker, so the rerouted nets depend on the rebuild's wiring: on r21's rebuild five held nets were
-  freed and routed again on M2 to M5 (PT-5), one of 55 pins. How many rounds a rebuild needs is not known ahead; r21
-  needed four of six. If three groups fail, the stage stops and release 1.3.1's run with it.
+  router leaves a marker, so the rerouted nets depend on the rebuild's wiring: on r21's and r22's rebuilds five held
+  nets were freed and routed again on M2 to M5 (PT-5), one of 55 pins. How many rounds a rebuild needs is not known
+  ahead; r21 and r22 needed four of six. If three groups fail, the stage stops and release 1.3.1's run with it.
 - The ECO's scratch router spaces new wires from held special wires by fewer rules than from routed ones (PT-3).
   The stage compares the router's own check with release 1.3's in the ECO's window and blocks each new marker for
   another round, so a marker outside that window, or of a rule the router's check lacks, is left to sign-off.
@@ -242,9 +263,10 @@ is flat, with no hardened partition.
 - Two mutants survive the bench, and neither can change an output: extra tile-bank reads in cycles with nothing
   admitted, and a carry stuck at 1 in one matcher accumulator, which adds exactly 2^13 over a pass and so leaves
   the 13-bit score as it was. The testbench document gives both arguments. The bars are met.
-- The bench's wall time varies with the load on the machine: 25.3 s of simulation in r17's sign-off run, 35.3 s
-  in r15's and 29.3 s in its release run, 49.0 s in r14's with the faults check's copies running beside it, against the 40 s at which
-  the command notes that gate-level simulation and mutants grow slow.
+- The bench's wall time varies with the load on the machine: 25.3 s of simulation in r17's sign-off run, 38.0 s in
+  r22's, 35.3 s in r15's and 29.3 s in its release run, 49.0 s in r14's with the faults check's copies running beside
+  it, against the 40 s at which the command notes that gate-level simulation and mutants grow slow. Release 1.3.1's
+  patched bench took 55.8 s in r22's ECO sign-off, with the ECO's views built beside it, and the command noted it.
 - IR drop is judged with one bump model (50 um pitch per rail, VSS offset by half a pitch).
 - The views check samples 16 ports a corner (two per interface), in functional mode only; the timing models are of
   functional mode.
@@ -262,10 +284,10 @@ It runs `make ci`: the model self-tests, a check that the committed vectors matc
 the early sign-off run on the placed database, the groups lock, design and bench of the pass-through ECO's
 configuration on its patched copy (`make eco-bench`), and the three probes of the ECO's flag (`make eco-probes`).
 The full flow to GDS with the whole sign-off run and our own checks is `make signoff`, which then builds release
-1.3.1's ECO on that database and judges it with its own configuration, checks and views; in r15 it took 2 hours 19
-minutes on 8 cores, with the views built beside the sign-off run, and in r17 the flow to the routed database took
-63 minutes, the rest 57 minutes and the sign-off run 29. In r21 release 1.3's part (flow 1 h 41 min, sign-off run
-41 min, own checks 12 min) took 2 hours 45 minutes before the ECO's stages began. It runs outside CI. It needs the tools below on the PATH
+1.3.1's ECO on that database and judges it with its own configuration, checks and views. In r22 it took
+4 hours 34 minutes on 8 cores: the flow 1 h 46 min, release 1.3's sign-off run 39 min, our own checks 13 min, the ECO's
+synthesis and layout 44 min, its timing 8 min, its sign-off run 30 min, then its own checks and the views of both,
+which are built beside the rest. It runs outside CI. It needs the tools below on the PATH
 and `FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
