@@ -465,10 +465,11 @@ For the SoC the difference is small:
 The RTL, model and bench changes are the patch `eco/pass_through.patch`. `make eco-copy` applies it to a copy under
 `build/eco/pass_through`, and the configuration `signoff/cherimoya_tvc_pass_through.toml` signs the ECO off against
 release 1.3's routed database with the same limits. `make eco-synth` synthesizes the copy with the flow's own
-settings into the flow variant `pass_through`, which is that configuration's reference netlist. The ECO database and
-its sign-off run do not exist yet. Only the bench of the patched copy and its synthesis have been run, with the bench
-figures in the Testbench document, section Pass-through bench, and the synthesis in the plan, section Pass-through
-ECO.
+settings into the flow variant `pass_through`, which is that configuration's reference netlist. Release 1.3.1's run
+r22 built the ECO's database on release 1.3 rebuilt in the same run and signed it off in that configuration
+(`SIGNOFF PASS`, frozen 14 of 14, gatesim of the patched bench 24 of 24; record `runs/r22_release_1_3_1.rst`). The
+bench figures of the patched copy are in the Testbench document, section Pass-through bench, and the synthesis and
+routing in the plan, section Pass-through ECO.
 
 Open items
 ==========

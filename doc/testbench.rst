@@ -272,6 +272,11 @@ Results of the patched bench on the RTL, from the ECO configuration with `-j 4` 
      - 29 of 30, 19 of 20 control
      - 29 of 30, 19 of 20
 
+In release 1.3.1's run r22 the ECO configuration's sign-off ran the same checks with the same results, and its
+gatesim ran the patched bench on the patched synthesized netlist and on the ECO's final netlist: 24 of 24. The
+patched bench took 55.8 s of simulation there (release 1.3's bench 38.0 s in the same run), over the 40 s at which
+the command notes that gate-level simulation and mutants grow slow.
+
 The two survivors are the ones described under Mutants, `coord_pop` stuck at 1 in the bank read enable and bit 7 of
 `partial_carry`. No mutant of the draw lies on `angle_measured` or its clear, so three probes show that the bench
 sees the flag. Each probe is a deliberate bug in `eco/probes`, written as a patch on the patched RTL, and has one run
