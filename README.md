@@ -344,7 +344,7 @@ The document Hand-off views gives how each view is made and checked.
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | hand-off views of the final database: GDS, LEF, netlist, and SPEF, Liberty and SDC per corner |
 | `make views-check` | LEF against GDS and netlist, Liberty against flat timing, SDC read in OpenSTA |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and our own checks |
+| `make signoff` | everything from a clean checkout: release 1.3 to GDS, its sign-off run and our own checks, then release 1.3.1's ECO on it, the ECO's sign-off run with `--record`, its own checks, and the views of both with their checks (r22: 4 h 34 min) |
 | `make eco-copy`, `make eco-bench` | the pass-through ECO's patched copy of the RTL, model and bench under `build/eco/pass_through`, and its bench |
 | `make eco-probes` | three deliberate bugs in the patched copy's pass-through flag, each of which must fail its named bench run |
 | `make eco-synth` | the patched RTL synthesized into the flow variant `pass_through`, the ECO's reference netlist |
