@@ -126,13 +126,15 @@ views views-check:
 
 # CHECKS AFTER PLACEMENT
 # Neither check lists the database as a prerequisite, so a missing stage fails the check instead of running it.
+# The floorplan check also runs on a final database (FLOW_CHECK_ODB), with its log in FLOW_CHECK_LOG.
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_CHECK_LOG ?= $(FLOW_REPORTS)/check_floorplan.log
 
 flow-check:
 	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_CONFIG=$(FLOW_CONFIG) \
 	  CHECK_OUTLINE=$(FLOW_REPORTS)/floorplan_outline.txt \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|check_)' $(FLOW_REPORTS)/check_floorplan.log; exit $$status
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(FLOW_CHECK_LOG) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_|spare_cells)' $(FLOW_CHECK_LOG); exit $$status
 
 fanout-check:
 	cd $(FLOW_REPOSITORY) && CHECK_ODB=$(FLOW_CHECK_ODB) \

@@ -514,7 +514,16 @@ proc check_floorplan {} {
 
   # SPARE CELLS
   # One group in every tile of the 15 um grid that holds standard-cell rows, each of the full mix in LVT, with
-  # gates and ties dont_touch and the flop free.
+  # gates and ties dont_touch and the flop free. On a routed database a spare flop may also be RVT: the routed hold
+  # ECO takes a launching flop one threshold slower, spare flops included (plan, Spare cells). Gates and ties stay
+  # LVT on every database.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
   set mix {
     flop SDFHx1 tielo TIELOx1 tiehi TIEHIx1 inv_0 INVx1 inv_1 INVx1 buf BUFx2 xor2 XOR2x2 nand2_0 NAND2x1
     nand2_1 NAND2x1 and2_0 AND2x2 and2_1 AND2x2 aoi21 AOI21x1 nor2_0 NOR2x1 nor2_1 NOR2x1 or2 OR2x2 oai21 OAI21x1
@@ -543,6 +552,7 @@ proc check_floorplan {} {
   }
   set members [dict create]
   set spare_problems {}
+  set spare_slower {}
   set spare_area 0.0
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {
@@ -553,8 +563,15 @@ proc check_floorplan {} {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {![dict exists $mix $kind] || $master ne "[dict get $mix $kind]_ASAP7_75t_L"} {
+    set allowed [expr {[dict exists $mix $kind] ? [list "[dict get $mix $kind]_ASAP7_75t_L"] : {}}]
+    if {$routed && $kind eq "flop"} {
+      lappend allowed "[dict get $mix $kind]_ASAP7_75t_R"
+    }
+    if {$master ni $allowed} {
       lappend spare_problems "[$inst getName] is $master"
+    }
+    if {$master in $allowed && $master ne [lindex $allowed 0]} {
+      lappend spare_slower [$inst getName]
     }
     set free [expr {$kind eq "flop"}]
     if {[$inst isDoNotTouch] == $free} {
@@ -626,12 +643,42 @@ proc check_floorplan {} {
     [format "%d groups of %d expected on a %d x %d grid, %d cells, %.1f um2, largest site distance %.2f um at %s (limit %.1f) %s" \
       [dict size $members] [llength $expected] $tile_columns $tile_rows $spare_cells $spare_area $reach $reach_at \
       $reach_limit [join [lrange $spare_problems 0 5] {; }]]
+  if {[llength $spare_slower]} {
+    puts "spare_cells: [llength $spare_slower] spare flops RVT after the routed hold ECO: [join $spare_slower {, }]"
+  }
 
   # SCAN CHAINS
-  # A chain passes through a buffer or inverter only where that cell is the net's single load, as behind a
-  # scan port or a repair buffer.
-  proc input_count {net} {
-    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  # From a scan port or a flop's QN, the link runs through buffers, hold buffers and inverters to the next flop's SI.
+  # The walk searches those cells breadth first, and the next flop is the one scan flop whose SI it reaches: on a
+  # placed database that is the net's own load or the load behind a port or repair buffer, and on a routed one it
+  # also sits behind the hold buffers that a net with functional loads feeds. Two SI pins reached is a fork.
+  proc next_links {net} {
+    set found {}
+    set frontier [list $net]
+    set visited [dict create]
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+      set next_frontier {}
+      foreach net $frontier {
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+          continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend next_frontier [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $next_frontier
+    }
+    return $found
   }
   set scan_flops {}
   foreach inst [$block getInsts] {
@@ -650,29 +697,23 @@ proc check_floorplan {} {
     set flops {}
     set visited [dict create]
     while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-          set next [$inst findITerm QN]
-          lappend flops $inst
-          break
-        }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [input_count $net] == 1} {
-          set next [$inst findITerm Y]
-        }
-      }
-      if {$next eq "NULL" || [dict exists $visited [$next getInst]]} {
+      set found [next_links $net]
+      if {[llength $found] > 1} {
+        lappend problems "chain $chain forks after [llength $flops] flops to [join [lmap flop $found { $flop getName }] {, }]"
         break
       }
-      dict set visited [$next getInst] 1
-      set net [$next getNet]
+      if {![llength $found] || [dict exists $visited [lindex $found 0]]} {
+        break
+      }
+      set flop [lindex $found 0]
+      dict set visited $flop 1
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
     }
     if {![llength $flops]} {
       continue
     }
-    # The port can sit behind the chain's output inverter and any buffers that repair added.
+    # The port can sit behind the chain's output inverter and any buffers that repair or the hold ECO added.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set frontier [list [[[lindex $flops end] findITerm QN] getNet]]
     set reaches_port 0
@@ -687,7 +728,7 @@ proc check_floorplan {} {
           break
         }
         foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
             lappend next_frontier [[[$iterm getInst] findITerm Y] getNet]
           }
         }

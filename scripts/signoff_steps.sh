@@ -46,6 +46,8 @@ tail -n 3 build/full/signoff.log
 
 # OWN CHECKS
 step floorplan make flow-check NUM_CORES=$cores
+step floorplan_final make flow-check FLOW_CHECK_ODB=$results/6_final.odb \
+  FLOW_CHECK_LOG=$PWD/build/full/check_floorplan_final.log NUM_CORES=$cores
 step fanout make fanout-check NUM_CORES=$cores
 step clock_tree make clock-report CLOCK_REPORT_STAGE=6_final NUM_CORES=$cores
 step slvt_share make slvt-share SLVT_SHARE_STAGE=6_final
@@ -75,6 +77,8 @@ step eco_signoff signoff run signoff/cherimoya_tvc_pass_through.toml -j $cores -
 tail -n 3 build/full/eco_signoff.log
 step eco_clock_tree make clock-report CLOCK_REPORT_ODB=$eco/6_final.odb CLOCK_REPORT_STAGE=eco_6_final NUM_CORES=$cores
 step eco_scan_shift scripts/scan_shift.sh $eco/6_final.odb
+step eco_floorplan make flow-check FLOW_CHECK_ODB=$eco/6_final.odb FLOW_CHECK_LOG=$PWD/build/full/check_floorplan_eco.log \
+  NUM_CORES=$cores
 step eco_four_state env FOUR_STATE_SOURCE=build/eco/pass_through FOUR_STATE_OUT=build/four_state_eco scripts/four_state.sh
 grep -h "^eco_path\|^base\|^pass_through\|^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/eco_timing.log \
   build/full/eco_clock_tree.log build/full/eco_scan_shift.log build/full/eco_four_state.log

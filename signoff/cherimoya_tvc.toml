@@ -113,6 +113,20 @@ says = "FAIL spare_cells"
 needs = ["build/flow/results/asap7/cherimoya_tvc/base/3_place.odb"]
 
 [[fault]]
+name = "spare_flop_slvt"
+build = "openroad -no_init -exit tests/faults/spare_flop_slvt.tcl"
+command = "make flow-check FLOW_CHECK_ODB=build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"
+says = "FAIL spare_cells"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "openroad -no_init -exit tests/faults/scan_link_cut.tcl"
+command = "make flow-check FLOW_CHECK_ODB=build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"
+says = "FAIL scan_chains"
+needs = ["build/flow/results/asap7/cherimoya_tvc/base/6_final.odb"]
+
+[[fault]]
 name = "utilization_grown"
 build = "openroad -no_init -exit tests/faults/utilization_grown.tcl"
 command = "make flow-check"
