@@ -47,8 +47,8 @@ SLVT share                  16.64%          16.64%          16.64%
 The figures that moved are setup (3.3 ps below r17's) and the wire length (188 um shorter). r17 was brought
 forward between stages on three commits, and its wires differ from every rebuild's (PT-4); the rebuilds r20, r21
 and r22 all read +13.4 to +14.3 ps. r21 and r22 ran the same stages on the same files and still differ by 13 um of
-wire and 0.33 ps of setup; where the two first differ was not traced. The scan shift run passes 16 chains, 1,446
-shift cycles and 3,276 bits, and the four-state run 200 cycles after reset.
+wire and 0.33 ps of setup; they first differ in the synthesized netlist's buffer names (After the run). The scan
+shift run passes 16 chains, 1,446 shift cycles and 3,276 bits, and the four-state run 200 cycles after reset.
 
 The ECO's routing stage
 =======================
@@ -248,10 +248,58 @@ r22's, each with its own ``--out``, side by side:
 
 Nothing was open in either, and no check was left out.
 
+After the run
+=============
+
+Where r21 and r22 first differ
+------------------------------
+
+The stage results of r21 and r22 (both from clean checkouts in the same folder, r21 of ``0f41965``, r22 of
+``85d54f8``, whose synthesis inputs are the same) first differ in the synthesized netlist. Both hold the same
+122,487 instances by name and type and the same wire declarations; in 35,197 ``BUFx2`` instances the input is the
+same but the named net driven differs (``_128639_`` drives ``u_tree.tree[521]`` of a coordinate product tree in
+r21 and ``tree[310]`` in r22). The set of (input, output) pairs over those buffers is the same in both, so the two
+netlists are one circuit with the buffers' names dealt out in another order. That order sets the order of
+instances in the database, and the placer's ties break on it, so every stage after synthesis differs a little.
+Synthesis is thus not repeatable from run to run even in one folder; a step that names these buffers after the net
+they drive would make it so, and was not made (it changes every base layer of a later rebuild).
+
+The floorplan check on the final databases
+------------------------------------------
+
+``6fd8e01`` lets the floorplan check read a final database: the scan chains are walked breadth first through
+buffers, hold buffers and inverters to the one SI that a link reaches (two is a fork), and on a routed database a
+spare flop may also be RVT, as the routed hold ECO leaves it; gates and ties stay LVT on every database. ``make
+signoff`` from ``6fd8e01`` runs it on release 1.3's and the ECO's final databases. r22 ran the check of ``85d54f8``
+on the placed database only; the check of ``6fd8e01`` was run afterwards on r22's databases, from a clean checkout
+of ``6fd8e01`` with its build folder pointing at r22's:
+
+=====================================================================  =========================================
+Command                                                                Result
+=====================================================================  =========================================
+``make flow-check FLOW_CHECK_ODB=.../base/6_final.odb``                all rules pass; 177 groups of 177, 2,832
+                                                                       cells, 3 spare flops RVT after the routed
+                                                                       hold ECO (``spare_06_11``, ``spare_05_16``,
+                                                                       ``spare_04_16``); 16 chains over 19,860
+                                                                       scan flops, 1,317 to 1,318 and 91
+``make flow-check FLOW_CHECK_ODB=.../pass_through/6_final.odb``        the same figures, all rules pass
+``make flow-check`` on r22's placed database (by hand, the same        all rules pass, the same chains and
+script)                                                                groups as in r22
+``signoff run signoff/cherimoya_tvc.toml --only faults -j 4``        11 of 11 faults caught (``SIGNOFF PARTIAL``,
+(own ``--out``, 17 min)                                                the other checks not run), among them
+                                                                       ``spare_flop_slvt`` (``FAIL spare_cells``)
+                                                                       and ``scan_link_cut`` (``FAIL
+                                                                       scan_chains``) on the final database
+=====================================================================  =========================================
+
+By hand on copies of r22's final database, the new walk failed a chain cut behind its first hold buffer (15 chains,
+18,543 of 19,860 scan flops on a chain) and a second SI put on chain 0's first link (``chain 0 forks after 0
+flops``), and ``spare_cells`` failed a spare flop swapped to SLVT.
+
 Not done in r22
 ===============
 
-- Where r21 and r22, which ran the same stages on the same files, first differ was not traced.
-- The floorplan check ran on the ECO's final database after the run, by hand, not as a step of ``make signoff``.
+- The floorplan check of ``6fd8e01`` ran on r22's final databases after the run, not as a step of r22's ``make
+  signoff`` (above).
 - The patched bench took 55.8 s of simulation in the ECO's sign-off run, over the 40 s at which the command notes
   that gate-level simulation and mutants grow slow; release 1.3's bench took 38.0 s in the same run.

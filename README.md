@@ -38,7 +38,9 @@ placement, pins, outline, clock tree and the masks M6 to M9 and V5 to V8.
 
 Release 1.3.1 is the ECO's database and GDS of run r22, with its hand-off views, built by `make signoff` from a
 clean checkout of `85d54f8` on release 1.3 rebuilt in the same run. `ed38b81` adds r22's record rows of the ECO's
-configuration to `85d54f8`; the commits after it change records and documents only. The masks changed against
+configuration to `85d54f8`. After it, `6fd8e01` lets our floorplan check read a final database (with two faults
+more in release 1.3's configuration and two more steps in `make signoff`); the other commits change records and
+documents only. The masks changed against
 release 1.3 are M1 to M5 and V1 to V4; M6 to M9 and V5 to V8 and the base layers are unchanged (frozen 14 of 14).
 To rebuild release 1.3.1, check out `ed38b81` and run `make signoff NUM_CORES=8` beside the locked limits, RTL and
 testbench: it rebuilds release 1.3 and routes the ECO on it, so the ECO's wires follow that rebuild's (r22's
@@ -48,7 +50,8 @@ routing stage freed five held nets near the group and routed them again on M2 to
 |---|---|---|
 | `make signoff NUM_CORES=8` from a clean checkout of `85d54f8` with an empty build folder, not interrupted | release 1.3 rebuilt and signed off (below); the ECO routed in round 4 of the first group, `spare_06_09` (5 held nets freed, 18 changed and freed nets joined, no new router marker); ECO timing: least setup +48.59 ps through the new points, least hold +19.52 ps | r22 |
 | the ECO configuration's sign-off in that run, `--record` | `SIGNOFF PASS`, 30 passed: frozen 14 of 14 (0 cells added, removed, resized or moved; 18 nets rerouted), equiv 19,840 of 19,840 registers against the patched netlist, rtl 7 of 7, gatesim 24 of 24, routing 0 opens of 87,669 nets and 0 shorts, DRC; setup +13.69 ps, hold +7.09 ps, 57.73 mW | r22 |
-| `make clock-report`, `scripts/scan_shift.sh`, four-state on the ECO's database and patched copy | clock report equal to release 1.3's on r22 in all 142 lines; scan shift passes (16 chains, 3,276 bits, the used spare flop on its chain); four-state passes; the floorplan check, run on the ECO's final database after the run, finds 177 spare groups and, as on any final database, fails its rules for the three RVT spare flops and the chains (known weaknesses) | r22 |
+| `make clock-report`, `scripts/scan_shift.sh`, four-state on the ECO's database and patched copy | clock report equal to release 1.3's on r22 in all 142 lines; scan shift passes (16 chains, 3,276 bits, the used spare flop on its chain); four-state passes; the floorplan check of `85d54f8`, run on the ECO's final database after the run, finds 177 spare groups and fails its rules for the three RVT spare flops and the chains, as it did on any final database before `6fd8e01` | r22 |
+| `make flow-check` of `6fd8e01` on r22's two final databases, and `signoff run signoff/cherimoya_tvc.toml --only faults -j 4` of `6fd8e01` on r22's base, after the run | the floorplan check passes on both (177 groups, 3 spare flops RVT after the hold ECO, 16 chains over 19,860 scan flops); faults 11 of 11, the two new ones on the final database included | r22, check of `6fd8e01` |
 | `make eco-views`, `make eco-views-check` in that run | views built; views check passes: layout, ports, timing at three corners (every port within 2 ps of the flat block), six SDC files; `make signoff` ends with 21 steps passed, 0 failed | r22 |
 | `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r22's ECO database, clean checkout of `ed38b81` beside the locked limits | `SIGNOFF PASS cherimoya_tvc_pass_through: 31 passed` (release bars, nothing open; record 17 of 17 against r22's rows, frozen 14 of 14), 55 min | r22 release run |
 
@@ -101,7 +104,9 @@ layers. Release 1.3's configuration on that database is compared with r17's reco
 of 17. The figures that moved are setup (+13.69 ps against +16.95) and the wire length (570,607 um against
 570,795); every rebuild (r18, r20, r21, r22) read setup between +13.2 and +14.3 ps. r17's clock buffers were named
 in the order of memory addresses (PT-4), so no rebuild reproduces its wires; r21 and r22, on the same files, also
-differ from each other by 13 um of wire and 0.33 ps of setup, and where they first differ was not traced.
+differ from each other by 13 um of wire and 0.33 ps of setup. They first differ in the synthesized netlist: the
+same instances and wires, but 35,197 buffers drive the same nets under other names, which reorders the database
+(r22 record, After the run).
 
 | Step | Result | Where |
 |---|---|---|
@@ -182,10 +187,10 @@ chains were stitched. To rebuild release 1.0, check out `adf13aa` and run `make 
 | Scan shift through all 16 chains | passes | passes on both routed databases with the 177 spare flops on the chains, the used one included (3,276 bits checked) | r22, `scripts/scan_shift.sh` |
 | Control outputs known after reset (four-state) | no X or Z | passes, release 1.3 and the patched copy | r22, `scripts/four_state.sh` |
 | Final netlist against the RTL (rtl) | passes | passes, 7 of 7 items; 6 of 61,125 points rest on random runs (61,123 in release 1.3); no spare cell among the points | r22 sign-off |
-| Own checks fail on planted faults | each check once | 9 of 9 faults caught (release 1.3), 1 of 1 (release 1.3.1, a dropped ECO branch) | r22 sign-off, faults |
+| Own checks fail on planted faults | each check once | 9 of 9 faults caught (release 1.3), 1 of 1 (release 1.3.1, a dropped ECO branch); 11 of 11 with the two final-database faults of `6fd8e01` | r22 sign-off, faults; `--only faults` of `6fd8e01` on r22's database |
 | Hand-off views against flat timing | within 2 ps | all checks pass | r17, `make views-check` |
 | Cells | about 50,000 (estimate) | 122,487 at synthesis (122,787 for the patched reference netlist) | r22 |
-| Spare cells | about 150 groups on a 15 um grid, each site within about 11 um | 177 groups on a 12 x 17 grid, 2,832 cells, 286.5 um2; largest site distance 10.84 um; 177 found again on the ECO's database | r22, `make flow-check` |
+| Spare cells | about 150 groups on a 15 um grid, each site within about 11 um | 177 groups on a 12 x 17 grid, 2,832 cells, 286.5 um2; largest site distance 10.84 um; the floorplan check passes on both final databases (177 groups, 3 spare flops RVT after the hold ECO) | r22, `make flow-check`; final databases with the check of `6fd8e01` |
 | Pass-through ECO in metal (release 1.3.1) | base layers, placement, clock tree and M6 to M9, V5 to V8 unchanged | frozen check passes, no cell added, removed, resized or moved, 18 nets rerouted, masks M1 to M5 and V1 to V4 changed | r22 sign-off |
 
 Figures marked as estimates rest on the memories' abstract views, which have typical timing and no power of their
@@ -218,9 +223,12 @@ is flat, with no hardened partition.
   differ from r22's on a later rebuild; r21's trial and r22 gave the same nets and shape counts.
 - A rebuild does not give the same database. The tree's early-branch buffers were named in an address-dependent
   order until `3fc3fe7` (PT-4), and synthesis writes other net names from one checkout to the next (r20 against
-  r18), so 18 tie cells are named differently from the floorplan on. The figures stay within the record, and the
-  ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed afresh on every
-  rebuild.
+  r18), so 18 tie cells are named differently from the floorplan on. Synthesis is not repeatable even from run to
+  run: r21 and r22, from the same files in the same folder, gave the same circuit with 35,197 buffers named in
+  another order, and every stage after it differs a little. Naming those buffers by the net they drive would fix
+  it; that step changes every base layer of a later rebuild and was not made. The figures stay within the record,
+  and the ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed afresh on
+  every rebuild.
 - The ECO's routing stage holds every wire whose pins did not change, and frees a held net only where the scratch
   router leaves a marker, so the rerouted nets depend on the rebuild's wiring: on r21's and r22's rebuilds five held
   nets were freed and routed again on M2 to M5 (PT-5), one of 55 pins. How many rounds a rebuild needs is not known
@@ -228,9 +236,10 @@ is flat, with no hardened partition.
 - The ECO's scratch router spaces new wires from held special wires by fewer rules than from routed ones (PT-3).
   The stage compares the router's own check with release 1.3's in the ECO's window and blocks each new marker for
   another round, so a marker outside that window, or of a rule the router's check lacks, is left to sign-off.
-- The floorplan check is written for the placed database. On a final database its rule `scan_chains` finds no
-  chain (scan links run through hold buffers), and `spare_cells` fails on the three spare flops that the routed hold
-  ECO took to RVT; it still counts 177 groups there.
+- The floorplan check read only the placed database up to `85d54f8`, the commit of r22: on a final database its
+  rule `scan_chains` found no chain and `spare_cells` failed on the three spare flops that the routed hold ECO took
+  to RVT. From `6fd8e01` it reads a final database and `make signoff` runs it on both; on r22's final databases it
+  was run after the run, not within it, and passes.
 - The locked bench's `reset_transfer` part expects ERROR from the read in the first `hclk` cycle after `rst_n` at
   sweep delay 0, where the interface allows either response at that edge. The expectation holds only at the clock
   phases the bench was tuned to, and the patched bench pads its flat passes to keep them (testbench document,
@@ -338,7 +347,7 @@ The document Hand-off views gives how each view is made and checked.
 | `make place-timing` | placed timing by unit |
 | `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make gds` | the later flow stages; `eco` swaps drivers of slow edges to SLVT and cells of short hold paths one threshold slower on the final database |
 | `make power-sources` | the bump table for the drop analysis, from the run's floorplan |
-| `make flow-check`, `make fanout-check` | floorplan and fanout checks on the placed database |
+| `make flow-check`, `make fanout-check` | floorplan and fanout checks on the placed database; `FLOW_CHECK_ODB` and `FLOW_CHECK_LOG` point the floorplan check at a final database and its log |
 | `make clock-report`, `make slvt-share` | insertion, skew and SLVT share of a stage's database |
 | `make macro-gates` | macro clock pins: gate and pin arrivals and enable slack at the slow corner, macro-input hold at the fast corner |
 | `make early` | `signoff run --early` on the placed database |
