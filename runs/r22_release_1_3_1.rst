@@ -285,7 +285,7 @@ Command                                                                Result
 ``make flow-check FLOW_CHECK_ODB=.../pass_through/6_final.odb``        the same figures, all rules pass
 ``make flow-check`` on r22's placed database (by hand, the same        all rules pass, the same chains and
 script)                                                                groups as in r22
-``signoff run signoff/cherimoya_tvc.toml --only faults -j 4``        11 of 11 faults caught (``SIGNOFF PARTIAL``,
+``signoff run signoff/cherimoya_tvc.toml --only faults -j 4``          11 of 11 faults caught (``SIGNOFF PARTIAL``,
 (own ``--out``, 17 min)                                                the other checks not run), among them
                                                                        ``spare_flop_slvt`` (``FAIL spare_cells``)
                                                                        and ``scan_link_cut`` (``FAIL
