@@ -259,10 +259,10 @@ The stage results of r21 and r22 (both from clean checkouts in the same folder, 
 122,487 instances by name and type and the same wire declarations; in 35,197 ``BUFx2`` instances the input is the
 same but the named net driven differs (``_128639_`` drives ``u_tree.tree[521]`` of a coordinate product tree in
 r21 and ``tree[310]`` in r22). The set of (input, output) pairs over those buffers is the same in both, so the two
-netlists are one circuit with the buffers' names dealt out in another order. That order sets the order of
-instances in the database, and the placer's ties break on it, so every stage after synthesis differs a little.
-Synthesis is thus not repeatable from run to run even in one folder; a step that names these buffers after the net
-they drive would make it so, and was not made (it changes every base layer of a later rebuild).
+netlists are one circuit with the buffers' names dealt out in another order. Every stage's database after it
+differs; whether the names alone move the placement (through the order of instances) was not tested. Synthesis is
+thus not repeatable from run to run even in one folder. A step that names these buffers after the net they drive
+might make it so; it is a change to synthesis that only a rebuild can judge, and was not made.
 
 The floorplan check on the final databases
 ------------------------------------------
