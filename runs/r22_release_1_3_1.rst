@@ -259,10 +259,30 @@ The stage results of r21 and r22 (both from clean checkouts in the same folder, 
 122,487 instances by name and type and the same wire declarations; in 35,197 ``BUFx2`` instances the input is the
 same but the named net driven differs (``_128639_`` drives ``u_tree.tree[521]`` of a coordinate product tree in
 r21 and ``tree[310]`` in r22). The set of (input, output) pairs over those buffers is the same in both, so the two
-netlists are one circuit with the buffers' names dealt out in another order. Every stage's database after it
-differs; whether the names alone move the placement (through the order of instances) was not tested. Synthesis is
-thus not repeatable from run to run even in one folder. A step that names these buffers after the net they drive
-might make it so; it is a change to synthesis that only a rebuild can judge, and was not made.
+netlists are one circuit with the buffers' names dealt out in another order. Synthesis is thus not repeatable
+from run to run even in one folder.
+
+The stages after it are. From a clean checkout of ``6fd8e01`` (whose stage scripts are ``85d54f8``'s) in another
+folder, with r22's synthesis results and objects copied into an empty build folder, ``make floorplan``, ``place``,
+``cts``, ``grt`` and ``route`` at ``NUM_CORES=8`` gave r22's databases again:
+
+==========================================  ==================================================================
+Stage result                                Against r22's
+==========================================  ==================================================================
+``2_floorplan.odb`` and its four steps      the same, byte for byte
+``3_place.odb`` and its five steps          the same, byte for byte
+``4_cts.odb`` and its two steps             the same, byte for byte
+``route.guide``                             the same
+``5_1_grt.odb``                             1,862 bytes differ in 436 runs (the order of some internal lists);
+                                            the DEF written from it is the same
+``5_route.odb``                             differs in bytes; the DEF written from it (118.5 MB, every wire
+                                            and via) is the same
+==========================================  ==================================================================
+
+So the synthesized netlist's buffer names are the one source of difference found between rebuilds through routing.
+A step that names these buffers after the net they drive might make rebuilds repeatable; it was not made, since
+other cell names (the placement buffers that the ECO taps by name, such as ``place3997``) could then change, and
+the ECO's hand mapping with them, which only a rebuild can judge.
 
 The floorplan check on the final databases
 ------------------------------------------

@@ -225,10 +225,12 @@ is flat, with no hardened partition.
   order until `3fc3fe7` (PT-4), and synthesis writes other net names from one checkout to the next (r20 against
   r18), so 18 tie cells are named differently from the floorplan on. Synthesis is not repeatable even from run to
   run: r21 and r22, from the same files in the same folder, gave the same circuit with 35,197 buffers named in
-  another order, and every stage after it differs a little. Naming those buffers by the net they drive might fix
-  it; that is a change to synthesis that only a rebuild can judge, and was not made. The figures stay within the
-  record, and the ECO finds its taps by cell name, which have stayed the same, but the ECO's wiring is routed
-  afresh on every rebuild.
+  another order, and every stage after it differs a little. From r22's synthesized netlist, the stages from
+  floorplan to detailed routing run again at eight threads gave r22's placed and routed design exactly (r22
+  record, After the run), so the buffer names are the one source of difference found. Naming those buffers by the
+  net they drive might make rebuilds repeatable; it was not made, since the placement buffers that the ECO taps by
+  name could then be named differently too. The figures stay within the record, and the ECO finds its taps by cell
+  name, which have stayed the same, but the ECO's wiring is routed afresh on every rebuild.
 - The ECO's routing stage holds every wire whose pins did not change, and frees a held net only where the scratch
   router leaves a marker, so the rerouted nets depend on the rebuild's wiring: on r21's and r22's rebuilds five held
   nets were freed and routed again on M2 to M5 (PT-5), one of 55 pins. How many rounds a rebuild needs is not known
