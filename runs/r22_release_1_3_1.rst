@@ -259,7 +259,9 @@ The stage results of r21 and r22 (both from clean checkouts in the same folder, 
 122,487 instances by name and type and the same wire declarations; in 35,197 ``BUFx2`` instances the input is the
 same but the named net driven differs (``_128639_`` drives ``u_tree.tree[521]`` of a coordinate product tree in
 r21 and ``tree[310]`` in r22). The set of (input, output) pairs over those buffers is the same in both, so the two
-netlists are one circuit with the buffers' names dealt out in another order. Synthesis is thus not repeatable
+netlists are one circuit with the buffers' names dealt out in another order. The canonical RTLIL that synthesis
+reads (``1_1_yosys_canonicalize.rtlil``) is the same in r21 and r22, byte for byte, so the order arises in the
+synthesis step itself (``1_2_yosys``); which pass deals it out was not traced. Synthesis is thus not repeatable
 from run to run even in one folder.
 
 The stages after it are. From a clean checkout of ``6fd8e01`` (whose stage scripts are ``85d54f8``'s) in another
