@@ -275,3 +275,15 @@ links between two flops.
      - 0
      - 27,932
      - `r22_release_1_3_1.rst`
+   * - r23
+     - as r22, with the floorplan check on final databases (`6fd8e01`)
+     - release 1.3 rebuilt (SIGNOFF PASS, 57.8 mW) and the pass-through ECO routed on it as in r22, with the same
+       nets and wires (SIGNOFF PASS, 57.7 mW, masks M1 to M5 and V1 to V4), in one `make signoff`; not a release
+     - 122,487
+     - +13.4
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 27,932
+     - `r23_rebuild_check.rst`

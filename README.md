@@ -55,6 +55,15 @@ routing stage freed five held nets near the group and routed them again on M2 to
 | `make eco-views`, `make eco-views-check` in that run | views built; views check passes: layout, ports, timing at three corners (every port within 2 ps of the flat block), six SDC files; `make signoff` ends with 21 steps passed, 0 failed | r22 |
 | `signoff run signoff/cherimoya_tvc_pass_through.toml --release -j 4` on r22's ECO database, clean checkout of `ed38b81` beside the locked limits | `SIGNOFF PASS cherimoya_tvc_pass_through: 31 passed` (release bars, nothing open; record 17 of 17 against r22's rows, frozen 14 of 14), 55 min | r22 release run |
 
+A later run, not a release: r23 is `make signoff NUM_CORES=8` from a clean checkout of `6fd8e01` (the floorplan
+check on final databases) with an empty build folder, not interrupted. It rebuilt release 1.3 a fifth time
+(`SIGNOFF PASS`, 30 passed, record 17 of 17 against r17; setup +13.36 ps, hold +7.09 ps, 57.85 mW) and routed the
+ECO on it with the same nets, wires and shapes by layer as r22 (least setup through the new points +48.45 ps,
+least hold +19.52 ps); the ECO's configuration: `SIGNOFF PASS`, 30 passed (frozen 14 of 14, 57.73 mW). Its own
+checks, the floorplan check on both final databases and the views checks of both pass; 23 steps passed, 0 failed,
+in 5 h 26 min (`runs/r23_rebuild_check.rst`). Its `--record` rows are not committed: release 1.3.1's record is
+r22's.
+
 Earlier runs of the ECO, which are not release 1.3.1's result: r19 ran the stages on r17's database (record
 `runs/r19_pass_through_eco.rst`); the rehearsals r20 and r21 rebuilt release 1.3 and stopped in the routing stage,
 which was then reworked on r21's database (`runs/r21_eco_routing.rst`).
@@ -116,6 +125,7 @@ same instances and wires, but 35,197 buffers drive the same nets under other nam
 | `make signoff NUM_CORES=8` from a clean checkout of `082973a` with an empty build folder | `SIGNOFF PASS`, 29 passed, 57.85 mW; 13 steps passed, 0 failed | r18 |
 | `make signoff NUM_CORES=8` from a clean checkout of `85d54f8` with an empty build folder, not interrupted (release 1.3's part) | `SIGNOFF PASS`, 30 passed, record 17 of 17 against r17 (setup +13.69 ps, hold +7.09 ps, 57.85 mW, 570,607 um); floorplan (177 spare groups), fanout, clock report (insertion 317.5 ps, skew 54.6 ps), SLVT share 16.64%, macro gates, scan shift (16 chains), four-state and the views check pass | r22 |
 | `signoff run signoff/cherimoya_tvc.toml --release -j 8` on r22's release 1.3 database, clean checkout of `ed38b81` beside the locked limits | `SIGNOFF PASS cherimoya_tvc: 30 passed` (release bars, nothing open; record 17 of 17 against r17's rows, power goal met at 57.85 mW), 48 min | r22 release run |
+| `make signoff NUM_CORES=8` from a clean checkout of `6fd8e01` with an empty build folder, not interrupted (release 1.3's part) | `SIGNOFF PASS`, 30 passed (faults 11 of 11), record 17 of 17 against r17 (setup +13.36 ps, hold +7.09 ps, 57.85 mW, 570,617 um); the floorplan check on the placed and the final database, fanout, clock report (317.4 / 54.6 ps), SLVT share 16.64%, macro gates, scan shift, four-state and the views check pass | r23 |
 
 ## Release 1.2
 
