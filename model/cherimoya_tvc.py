@@ -51,6 +51,8 @@ class Device:
         self.angle = 0
         self.angle_valid = 0
         self.pass_since_latch = False
+        self.pass_in_latch_cycle = False
+        self.angle_measured = 0
         self.angle_used = 0
         self.live_copy = 0
         self.frame_entries = None
@@ -161,11 +163,18 @@ class Device:
         templates = templates_from_words(self.template_words)
         return tracking.measure_angle(frame, k, threshold, templates, self.offset_range)
 
-    def pass_done(self, angle):
-        """A tracking pass has written its angle."""
+    def pass_done(self, angle, in_latch_cycle=False):
+        """A tracking pass has written its angle.
+
+        A pass whose pass_done falls in the latch cycle is taken by that latch, which still reports a stale angle,
+        and it counts toward the next latch instead.
+        """
         self.angle = angle
         self.angle_valid = 1
-        self.pass_since_latch = True
+        if in_latch_cycle:
+            self.pass_in_latch_cycle = True
+        else:
+            self.pass_since_latch = True
 
     # COMPOSITING
 
@@ -178,11 +187,15 @@ class Device:
         """Latch the angle and the silhouette copy and build the entries of the coming frame.
 
         A latch with no pass finished since the previous one reports a stale angle, the first after reset too.
+        A frame latched without a measured angle is passed through. Its entries keep their alpha, so its tile
+        requests are those of a composited frame.
         """
         if not self.pass_since_latch:
             self.event("angle_stale")
-        self.pass_since_latch = False
+        self.pass_since_latch = self.pass_in_latch_cycle
+        self.pass_in_latch_cycle = False
         self.angle_used = self.angle if self.angle_valid else 0
+        self.angle_measured = self.angle_valid
         self.live_copy = self.sil_copy
         coefs = [[value if value is not None else 0 for value in row] for row in self.coefs]
         h = warp.interpolate_matrix(coefs, self.angle_used)
@@ -212,7 +225,7 @@ class Device:
         if fields["line_end"] != tlast:
             self.event("line_mismatch")
         self.position += 1
-        result = pixel.composite_beat(self.source, entry, data)
+        result = pixel.composite_beat(self.source, entry, data) if self.angle_measured else data
         if fields["frame_end"]:
             self.frame_open = False
             self._start_frame()
@@ -286,8 +299,7 @@ def _self_test():
 
     vehicle = [[pixel.pack_pixel((x, y, 7)) for x in range(8)] for y in range(2)]
     output = device.vehicle_frame(vehicle_beats(vehicle))
-    check("identity frame", output[1][0], pixel.pack_beat(source[0][2], source[0][3]))
-    check("identity flags", [beat[1:] for beat in output[:4]], [(0, 1), (0, 0), (0, 0), (1, 0)])
+    check("passed through without an angle", output, vehicle_beats(vehicle))
 
     # a frame one line long: the extra line passes unchanged and sets long_frame
     long_frame = vehicle_beats(vehicle + [vehicle[0]])
@@ -303,12 +315,32 @@ def _self_test():
     check("angle used after frame end", device.read(registers.ANGLE_USED)[1], 5 << 6 | 9)
     check("stale latches", device.read(registers.STATUS)[1] >> registers.STATUS_ANGLE_STALE & 1, 1)
     device.write(registers.STATUS, registers.STATUS_STICKY_MASK)
-    device.vehicle_frame(vehicle_beats(vehicle))
+    output = device.vehicle_frame(vehicle_beats(vehicle))
+    check("identity frame", output[1][0], pixel.pack_beat(source[0][2], source[0][3]))
+    check("identity flags", [beat[1:] for beat in output[:4]], [(0, 1), (0, 0), (0, 0), (1, 0)])
     check("stale without a pass", device.read(registers.STATUS)[1] >> registers.STATUS_ANGLE_STALE & 1, 1)
     device.write(registers.STATUS, registers.STATUS_STICKY_MASK)
     device.pass_done(3 << 6)
     device.vehicle_frame(vehicle_beats(vehicle))
     check("fresh after a pass", device.read(registers.STATUS)[1] >> registers.STATUS_ANGLE_STALE & 1, 0)
+
+    # a pass in the latch cycle: its angle is taken, the latch is stale, the next latch is not
+    device.core_reset()
+    device.write(registers.FRAME_SIZE, registers.pack_frame_size(8, 2))
+    device.write(registers.SRC_SIZE, registers.pack_src_size(2, 2))
+    device.write(registers.CTRL, registers.pack_ctrl(1, 0, 0))
+    device.write(registers.STATUS, registers.STATUS_STICKY_MASK)
+    beats = vehicle_beats(vehicle)
+    output = device.vehicle_frame(beats[:-1])
+    device.pass_done(7 << 6, in_latch_cycle=True)
+    output += device.vehicle_frame(beats[-1:])
+    check("passed through before the pass", output, beats)
+    check("angle taken in the latch cycle", device.read(registers.ANGLE_USED)[1], 7 << 6)
+    check("stale in the latch cycle", device.read(registers.STATUS)[1] >> registers.STATUS_ANGLE_STALE & 1, 1)
+    device.write(registers.STATUS, registers.STATUS_STICKY_MASK)
+    output = device.vehicle_frame(beats)
+    check("composited after the latch cycle", output[1][0], pixel.pack_beat(source[0][2], source[0][3]))
+    check("pass counted at the next latch", device.read(registers.STATUS)[1] >> registers.STATUS_ANGLE_STALE & 1, 0)
 
     templates = [[(t * 977 + r * 131) & tracking.ROW_MASK for r in range(64)] for t in range(16)]
     check("template words", templates_from_words(tracking.template_store_words(templates)), templates)
