@@ -10,8 +10,7 @@ export FLOW_HOME
 .PHONY: model vectors vectors-check lint bench mutants early ci signoff
 
 include flow/flow.mk
-include eco/eco.mk
-include eco/probes.mk
+include tests/probes/probes.mk
 .DEFAULT_GOAL := bench
 
 # MODEL AND VECTORS

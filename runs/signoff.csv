@@ -14,18 +14,3 @@ cherimoya_tvc,setup_slack_ns,0.016952
 cherimoya_tvc,synth_cells,122487
 cherimoya_tvc,timed_endpoints,82115
 cherimoya_tvc,wire_length_um,570795
-cherimoya_tvc_pass_through,bench_latency_cycles,12
-cherimoya_tvc_pass_through,bench_out_pixels_per_cycle,2
-cherimoya_tvc_pass_through,cell_area_um2,15337.5
-cherimoya_tvc_pass_through,core_area_um2,46501.1
-cherimoya_tvc_pass_through,die_area_um2,48409.3
-cherimoya_tvc_pass_through,excepted_endpoints,342
-cherimoya_tvc_pass_through,exceptions,11
-cherimoya_tvc_pass_through,hold_slack_ns,0.007092
-cherimoya_tvc_pass_through,max_delays_ns,0.889
-cherimoya_tvc_pass_through,period_ns,0.889
-cherimoya_tvc_pass_through,power_mw,57.7263
-cherimoya_tvc_pass_through,setup_slack_ns,0.013691
-cherimoya_tvc_pass_through,synth_cells,122787
-cherimoya_tvc_pass_through,timed_endpoints,82117
-cherimoya_tvc_pass_through,wire_length_um,570701

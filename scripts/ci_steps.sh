@@ -25,11 +25,9 @@ step bench make bench
 step mutants make mutants NUM_CORES=8
 grep -h "^figures\|^SIGNOFF\|survivor" build/ci/bench.log build/ci/mutants.log | head -20
 
-# PASS-THROUGH ECO
-step eco-bench make eco-bench
-grep -h "^figures\|^SIGNOFF" build/ci/eco-bench.log
-step eco-probes make eco-probes
-grep -h "^PROBE" build/ci/eco-probes.log
+# PROBES OF THE PASS-THROUGH FLAG
+step probes make probes
+grep -h "^PROBE" build/ci/probes.log
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place NUM_CORES=8

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The sources default to release 1.3's; FOUR_STATE_SOURCE names another copy (the ECO's patched copy).
+# The sources default to the project's own; FOUR_STATE_SOURCE names another copy of them.
 source=${FOUR_STATE_SOURCE:-.}
 out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p $out

@@ -1,37 +1,39 @@
-ECO_PROBES := flag_held_high flag_loaded_late flag_held_low
+PROBES := flag_held_high flag_loaded_late flag_held_low
 
 PROBE_RUN_flag_held_high   := tracking
 PROBE_RUN_flag_loaded_late := tracking
 PROBE_RUN_flag_held_low    := backpressure
 
-PROBE_COPY   = build/eco/probe_$*
+PROBE_COPY   = build/probes/$*
 PROBE_CONFIG = $(PROBE_COPY)/cherimoya_tvc_$*.toml
 PROBE_OUT    = build/signoff/probe_$*
 PROBE_LOG    = $(PROBE_OUT)/bench/run.test=$(PROBE_RUN_$*),vectors=vectors.log
 
-.PHONY: eco-probes
+.PHONY: probes
 
 # PROBES OF THE PASS-THROUGH FLAG
-# Each probe breaks angle_measured in its own copy of the patched RTL and runs the one bench run that must catch
-# it. A probe passes only when that run ends in the bench's own mismatch report, so a build error, a missing file
-# or a run that passes fails the target.
-eco-probes: eco-copy
+# Each probe breaks angle_measured in its own copy of the RTL and runs the one bench run that must catch it. A
+# probe passes only when that run ends in the bench's own mismatch report, so a build error, a missing file or a
+# run that passes fails the target.
+probes:
 	@failed=0; \
-	for probe in $(ECO_PROBES); do \
-	  $(MAKE) --no-print-directory eco-probe-$$probe || failed=$$((failed + 1)); \
+	for probe in $(PROBES); do \
+	  $(MAKE) --no-print-directory probe-$$probe || failed=$$((failed + 1)); \
 	done; \
-	echo "PROBES $$(($(words $(ECO_PROBES)) - failed)) of $(words $(ECO_PROBES)) fail their run as expected"; \
+	echo "PROBES $$(($(words $(PROBES)) - failed)) of $(words $(PROBES)) fail their run as expected"; \
 	[ $$failed -eq 0 ]
 
 # ONE PROBE
-# The configuration is the ECO's with the probe's folder in every copy path. The grep stops the probe if the ECO
-# configuration no longer names the copy's design.json, since the run would then judge the wrong design.
-eco-probe-%:
+# The copy holds the RTL, bench, vectors and models; its design.json names the copy's files and keeps only the
+# probe's run. The configuration is the block's with the copy's design.json, and the grep stops the probe if the
+# substitution missed, since the run would then judge the unbroken design.
+probe-%:
 	rm -rf $(PROBE_COPY)
-	cp -r $(ECO_COPY) $(PROBE_COPY)
-	patch -p1 -F 0 -s -d $(PROBE_COPY) < eco/probes/$*.patch
-	$(PYTHON) eco/copy_design.py $(PROBE_COPY) $(PROBE_RUN_$*)
-	sed 's#build/eco/pass_through/#$(PROBE_COPY)/#' signoff/cherimoya_tvc_pass_through.toml > $(PROBE_CONFIG)
+	mkdir -p $(PROBE_COPY)
+	cp -r rtl tb model sim $(PROBE_COPY)/
+	patch -p1 -F 0 -s -d $(PROBE_COPY) < tests/probes/$*.patch
+	$(PYTHON) tests/probes/copy_design.py $(PROBE_COPY) $(PROBE_RUN_$*)
+	sed 's#^design = "design.json"$$#design = "$(PROBE_COPY)/design.json"#' $(CONFIG) > $(PROBE_CONFIG)
 	grep -q '^design = "$(PROBE_COPY)/design.json"$$' $(PROBE_CONFIG)
 
 	@echo "signoff run $(PROBE_CONFIG) --only bench -j $(NUM_CORES) --out $(PROBE_OUT)"; \
