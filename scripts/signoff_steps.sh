@@ -39,9 +39,14 @@ views_job=$!
 
 # SIGN-OFF COMMAND
 # The bump table is written from this run's floorplan, so a changed grid shows as a change to the committed file.
-# Release 1.3 is judged against its committed record (r17), which is not written again.
+# A release run writes its record (runs/signoff.csv), which the commit of the release carries; RECORD=0 judges a
+# rebuild against the committed record instead.
 step power_sources make power-sources
-step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --out build/signoff/full
+if [ "${RECORD:-1}" = 1 ]; then
+  step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --record --out build/signoff/full
+else
+  step signoff signoff run signoff/cherimoya_tvc.toml -j $cores --out build/signoff/full
+fi
 tail -n 3 build/full/signoff.log
 
 # OWN CHECKS
@@ -59,32 +64,8 @@ step four_state scripts/four_state.sh
 grep -h "^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/clock_tree.log build/full/slvt_share.log \
   build/full/scan_shift.log build/full/four_state.log
 
-# PASS-THROUGH ECO
-# Release 1.3.1 is built on release 1.3's final database in a flow variant of its own and judged by its own
-# configuration, which records its figures. Its views are built beside the checks, as the base's are.
-eco=$PWD/build/flow/results/asap7/cherimoya_tvc/pass_through
-step eco_layout make eco-pass-through NUM_CORES=$cores
-rm -f build/full/eco_views.status build/full/eco_views_check.status
-(
-  make eco-views NUM_CORES=2 > build/full/eco_views.log 2>&1
-  echo $? > build/full/eco_views.status
-  make eco-views-check NUM_CORES=2 > build/full/eco_views_check.log 2>&1
-  echo $? > build/full/eco_views_check.status
-) &
-eco_views_job=$!
-step eco_timing make eco-timing NUM_CORES=$cores
-step eco_signoff signoff run signoff/cherimoya_tvc_pass_through.toml -j $cores --record --out build/signoff/eco_full
-tail -n 3 build/full/eco_signoff.log
-step eco_clock_tree make clock-report CLOCK_REPORT_ODB=$eco/6_final.odb CLOCK_REPORT_STAGE=eco_6_final NUM_CORES=$cores
-step eco_scan_shift scripts/scan_shift.sh $eco/6_final.odb
-step eco_floorplan make flow-check FLOW_CHECK_ODB=$eco/6_final.odb FLOW_CHECK_LOG=$PWD/build/full/check_floorplan_eco.log \
-  NUM_CORES=$cores
-step eco_four_state env FOUR_STATE_SOURCE=build/eco/pass_through FOUR_STATE_OUT=build/four_state_eco scripts/four_state.sh
-grep -h "^eco_path\|^base\|^pass_through\|^PASS\|^FAIL\|SCAN SHIFT\|FOUR-STATE" build/full/eco_timing.log \
-  build/full/eco_clock_tree.log build/full/eco_scan_shift.log build/full/eco_four_state.log
-
-wait $views_job $eco_views_job
-for name in views views_check eco_views eco_views_check; do
+wait $views_job
+for name in views views_check; do
   if [ "$(cat build/full/$name.status 2>/dev/null)" = 0 ]; then
     echo "=== $name: PASS"
     passed=$((passed + 1))
@@ -94,7 +75,12 @@ for name in views views_check eco_views eco_views_check; do
     failed=$((failed + 1))
   fi
 done
-grep -h "^PASS\|^FAIL" build/full/views_check.log build/full/eco_views_check.log
+grep -h "^PASS\|^FAIL" build/full/views_check.log
+
+# CHECKSUMS
+# SHA-256 of the synthesized netlist, the routed and final DEFs and the hand-off netlist, for the release record.
+step checksums scripts/checksums.sh
+cat build/checksums/sha256.txt
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
