@@ -30,11 +30,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SOURCE_DIR)/synth_keep.tcl
 export SYNTH_HIERARCHICAL = 0
-# Yosys runs some passes on several threads, and the synthesized netlist then came out with its buffers named and
-# ordered differently from run to run (r21 to r23), which every later stage follows. The two runs' designs first
-# differ after the opt_clean that follows ABC, also with that pass alone on one thread; with every pass on one
-# thread, three syntheses gave byte-identical netlists. The cost is about a minute of synthesis.
-export YOSYS_MAX_THREADS = 1
+# The synthesized netlist must repeat byte for byte. Source paths are left out of it (the checkout's folder is in
+# them), and synth_names.tcl names the buffers that insbuf adds after the nets they drive.
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_SCRIPT = $(FLOW_SOURCE_DIR)/synth_names.tcl
 
 # CORNERS FOR REPAIR
 export CORNERS        = slow fast
