@@ -408,8 +408,9 @@ Review of the spare cells and the first metal-only ECO (releases 1.3 and 1.3.1)
 ===============================================================================
 
 The plan's section on spare cells and the first metal-only ECO was given one review pass before release 1.3's
-first run. Its findings, one change to the ECO's logic found while its patch was written (PT-1), and three found
-while its layout was built and judged (PT-2 to PT-5):
+first run. Its findings, one change to the ECO's logic found while its patch was written (PT-1), and four found
+while its layout was built and judged (PT-2 to PT-5). Release 1.4 carries the pass-through rule in the RTL, so
+DR-29 and PT-2 to PT-5 now bear on the next metal-only ECO, whose method is kept in ``cdd8213``:
 
 .. list-table::
    :header-rows: 1
@@ -434,9 +435,9 @@ while its layout was built and judged (PT-2 to PT-5):
      - the ECO configuration's frozen check on M6 to M9 and V5 to V8, its routing and DRC checks
      - r22, release 1.3.1's whole run: the ECO routed on release 1.3 rebuilt in the same run, frozen 14 of 14
        (0 cells added, removed, resized or moved, 18 nets rerouted, M6 to M9 and V5 to V8 unchanged); earlier r19
-       on r17's database (frozen 14 of 14, 13 nets). ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``,
-       ``flow/eco_route_splice.py``. On the rehearsal r20's rebuild the scratch route left two shorts where held
-       wires cover a used spare's pin access (PT-5)
+       on r17's database (frozen 14 of 14, 13 nets). The ECO's prepare, route and splice steps, kept in
+       ``cdd8213``. On the rehearsal r20's rebuild the scratch route left two shorts where held wires cover a used
+       spare's pin access (PT-5)
    * - DR-30
      - With no delay buffers to match gated and ungated branches, a spare flop that lands among the clock gates
        at a tap is clustered with the gates' clock pins and clocked one gate and one leaf level ahead of the
@@ -462,7 +463,8 @@ while its layout was built and judged (PT-2 to PT-5):
        registers, which ``use_coord`` already drives (``alpha_enable`` = ``use_coord`` and the flag). The entries,
        requests, fills and admission of a passed frame stay those of a composited one.
      - the patched bench (the ``pass_through`` part and all other runs), the copy's coverage and mutants
-     - ``eco/pass_through.patch``, bench on the patched copy, r19 (equiv, rtl and gatesim on the ECO database)
+     - release 1.3.1's pass-through patch (in the RTL from ``440eeba``), bench on the patched copy, r19 (equiv, rtl
+       and gatesim on the ECO database)
    * - PT-2
      - The first cut of the tie net ``spare_06_09_lo`` removed an M3 segment whose two vias stayed joined only
        through a minimum-area patch. Extraction takes no current through a patch, so sign-off's parasitics check
@@ -471,8 +473,9 @@ while its layout was built and judged (PT-2 to PT-5):
      - high
      - Patches join nothing, both when a cut decides what may go and in the splice's open check; a patch goes
        with the pieces under it. The check now finds that split on the first database.
-     - the splice's open check on every changed net, sign-off's parasitics check, fault ``eco_branch_dropped``
-     - r19, ``flow/eco_wires.py``
+     - the splice's open check on every changed net, sign-off's parasitics check, the ECO configuration's fault of
+       a dropped branch
+     - r19, the ECO's wire pieces step, kept in ``cdd8213``
    * - PT-3
      - In the scratch design the router spaces a new wire from a held special wire by fewer rules than from a
        routed one: the reset copy's new branch came 20 nm corner to corner from a held M2 wire of ``_001223_``.
@@ -480,9 +483,9 @@ while its layout was built and judged (PT-2 to PT-5):
      - high
      - After each splice the router's own check compares the ECO's window with release 1.3's. A new marker is
        blocked on its layer for another routing round, up to three.
-     - ``flow/eco_route_markers.py`` in ``make eco-layout`` (round 1 found the marker, round 2 none), sign-off's
-       routing and DRC checks
-     - r19, ``flow/eco_route_check.tcl``, ``flow/eco_route_markers.py``
+     - the marker step of the ECO's layout (round 1 found the marker, round 2 none), sign-off's routing and DRC
+       checks
+     - r19, the ECO's rule check and marker steps, kept in ``cdd8213``
    * - PT-4
      - r18, a clean ``make signoff`` of r17's commit, did not rebuild r17's database: the seven early-branch clock
        buffers took other names (the repair script named them in the timer's pin order, which follows memory
@@ -511,7 +514,6 @@ while its layout was built and judged (PT-2 to PT-5):
        corner spacings against held wires, so nets are freed only at scratch markers.
      - the stage's own checks (marker count, open and short checks on every changed and freed net), the ECO
        configuration's frozen, routing and DRC checks
-     - ``flow/eco_route_prepare.py``, ``flow/eco_route.tcl``, ``flow/eco_route_splice.py``, ``eco/eco.mk``;
-       r21's database in working copies (``spare_06_09`` clean in round 4, no new marker, the ECO
+     - the ECO's prepare, route and splice steps and their make rules, kept in ``cdd8213``; r21's database in working copies (``spare_06_09`` clean in round 4, no new marker, the ECO
        configuration's frozen and routing checks pass); r22, release 1.3.1's whole run, the same four rounds with
        the same nets, no new marker, and the ECO configuration's sign-off passes

@@ -443,18 +443,19 @@ Note the following:
   reads it, or the registers behind clock gates lose their clock. The timing models are of functional mode only.
 - The views are of a database that is not signed off. The open items are listed below.
 
-Pass-through in release 1.3.1
-=============================
+Frames without a measured angle
+===============================
 
-Release 1.3.1 changes one rule of function as a metal-only ECO on release 1.3's routed database. A vehicle frame
-that is latched before the first tracking pass after a core reset has ended is passed through to the display
-unchanged, where release 1.3 composites it with the trailer view warped as if the trailer stood straight behind the
-vehicle. The driver sees the vehicle view alone until the angle is measured. The interface document gives what is
-seen in its section Frames without a measured angle.
+A vehicle frame that is latched before the first tracking pass after a core reset has ended is passed through to
+the display unchanged. Releases up to 1.3 composite it with the trailer view warped as if the trailer stood
+straight behind the vehicle. The driver sees the vehicle view alone until the angle is measured. The interface
+document gives what is seen in its section Frames without a measured angle.
 
-For the SoC the difference is small:
+Release 1.3.1 made this change as a metal-only ECO on release 1.3's routed database, on the spare cells, and
+release 1.4 carries it in the RTL as a full-layer respin. For the SoC the difference is small:
 
-- the pins, the outline, the base layers and the masks from V5 up are those of release 1.3;
+- the pin regions and the outline are those of release 1.3; release 1.3.1 keeps its base layers and the masks
+  from V5 up, and release 1.4 builds every layer again;
 - the tile DMA sees the same requests and tiles, and the display the same timing;
 - no register is added, and software cannot read which release it runs on, except from the picture before the
   first pass;
@@ -462,14 +463,8 @@ For the SoC the difference is small:
   of the first complete ROI frame, so with both cameras at the same frame rate only the first one or two vehicle
   frames are passed through.
 
-The RTL, model and bench changes are the patch `eco/pass_through.patch`. `make eco-copy` applies it to a copy under
-`build/eco/pass_through`, and the configuration `signoff/cherimoya_tvc_pass_through.toml` signs the ECO off against
-release 1.3's routed database with the same limits. `make eco-synth` synthesizes the copy with the flow's own
-settings into the flow variant `pass_through`, which is that configuration's reference netlist. Release 1.3.1's run
-r22 built the ECO's database on release 1.3 rebuilt in the same run and signed it off in that configuration
-(`SIGNOFF PASS`, frozen 14 of 14, gatesim of the patched bench 24 of 24; record `runs/r22_release_1_3_1.rst`). The
-bench figures of the patched copy are in the Testbench document, section Pass-through bench, and the synthesis and
-routing in the plan, section Pass-through ECO.
+The bench checks the rule in its part `pass_through` (Testbench document, section Pass-through rule). The runs and
+verdicts of both releases are in the release history.
 
 Open items
 ==========

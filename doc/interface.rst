@@ -209,21 +209,22 @@ rule. Where it says none, no bench case checks the rule, and the outcome is read
 Frames without a measured angle
 ===============================
 
-Release 1.3.1 passes a vehicle frame through when it is latched while no tracking pass has finished since the last
-core reset (`angle_valid` low). Release 1.3 composites such a frame with angle 0, which warps the trailer view as
-if the trailer stood straight behind the vehicle. A frame is latched at the end of the frame before it, at an early
-`veh_tuser`, or in the first cycle in which compositing is on after it was off or after a core reset.
+A vehicle frame is passed through when it is latched while no tracking pass has finished since the last core reset
+(`angle_valid` low). A frame is latched at the end of the frame before it, at an early `veh_tuser`, or in the first
+cycle in which compositing is on after it was off or after a core reset. Releases up to 1.3 composite such a frame
+with angle 0, which warps the trailer view as if the trailer stood straight behind the vehicle. Release 1.3.1 added
+the rule in metal, and release 1.4 has it in the RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - What is seen
-     - Release 1.3
-     - Release 1.3.1
+     - Passed through (from release 1.3.1)
+     - Release 1.3 and earlier
    * - output pixels of the frame
-     - blended at angle 0
      - each equal to its vehicle pixel
+     - blended at angle 0
    * - ANGLE_USED for the frame
      - 0
      - 0
@@ -232,7 +233,7 @@ if the trailer stood straight behind the vehicle. A frame is latched at the end 
      - set by the latch
    * - tile requests, tile stream and latency
      - those of the frame at angle 0
-     - the same as release 1.3
+     - the same
    * - ANGLE, STATUS `angle_valid`
      - unchanged
      - unchanged

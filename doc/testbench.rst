@@ -66,7 +66,8 @@ would take 1,211.
        frame. Then the `source_change` part.
    * - `tracking`
      - Back-to-back ROI frames, back-to-back vehicle frames at the minimum blanking with the latency limit on
-       every beat including the first, a late pass, and ROI frames with k of 1, 2 and 5.
+       every beat including the first, a late pass, and ROI frames with k of 1, 2 and 5. Then the `pass_through`
+       part.
    * - `tile_errors`
      - `rst_n` in mid-tile, a short tile and a long tile, each followed by good frames. Then the `tile_cancel`
        part.
@@ -96,6 +97,9 @@ would take 1,211.
        12 `hclk` offsets and by both resets at their minimum lengths at each of 12 `hclk` offsets. A cut read that
        gets OKAY must carry its own data. The read of another coefficient in the first cycle after the reset must
        return that coefficient (or ERROR while the core is seen in reset), and never the data of the cut read.
+   * - part `pass_through`
+     - Frames latched without a measured angle are passed through, before the first pass, after a core reset and
+       around a pass that ends at a latch (Pass-through rule).
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
@@ -195,32 +199,29 @@ The drawn-template and patch-row frames of `peaks`, the held request in `tile_ca
 write at k = 0, a stale-request flag that is never set, and an inverted bit 14 or 15 in the first row of the
 exact-point multiplier, which a negative tie shows at once.
 
-Pass-through bench
-==================
+Pass-through rule
+=================
 
-Release 1.3.1 passes frames latched without a measured angle through (warp specification, section Pass-through
-without a measured angle). The committed bench, model and vectors are those of release 1.3 and stay as they are.
-The patch `eco/pass_through.patch` changes the RTL, the model, the bench and `tests/cases/tracking.json`, and
-`make eco-copy` applies it to a copy under `build/eco/pass_through`, where the vectors are generated again from the
-patched model. The bench of the copy runs from the project's root like the other, and a `+vectors` plusarg points it
-at the copy's vectors. `make eco-bench` runs the lock, design and bench groups of
-`signoff/cherimoya_tvc_pass_through.toml` on the copy, and CI runs it after the base bench.
+A frame latched without a measured angle is passed through (warp specification, section Pass-through without a
+measured angle). Release 1.3.1 added the rule in metal, with the bench, model and cases changed in a patched copy
+of release 1.3's. From release 1.4 those changes are the committed bench, model, cases and vectors.
 
-Most runs composite frames without ever running a tracking pass, and under the new rule they would only pass frames
-through. Before the first latch with compositing on, the patched generator therefore sends a flat ROI frame with
-tracking on and waits for its pass. A flat frame has no edge, so every score is 0 whatever the template store holds
-(random in gate-level runs), and the angle is 0, the same matrix that those frames took in release 1.3. This
-happens at every enable without a measured angle, after core resets too, unless a case sets `flat_pass` false. The
-flat frame draws nothing from the run's random generator, so the vehicle beats, expected outputs, tile sources, tile
-requests and bus words of all 12 runs are the same as in the vectors of release 1.3. We compared every file.
+Most runs composite frames without ever running a tracking pass, and under the rule they would only pass frames
+through. Before the first latch with compositing on, the generator therefore sends a flat ROI frame with tracking
+on and waits for its pass. A flat frame has no edge, so every score is 0 whatever the template store holds (random
+in gate-level runs), and the angle is 0, the same matrix that those frames took in release 1.3. This happens at
+every enable without a measured angle, after core resets too, unless a case sets `flat_pass` false. The flat frame
+draws nothing from the run's random generator, so the vehicle beats, expected outputs, tile sources, tile requests
+and bus words of all 12 runs are the same as in the vectors of release 1.3. We compared every file when the rule was
+written.
 
 The flat pass is padded to a whole number of the common period of both clocks (2,222.5 ns, which is 2,500 `clk`
-and 889 `hclk` cycles) with two new program steps, a phase mark and an align, so each later step meets the clocks
-at the phase it met in release 1.3. Without the padding the `reset_transfer` part failed once. The read in the
-first cycle after `rst_n` at sweep delay 0 got OKAY where the vectors expect ERROR. The interface document allows
-either response at the third `hclk` edge after the core reset ends, and whether the read lands there depends on the
-phase of the two clocks when the sweep starts. This expectation of release 1.3's bench therefore holds only at the
-phases it was tuned to, and it stays a weakness of that bench.
+and 889 `hclk` cycles) with two program steps, a phase mark and an align, so each later step meets the clocks at the
+phase it met in release 1.3. Without the padding the `reset_transfer` part failed once. The read in the first cycle
+after `rst_n` at sweep delay 0 got OKAY where the vectors expect ERROR. The interface document allows either
+response at the third `hclk` edge after the core reset ends, and whether the read lands there depends on the phase
+of the two clocks when the sweep starts. This expectation of the bench therefore holds only at the phases it was
+tuned to, and it stays a weakness of the bench.
 
 The `pass_through` part follows `tracking` in the same run and keeps its coefficients, silhouette lines and
 calibrated templates. It sends one ROI frame, stored once, for every pass. Its frames are checked beat by beat
@@ -253,7 +254,8 @@ vehicle beat and more than half of the beats of a composited frame differ.
        The delay of 296 cycles from the end of the ROI frame to the frame's last beat aligns `pass_done` with the
        latch in this bench, found with a debug print of both in a scratch copy.
 
-Results of the patched bench on the RTL, from the ECO configuration with `-j 4` where it applies:
+Results of this bench on the RTL, run on release 1.3.1's patched copy in its own configuration with `-j 4` where
+it applies:
 
 .. list-table::
    :header-rows: 1
@@ -273,14 +275,14 @@ Results of the patched bench on the RTL, from the ECO configuration with `-j 4` 
      - 29 of 30, 19 of 20
 
 In release 1.3.1's run r22 the ECO configuration's sign-off ran the same checks with the same results, and its
-gatesim ran the patched bench on the patched synthesized netlist and on the ECO's final netlist: 24 of 24. The
-patched bench took 55.8 s of simulation there (release 1.3's bench 38.0 s in the same run), over the 40 s at which
-the command notes that gate-level simulation and mutants grow slow.
+gatesim ran this bench on the patched synthesized netlist and on the ECO's final netlist: 24 of 24. The bench took
+55.8 s of simulation there (release 1.3's bench 38.0 s in the same run), over the 40 s at which the command notes
+that gate-level simulation and mutants grow slow. Release 1.4's figures stand in the README's targets table.
 
 The two survivors are the ones described under Mutants, `coord_pop` stuck at 1 in the bank read enable and bit 7 of
 `partial_carry`. No mutant of the draw lies on `angle_measured` or its clear, so three probes show that the bench
-sees the flag. Each probe is a deliberate bug in `eco/probes`, written as a patch on the patched RTL, and has one run
-that must catch it.
+sees the flag. Each probe is a deliberate bug in `tests/probes`, written as a patch on the RTL, and has one run that
+must catch it.
 
 - `flag_held_high` holds `angle_measured` high. `tracking` fails at output beat 4096, the first frame of
   `pass_through`, which is composited where it must be passed through.
@@ -288,17 +290,18 @@ that must catch it.
   of the pass that ends one cycle after its latch.
 - `flag_held_low` holds `angle_measured` low. `backpressure` fails at beat 0, since every frame is passed through.
 
-`make eco-probes` applies each probe to its own copy of the patched copy under `build/eco`, runs the bench group of
-the ECO configuration on the probe's run alone, and prints a line for each probe and the count. A probe passes only
-when its run ends in the bench's mismatch report, so a run that passes, a build error or a missing tool fails the
-target. With an empty patch in place of `flag_held_low` the target failed with 2 of 3 probes. The three probes take
-about two minutes together, and CI runs them after `make eco-bench`.
+`make probes` applies each probe to its own copy of `rtl/`, `tb/`, `model/` and `sim/` under `build/probes`, runs
+the bench group of the block's configuration on the probe's run alone, and prints a line for each probe and the
+count. A probe passes only when its run ends in the bench's mismatch report, so a run that passes, a build error or
+a missing tool fails the target. While the probes still broke release 1.3.1's patched copy, an empty patch in place
+of `flag_held_low` failed the target with 2 of 3 probes, and the three took about two minutes together. CI runs
+them after the bench.
 
-The generator's own checks were shown to fail as well. With the model of release 1.3 the patched generator stops at
-the first frame of `pass_through` ("latched at the enable is not passed through").
+The generator's own checks were shown to fail as well. With the model of release 1.3 the generator stops at the
+first frame of `pass_through` ("latched at the enable is not passed through").
 
 The flat passes, their padding and the new part lengthen the runs, which the table gives in simulated time, from
-one run of each bench on the same machine.
+one run of release 1.3's bench and one of the bench with the rule on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +309,7 @@ one run of each bench on the same machine.
 
    * - Run
      - Release 1.3 bench (us)
-     - Patched bench (us)
+     - With the rule (us)
    * - `frames`
      - 39
      - 42
@@ -347,6 +350,6 @@ one run of each bench on the same machine.
      - 405
      - 496
 
-The sign-off command timed the patched runs at 33.4 s against 25.0 s for release 1.3's on the same machine. That is
-inside 40 s, but a loaded machine, such as the one of r09, would take the patched bench past it. Gate-level runs of
-the patch have not been made, because the ECO database does not exist yet.
+The sign-off command timed the runs with the rule at 33.4 s against 25.0 s for release 1.3's on the same machine.
+That is inside 40 s, but a loaded machine, such as the one of r09, takes the bench past it, as r22's ECO sign-off
+did.

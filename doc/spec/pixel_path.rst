@@ -349,8 +349,8 @@ sign-off bench.
 Pass-through without a measured angle
 -------------------------------------
 
-From release 1.3.1 the pixel path passes a frame through when the coordinate path latched it without a measured
-angle, as the warp specification gives in its section of the same name. Release 1.3 has no such input and blends
+The pixel path passes a frame through when the coordinate path latched it without a measured angle, as the warp
+specification gives in its section of the same name. Up to release 1.3 the pixel path had no such input and blended
 every admitted beat with the alpha of its entry.
 
 .. list-table::

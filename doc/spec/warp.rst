@@ -398,15 +398,13 @@ shares ``rst_n``, starts from the same point.
 Pass-through without a measured angle
 -------------------------------------
 
-Up to release 1.3 a frame latched while ``angle_valid`` is low takes an angle
-of 0, so from reset until the first tracking pass ends the trailer view is
-warped as if the trailer stood straight behind the vehicle. That picture is
-wrong for any other trailer angle, and the vehicle view alone is the safe one.
-From release 1.3.1 such a frame is passed through. Alpha is 0 for every pixel
-of the frame, so every output pixel equals its vehicle pixel. Release 1.3 does
-not have this rule, and its RTL stays as it is. The change is a metal-only ECO
-on release 1.3's routed database, and its RTL, model and bench changes are the
-patch ``eco/pass_through.patch``.
+A frame latched while ``angle_valid`` is low is passed through. Alpha is 0
+for every pixel of the frame, so every output pixel equals its vehicle pixel.
+Until the first tracking pass after reset ends, the angle is unknown, and the
+vehicle view alone is the safe picture. Up to release 1.3 such a frame took an
+angle of 0, which warps the trailer view as if the trailer stood straight
+behind the vehicle. Release 1.3.1 added the rule in metal on spare cells, and
+from release 1.4 it is part of the RTL.
 
 Everything else about the frame stays as it was:
 
@@ -437,9 +435,11 @@ signal                  where          behaviour
 ======================= ============== ===============================================================
 
 The logic is one flop and three gates (the load and the clear of the flag,
-and the AND into the alpha clear). In release 1.2's synthesized netlist the
-stage-one alpha registers are NOR gates on one inverted ``use_coord`` net, so
-the ECO adds one gate in front of that net.
+and the AND into the alpha clear). In the synthesized netlists of releases 1.2
+and 1.3 the stage-one alpha registers are NOR gates on one inverted
+``use_coord`` net, so the rule adds one gate in front of that net, on the
+``use_coord`` paths into the alpha registers, which placement and sizing must
+close as any other.
 
 A forcing point in ``alpha_gen``, where one alpha value would feed both alpha
 output registers, does not work, for two reasons:
@@ -461,7 +461,7 @@ The flag's clear comes from a registered reset copy, because those are the
 copies that the fanout rule counts. We chose copy 0 of the tile cache from the
 routed database of release 1.2 (r15), since release 1.3's database was not at
 hand. Leaf pins are counted as the fanout check counts them, scan input
-included. The fanout check on the ECO database must confirm the choice.
+included. The fanout check of every full run judges the choice again.
 
 =================================== ========= =================================================
 copy                                leaf pins distance from ``angle_used`` (r15)
@@ -535,11 +535,11 @@ popped entry therefore meets the flag of its own frame at stage one.
 Verification
 ~~~~~~~~~~~~
 
-The reference model of the patch keeps the entries and their alpha and returns
-the vehicle beat for every beat of a frame latched without an angle, and its
-self-test covers the table above. The patched bench runs the ``pass_through``
-part (Testbench document, section Pass-through bench), which checks every rule
-of this section at the ports and registers.
+The reference model keeps the entries and their alpha and returns the vehicle
+beat for every beat of a frame latched without an angle, and its self-test
+covers the table above. The bench part ``pass_through`` of the ``tracking``
+run (Testbench document, section Pass-through rule) checks every rule of this
+section at the ports and registers.
 
 Size and timing
 ---------------
