@@ -9,7 +9,8 @@ display. It is one flat hard macro, `cherimoya_tvc`, on ASAP7 with a core clock 
 macros. The plan estimated about 50,000 standard cells, and the block synthesizes to 122,109 (run r09).
 
 This document is the specification. The behaviour of each subsystem is given in its own section below, the ports
-and registers in the interface document, and the review findings in the design review table.
+and registers in the interface document, the review findings in the design review table, and each release with its
+runs in the release history.
 
 Data flow
 =========
@@ -650,13 +651,17 @@ above 50,000 cells at every allowed value. We therefore set `OFFSET_RANGE` = 2, 
 the matcher scores offsets from -2 to +2 (20 AND-popcounts, 80 score accumulators). With it the block synthesized to
 120,924 cells in r03.
 
-Pass-through ECO
-================
+Metal-only ECO of release 1.3.1
+===============================
 
-Release 1.3.1 adds the pass-through rule (Pass-through without a measured angle) to release 1.3's routed database in
-metal, on spare cells. The patched RTL is synthesized with the flow's own settings by `make eco-synth` (about 4.5
-minutes on 4 threads) into the flow variant `pass_through`, and that netlist is the reference of the ECO's
-equivalence check. The gates themselves are mapped by hand onto one spare group, on nets of the base netlist.
+Release 1.3.1 added the pass-through rule (Pass-through without a measured angle) to release 1.3's routed database
+in metal, on spare cells. Release 1.4 carries the rule in the RTL (Full-layer respin, below), and this section is
+kept as the method for the next metal-only ECO. Its scripts and make targets left the repository with release 1.4
+and are kept in commit `cdd8213`.
+
+The patched RTL was synthesized with the flow's own settings by the ECO's synthesis target (about 4.5 minutes on 4
+threads) into the flow variant `pass_through`, and that netlist was the reference of the ECO's equivalence check.
+The gates themselves were mapped by hand onto one spare group, on nets of the base netlist.
 
 What synthesis changes
 ----------------------
@@ -694,8 +699,8 @@ Tapped nets
 Release 1.3's synthesized netlist has the same instance and net names as release 1.2's. In release 1.2's final
 netlist (r15) every gate and root net below kept its synthesis name, although placement replaced the synthesis
 buffers (`placeN`, `netN`), repair resized some drivers (`_090774_` to NOR2x2, `_088589_` to AO21x2) and scan swapped
-every flop for SDFHx1 by name. The ECO script will find each tap from register names and pins, and check it against
-the root net name. Any buffered copy of a tapped net carries the same function, so the copy nearest the spare group can
+every flop for SDFHx1 by name. The connection step finds each tap from register names and pins, and checks it
+against the root net name. Any buffered copy of a tapped net carries the same function, so the copy nearest the spare group can
 be tapped.
 
 .. list-table::
@@ -782,14 +787,14 @@ paths is fixed with the group's BUFx2.
 Equivalence
 -----------
 
-The ECO configuration compares the final netlist with `make eco-synth`'s netlist, register by register. There the
+The ECO's configuration compared the final netlist with the reference netlist, register by register. There the
 flag is `u_coord.angle_measured$_SDFFE_PN0P_`, and in the ECO database it is a spare flop named
 `spare_<column>_<row>_flop`. The configuration has no key that maps one register name onto another, so the check must
 pair the spare flop by its function, as it does for renamed registers. The mapping above keeps the register's phase
 and next-state function, so the pair is a plain correspondence. The unused spare flops load a constant and drive only
 the scan chain, as in release 1.3. The rtl check pairs the flop with the patched RTL in the same way.
 
-Renaming the spare flop to the RTL's name in the ECO script would let the check pair it by name. We keep the spare
+Renaming the spare flop to the RTL's name in the connection step would let the check pair it by name. We keep the spare
 name instead, because the floorplan check counts each group's cells by their prefix (a group without its flop
 fails), the clock report finds the spare flops the same way, and the frozen check would see a renamed cell as one
 removed and one added.
@@ -801,8 +806,8 @@ check also proved the 4,413 registers with rebuilt cones in that time.
 Connections on release 1.3 (trial)
 ----------------------------------
 
-``flow/eco_pass_through.tcl`` makes the connections above on a copy of release 1.3's routed database (r17, read
-from ``ECO_BASE_ODB``) and writes the edited database. No cell is added, removed, moved or resized.
+The connection step makes the connections above on a copy of release 1.3's routed database (r17, read from
+``ECO_BASE_ODB``) and writes the edited database. No cell is added, removed, moved or resized.
 On r17 every tapped root net and clear gate was found under its synthesis name, and the group nearest the centre
 of the taps is ``spare_06_09``, 1.7 um from it.
 
@@ -836,9 +841,9 @@ load on the AO21's net. The new flop's input needs no hold buffer by this estima
 Routing stage
 -------------
 
-The routing follows DR-29 in three sessions after the connection stage, run by ``make eco-layout``:
+The routing follows DR-29 in three sessions after the connection stage, run by the ECO's layout target:
 
-- ``flow/eco_route_prepare.py`` compares each net's pins with release 1.3's. Every pin that left a net has its old
+- The prepare step compares each net's pins with release 1.3's. Every pin that left a net has its old
   wire cut back to the last junction that still serves another pin: a piece goes when the kept pins stay joined
   without it, and a minimum-area patch goes with the pieces under it. From the second round on, held nets with a
   wire at a marker that the scratch route left before (the marker's box and 0.1 um round it, on its layer) are
@@ -849,10 +854,10 @@ The routing follows DR-29 in three sessions after the connection stage, run by `
   shapes as special wires. A new net or a freed net is routed whole. The pins that a kept net gained are routed as a
   branch net together with the kept pin nearest them (the anchor), whose own via is left out of the scratch design
   so that the branch can land on it. The scratch design is written as DEF.
-- ``flow/eco_route.tcl`` reads that DEF in a session of its own and routes the branch, new and freed nets on M2 to
+- The route step reads that DEF in a session of its own and routes the branch, new and freed nets on M2 to
   M5, with M1 for pin access only, as the flow routes signals, at a pinned 4 threads (the detailed router's result
   moved with the thread count). A route that leaves a marker or an unrouted net is not spliced.
-- ``flow/eco_route_splice.py`` copies the routed pieces into the cut database, after the wire of the net each branch
+- The splice step copies the routed pieces into the cut database, after the wire of the net each branch
   belongs to, and in place of a freed net's old wire. An old via whose cut a branch's via covers is removed: a
   branch that draws the anchor's via again on the same spot (r21) would otherwise leave two cuts on one. Every net whose pins changed, and every freed net, must then
   join all its pins through segments and vias (patches carry no current in extraction and join nothing here), touch
@@ -909,6 +914,56 @@ removed, resized or moved. Through the new points the least setup slack at SS is
 ``use_coord``, +57.71 ps before) and the least hold slack at FF +19.52 ps (the spare flop's scan link, +13.55 ps
 before), so no hold buffer was used; the block's worst paths are release 1.3's (+13.69 ps, +7.09 ps). The run
 record gives the nets, layers and pictures.
+
+Full-layer respin (release 1.4)
+===============================
+
+Release 1.4 builds every layer again with the pass-through rule in the RTL. The block's function is release
+1.3.1's, and no change is carried in metal on top of a base release any more.
+
+Merge and removal
+-----------------
+
+The pass-through patch is applied to release 1.3's RTL, model, bench and cases, and the vectors are generated again
+(`440eeba`). The locked RTL and testbench are the merged files, so a rebuild of an earlier release runs in a
+checkout that does not sit beside them.
+
+The files that only the metal-only ECO used leave the repository (`4908bd0`): the patch and its patched copy, the
+ECO's configuration with its fault and record rows, its make targets and the routing stage of held nets, scratch
+route, splice and marker rounds. That method is kept in `cdd8213` for the next metal-only ECO. The routed timing
+ECO of the base flow (`make eco`, slew and setup swaps to SLVT and hold swaps one threshold slower) stays. The three
+probes of the pass-through flag now break a copy of `rtl/` (`make probes`), and CI runs them after the bench.
+
+Repeatable build
+----------------
+
+Up to release 1.3.1 two syntheses of the same files gave the same circuit with its buffers named and ordered
+differently, and every stage after synthesis followed, so no rebuild reproduced the database before it. We compared
+two syntheses pass by pass. They were equal through ABC and `splitnets` and first differed after the
+`opt_clean -purge` that follows ABC, with the same lines in another order. With only that pass on one thread they
+still differed, so the state that feeds it is left by an earlier threaded pass. With every Yosys pass on one thread
+three syntheses gave byte-identical netlists, at about one minute more of synthesis. The flow configuration
+therefore sets `YOSYS_MAX_THREADS = 1` (`11bdbf0`).
+
+`make signoff` writes the sign-off record (`--record`), since release 1.4 is a new base, and ends with the SHA-256
+of the synthesized netlist, a DEF of the routed database, a DEF of the final database and the hand-off netlist. A
+rebuild of release 1.4 must give the same checksums. r24 builds release 1.4, and a second rebuild through detailed
+routing beside it tests the synthesized netlist and the routed DEF.
+
+Targets
+-------
+
+- Every target of release 1.3.1 must hold, with the hand-off hold margin of at least 6 ps at the fast corner in both
+  modes after the routed hold ECO.
+- The pass-through gate sits on the `use_coord` paths into the stage-one alpha registers (Pass-through without a
+  measured angle). In release 1.3.1 it was a spare OR2 reached by a detour, which took the least setup through the
+  inverted `use_coord` from +57.71 ps to +48.59 ps in r22. In release 1.4 synthesis maps the gate with the rest of
+  the logic, and placement and sizing close those paths like any other. No spare cell is used.
+- The README becomes a hand-off page (status, targets against release 1.3.1's and release 1.4's figures, one
+  rebuild line per release, make targets and known weaknesses), and the release history with its tables moves
+  to a document of its own.
+- CI is to stay near 20 minutes. It now runs one bench, on the committed design, and the probes on copies of
+  `rtl/`, where it ran a second bench on the patched copy before.
 
 Tracking
 ========
