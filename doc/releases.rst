@@ -563,7 +563,7 @@ in kind. Their figures are those of the runs named.
 - The locked bench's ``reset_transfer`` part expects ERROR from the read in the first ``hclk`` cycle after ``rst_n``
   at sweep delay 0, where the interface allows either response at that edge. The expectation holds only at the clock
   phases the bench was tuned to, and the patched bench pads its flat passes to keep them (testbench document,
-  Pass-through bench). The bench is locked, so the expectation stays.
+  Pass-through rule). The bench is locked, so the expectation stays.
 - Two levers of the power plan were weighed on r14's report and not taken: gating the 794 flops that have an enable
   and sit on ungated branches (at most about 1 mW) and dropping release 1.1's naming keep (about 0.4 mW).
 - No mutant of the mutants check's draw lies on a macro gate's enable, so the check gave no verdict on one. A copy of
