@@ -940,10 +940,16 @@ Repeatable build
 Up to release 1.3.1 two syntheses of the same files gave the same circuit with its buffers named and ordered
 differently, and every stage after synthesis followed, so no rebuild reproduced the database before it. We compared
 two syntheses pass by pass. They were equal through ABC and `splitnets` and first differed after the
-`opt_clean -purge` that follows ABC, with the same lines in another order. With only that pass on one thread they
-still differed, so the state that feeds it is left by an earlier threaded pass. With every Yosys pass on one thread
-three syntheses gave byte-identical netlists, at about one minute more of synthesis. The flow configuration
-therefore sets `YOSYS_MAX_THREADS = 1` (`11bdbf0`).
+`opt_clean -purge` that follows ABC, with the same wires and connections in another order. Limiting Yosys to one
+thread did not cure it: three syntheses from one folder then agreed, but three from checkouts in other folders did
+not (`11bdbf0`, withdrawn in `c7a19e7`). The order reaches the netlist through `insbuf`, which adds a buffer for
+each of the 35,197 nets that the design joins directly to another net (25,877 of them to a tie cell) and makes them in the order
+of the connection list. `write_verilog` numbers private names in sorted order, so the same numbered buffer drove
+another net in each run. `flow/synth_names.tcl` runs the flow's synthesis script with each of these buffers named
+after the net it drives (`rename -wire -suffix _buffer`). Written again that way, the netlists of four syntheses
+that had differed were byte-identical. The netlist also carried the checkout's folder in its source attributes, so
+`SYNTH_REPEATABLE_BUILD = 1` leaves them out. Two syntheses from checkouts in two folders then gave the same
+netlist (`c7a19e7`).
 
 `make signoff` writes the sign-off record (`--record`), since release 1.4 is a new base, and ends with the SHA-256
 of the synthesized netlist, a DEF of the routed database, a DEF of the final database and the hand-off netlist. A

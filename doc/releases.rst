@@ -42,7 +42,7 @@ the design and flow of one commit as a named run built them, and only a release 
      - ``SIGNOFF PASS``, both configurations
    * - 1.4
      - full-layer respin with the pass-through rule in the RTL, repeatable synthesis
-     - ``11bdbf0``, record ``{{R24_RECORD_COMMIT}}``
+     - ``badc435``, record ``{{R24_RECORD_COMMIT}}``
      - r24
      - ``{{R24_VERDICT}}``
 
@@ -506,7 +506,7 @@ Weaknesses of release 1.3.1
 ---------------------------
 
 These weaknesses belong to the metal-only ECO and to the rebuilds of releases 1.3 and 1.3.1. Release 1.4 has no
-metal ECO, and its synthesis runs Yosys on one thread (Release 1.4).
+metal ECO, and its synthesis repeats byte for byte (Release 1.4).
 
 - Release 1.3.1's ECO is routed afresh on every rebuild of release 1.3, since a rebuild does not reproduce the
   wires of the one before (PT-4, and r21 against r22). Its markers, freed nets, wires and slack may therefore
@@ -623,13 +623,20 @@ Repeatable synthesis
 --------------------
 
 Up to release 1.3.1 two syntheses of the same files gave the same circuit with its buffers named and ordered
-differently, and every later stage followed (Weaknesses of release 1.3.1). Comparing two syntheses pass by pass,
-the designs were equal through ABC and ``splitnets`` and first differed after the ``opt_clean -purge`` that follows
-ABC, in the same lines in another order. With only that pass on one thread they still differed, so state left by an
-earlier threaded pass feeds it. With every Yosys pass on one thread three syntheses gave byte-identical netlists,
-at about one minute more of synthesis. ``11bdbf0`` therefore sets ``YOSYS_MAX_THREADS = 1`` in ``flow/config.mk``.
+differently, and every later stage followed (Weaknesses of release 1.3.1). We compared
+two syntheses pass by pass. They were equal through ABC and ``splitnets`` and first differed after the
+``opt_clean -purge`` that follows ABC, with the same wires and connections in another order. Limiting Yosys to one
+thread did not cure it: three syntheses from one folder then agreed, but three from checkouts in other folders did
+not (``11bdbf0``, withdrawn in ``c7a19e7``). The order reaches the netlist through ``insbuf``, which adds a buffer for
+each of the 35,197 nets that the design joins directly to another net (25,877 of them to a tie cell) and makes them in the order
+of the connection list. ``write_verilog`` numbers private names in sorted order, so the same numbered buffer drove
+another net in each run. ``flow/synth_names.tcl`` runs the flow's synthesis script with each of these buffers named
+after the net it drives (``rename -wire -suffix _buffer``). Written again that way, the netlists of four syntheses
+that had differed were byte-identical. The netlist also carried the checkout's folder in its source attributes, so
+``SYNTH_REPEATABLE_BUILD = 1`` leaves them out. Two syntheses from checkouts in two folders then gave the same
+netlist (``c7a19e7``).
 
-In the same commit ``make signoff`` runs the sign-off command with ``--record``, since release 1.4 is a new base,
+From ``11bdbf0`` on, ``make signoff`` runs the sign-off command with ``--record``, since release 1.4 is a new base,
 and ends with ``scripts/checksums.sh``, which writes the SHA-256 of the synthesized netlist (``1_2_yosys.v``), a
 DEF written from ``5_route.odb``, a DEF written from ``6_final.odb`` and the hand-off netlist
 (``build/views/cherimoya_tvc.v``).
@@ -644,7 +651,7 @@ Run r24
    * - Step
      - Result
      - Where
-   * - ``make signoff NUM_CORES=8`` from a clean checkout of ``11bdbf0`` with an empty build folder
+   * - ``make signoff NUM_CORES=8`` from a clean checkout of ``badc435`` with an empty build folder
      - ``{{R24_VERDICT}}``, {{R24_STEPS}}, in {{R24_SIGNOFF_TIME}}; setup {{R24_SETUP_PS}}, hold {{R24_HOLD_PS}},
        {{R24_POWER}}
      - r24

@@ -16,8 +16,8 @@ Release 1.3.1 is signed off. Its figures come from run r22, one `make signoff NU
 ECO's record rows, passed. Only `SIGNOFF PASS` counts as signed off.
 
 Release 1.4, the full-layer respin, is in progress. The rule is in the RTL, model, bench and cases (`440eeba`), the
-ECO's files are gone (`4908bd0`), and synthesis is repeatable (`11bdbf0`). Run r24 is `make signoff NUM_CORES=8`
-from a clean checkout of `11bdbf0` with an empty build folder, with a second rebuild through detailed routing beside
+ECO's files are gone (`4908bd0`), and synthesis is repeatable (`c7a19e7`). Run r24 is `make signoff NUM_CORES=8`
+from a clean checkout of `badc435` with an empty build folder, with a second rebuild through detailed routing beside
 it. r24 ended `{{R24_VERDICT}}`, its record is in `{{R24_RECORD_COMMIT}}`, and that commit's `--release` run ended
 `{{R24_RELEASE_VERDICT}}`. The second rebuild {{R24_REBUILD_MATCH}}. Release 1.4 is signed off once r24 and the
 release run both end `SIGNOFF PASS`.
@@ -138,9 +138,9 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 ## Known weaknesses
 
 - Power is an estimate on the macros' abstract views, without glitch power, at the locked bench's `workload` run.
-- Synthesis is repeatable only with `YOSYS_MAX_THREADS=1` in `flow/config.mk` (three syntheses gave byte-identical
-  netlists), at about a minute more. With threads, two syntheses first differed after the `opt_clean -purge` that follows ABC, also with that pass alone on one
-  thread, so the pass that leaves the state is not known.
+- Synthesis repeats byte for byte only because `flow/synth_names.tcl` names insbuf's buffers after their nets and
+  the netlist leaves out source paths. The underlying run-to-run order of `opt_clean` in Yosys was not traced to
+  its code.
 - Hold at FF rests on the routed hold ECO, which also takes spare flops to RVT (three in r22). No timing of the
   block inside a top has been run.
 - Eight of the twelve macro clock gates sit in the channels between macros, against the plan's rule (DR-24).
