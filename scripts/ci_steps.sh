@@ -33,9 +33,10 @@ sources() {
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT
-# The floorplan check and the early run read the placed database, so they run only after placement.
+# The floorplan check and the early run read the placed database, so they run only after placement. The stages'
+# timing reports are left out (about four minutes), since the early run judges the placed database.
 flow() {
-  step place make place NUM_CORES=10 || return 1
+  step place make place NUM_CORES=10 SKIP_REPORT_METRICS=1 || return 1
   step floorplan make flow-check
   step early make early
   tail -n 3 build/ci/early.log
