@@ -69,12 +69,29 @@ if {$step eq "find"} {
       if {$line eq ""} {
         continue
       }
+      set slower_found 0
       foreach pin_name [lindex $line 2] {
         set pin [sta::find_pin $pin_name]
         if {$pin eq "" || $pin eq "NULL"} {
           error "eco_hold: no pin $pin_name"
         }
-        dict set candidates [[sta::sta_to_db_pin $pin] getInst] [$pin instance]
+        set inst [sta::sta_to_db_pin $pin]
+        set inst [$inst getInst]
+        dict set candidates $inst [$pin instance]
+        if {[slower_master [[$inst getMaster] getName]] ne ""} {
+          set slower_found 1
+        }
+      }
+
+      # A path with no cell left to slow, such as a scan link from a spare flop already taken to RVT, takes its
+      # capturing flop one threshold slower, since the RVT scan flop needs less hold on SI (r24: one link at
+      # +4.85 ps with an LVT capturing flop, +7.63 ps with an RVT one). The setup guard applies to it as well.
+      if {!$slower_found} {
+        set endpoint [sta::find_pin [lindex $line 0]]
+        if {$endpoint ne "" && $endpoint ne "NULL"} {
+          dict set candidates [[sta::sta_to_db_pin $endpoint] getInst] [$endpoint instance]
+          puts "Capturing flop of [lindex $line 0] listed: no cell on its path has a slower twin"
+        }
       }
     }
     close $in
