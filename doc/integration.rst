@@ -7,8 +7,10 @@ rear-view display. The die is 186.57 x 259.47 um, a core of 182.25 x 255.15 um w
 flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M9 carry only the power mesh. The SoC
 routes nothing across the block.
 
-Each measured figure below names the run that made it. r17 (release 1.3) is the latest run, from a clean checkout
-beside the locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run ends ``SIGNOFF PASS``.
+Each measured figure below names the run that made it. Release 1.3.1 (r22) is the signed-off release. Release 1.4
+(r24) has the same pins and outline and is not signed off yet (release history, Release 1.4). r17 (release 1.3) ran
+from a clean checkout beside the locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run
+ends ``SIGNOFF PASS``.
 Against r15 (release 1.2) it adds 177 groups of spare cells to the base layout and changes nothing at the block's
 pins, so the tables of r15 below stand for release 1.3 where r17 is not named. Against r14, r15 gates each macro
 clock pin on its own enable and adds delay ahead of the earliest register branches.
@@ -475,7 +477,8 @@ and the die area (48,409 um2 against 48,417 um2). r11 bounded the scan links, an
 slew limit. r14 closed the rtl comparison (synthesis keeps every register's name and encoding) and brought hold at
 the fast corner to +7.24 ps with a routed ECO. r15 (release 1.2) gated the macro clocks, which took the power at the
 workload from 90.1 to 57.5 mW, and brought the `clk` skew from 79.5 to 56.1 ps. r17 (release 1.3) added the spare
-cells at 57.9 mW and 55.2 ps. No item is open. These figures have the least margin.
+cells at 57.9 mW and 55.2 ps. r24 (release 1.4) left the fanout of two point generator registers and the hold
+margin open (release history, Release 1.4). These figures have the least margin.
 
 .. list-table::
    :header-rows: 1

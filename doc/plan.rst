@@ -945,7 +945,7 @@ thread did not cure it: three syntheses from one folder then agreed, but three f
 not (`11bdbf0`, withdrawn in `c7a19e7`). The order reaches the netlist through `insbuf`, which adds a buffer for
 each of the 35,197 nets that the design joins directly to another net (25,877 of them to a tie cell) and makes them in the order
 of the connection list. `write_verilog` numbers private names in sorted order, so the same numbered buffer drove
-another net in each run. `flow/synth_names.tcl` runs the flow's synthesis script with each of these buffers named
+another net in each run. `flow/synth_steps.tcl` runs the flow's synthesis script with each of these buffers named
 after the net it drives (`rename -wire -suffix _buffer`). Written again that way, the netlists of four syntheses
 that had differed were byte-identical. The netlist also carried the checkout's folder in its source attributes, so
 `SYNTH_REPEATABLE_BUILD = 1` leaves them out. Two syntheses from checkouts in two folders then gave the same
@@ -953,8 +953,19 @@ netlist (`c7a19e7`).
 
 `make signoff` writes the sign-off record (`--record`), since release 1.4 is a new base, and ends with the SHA-256
 of the synthesized netlist, a DEF of the routed database, a DEF of the final database and the hand-off netlist. A
-rebuild of release 1.4 must give the same checksums. r24 builds release 1.4, and a second rebuild through detailed
-routing beside it tests the synthesized netlist and the routed DEF.
+rebuild of release 1.4 must give the same checksums. In r24 a second rebuild through detailed routing beside the
+run gave the same netlist and the same routed DEF.
+
+Fanout and hold after r24
+-------------------------
+
+r24 missed two targets (release history, Release 1.4). Two operand registers of the point generator's
+`a_part[1].b_part[0]` tree drove 24 gates and a scan link, because the flow's delay-oriented ABC script built the
+first adder level straight from the operand bits. Mapping the point generator's four trees first, on their own,
+with ABC's standard script for a Liberty library kept every flop within 24 leaf pins after placement, but took
+the trees' outputs from +118 ps to -52 ps of setup slack there, so it was not taken and the fanout stays open.
+The hold margin was missed on one scan link whose launching spare flop was already RVT. The routed hold ECO now
+takes the capturing flop of such a path one threshold slower, under the same setup guard of 40 ps.
 
 Targets
 -------

@@ -42,9 +42,9 @@ the design and flow of one commit as a named run built them, and only a release 
      - ``SIGNOFF PASS``, both configurations
    * - 1.4
      - full-layer respin with the pass-through rule in the RTL, repeatable synthesis
-     - ``badc435``, record ``{{R24_RECORD_COMMIT}}``
+     - not released; r24 built ``badc435``
      - r24
-     - ``{{R24_VERDICT}}``
+     - ``SIGNOFF FAIL`` (faults, from the fanout check); not signed off
 
 Rebuilding an earlier release
 =============================
@@ -630,7 +630,7 @@ thread did not cure it: three syntheses from one folder then agreed, but three f
 not (``11bdbf0``, withdrawn in ``c7a19e7``). The order reaches the netlist through ``insbuf``, which adds a buffer for
 each of the 35,197 nets that the design joins directly to another net (25,877 of them to a tie cell) and makes them in the order
 of the connection list. ``write_verilog`` numbers private names in sorted order, so the same numbered buffer drove
-another net in each run. ``flow/synth_names.tcl`` runs the flow's synthesis script with each of these buffers named
+another net in each run. ``flow/synth_steps.tcl`` runs the flow's synthesis script with each of these buffers named
 after the net it drives (``rename -wire -suffix _buffer``). Written again that way, the netlists of four syntheses
 that had differed were byte-identical. The netlist also carried the checkout's folder in its source attributes, so
 ``SYNTH_REPEATABLE_BUILD = 1`` leaves them out. Two syntheses from checkouts in two folders then gave the same
@@ -652,17 +652,20 @@ Run r24
      - Result
      - Where
    * - ``make signoff NUM_CORES=8`` from a clean checkout of ``badc435`` with an empty build folder
-     - ``{{R24_VERDICT}}``, {{R24_STEPS}}, in {{R24_SIGNOFF_TIME}}; setup {{R24_SETUP_PS}}, hold {{R24_HOLD_PS}},
-       {{R24_POWER}}
+     - ``SIGNOFF FAIL cherimoya_tvc: 28 passed; failed: faults``, 13 steps passed and 2 failed (sign-off and
+       fanout), in 3 h 35 min; setup +4.01 ps, hold +4.85 ps at FF, 58.11 mW
      - r24
    * - a second rebuild through detailed routing beside it, compared by checksum
-     - {{R24_REBUILD_MATCH}}
+     - the same netlist, the same databases through the clock tree and the same DEF after global and detailed
+       routing
      - r24
-   * - ``signoff run signoff/cherimoya_tvc.toml --release`` on r24's database, clean checkout of
-       ``{{R24_RECORD_COMMIT}}`` beside the locked files
-     - ``{{R24_RELEASE_VERDICT}}``
-     - r24 release run
+   * - ``--release`` run
+     - not started, since the sign-off run failed
+     - none
 
-The README gives every target against r24's figures in its section Targets and results. To rebuild release 1.4, check out ``{{R24_RECORD_COMMIT}}``
-beside the current locked files and run ``make signoff NUM_CORES=8 RECORD=0``, which judges the rebuild against
-r24's record instead of writing it again.
+The fault ``fanout_extra_loads`` failed because our fanout check fails on the clean database: two operand
+registers of the point generator drive 25 leaf pins against 24. Hold at the fast corner, +4.85 ps on a scan link
+from a spare flop, is under the hand-off margin of 6 ps. The routed hold ECO can now slow a capturing flop, which
+lifted that link to +7.63 ps on a copy of r24's database. The fanout is open: mapping the point generator's trees
+on their own kept every flop within 24 leaf pins but cost 170 ps of setup on the trees. The record
+``runs/r24_release_1_4.rst`` gives the figures, the checksums and the worst paths.

@@ -31,9 +31,9 @@ export SYNTH_ARGS     = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SOURCE_DIR)/synth_keep.tcl
 export SYNTH_HIERARCHICAL = 0
 # The synthesized netlist must repeat byte for byte. Source paths are left out of it (the checkout's folder is in
-# them), and synth_names.tcl names the buffers that insbuf adds after the nets they drive.
+# them), and synth_steps.tcl names the buffers that insbuf adds after the nets they drive.
 export SYNTH_REPEATABLE_BUILD = 1
-export SYNTH_SCRIPT = $(FLOW_SOURCE_DIR)/synth_names.tcl
+export SYNTH_SCRIPT = $(FLOW_SOURCE_DIR)/synth_steps.tcl
 
 # CORNERS FOR REPAIR
 export CORNERS        = slow fast

@@ -287,3 +287,16 @@ links between two flops.
      - 0
      - 27,932
      - `r23_rebuild_check.rst`
+   * - r24
+     - release 1.4: the pass-through rule in the RTL, repeatable synthesis (`badc435`)
+     - routed and signed off in one `make signoff`, `SIGNOFF FAIL` on faults only, because two point generator
+       registers drive 25 leaf pins (fanout check); hold at FF under the hand-off margin; the same routed DEF in a
+       second rebuild
+     - 122,796
+     - +4.0
+     - 0.0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 27,965
+     - `r24_release_1_4.rst`

@@ -6,7 +6,7 @@ through the trailer silhouette. A frame latched before the first angle is measur
 is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with nine SRAM macros, built from
 SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/images/r24_final.png" width="260" alt="routed layout of release 1.4, run r24">
+<img src="runs/images/r24_final.png" width="260" alt="routed layout of run r24, release 1.4 not yet signed off">
 
 ## Status
 
@@ -15,52 +15,55 @@ Release 1.3.1 is signed off. Its figures come from run r22, one `make signoff NU
 `spare_06_09`. Both configurations ended `SIGNOFF PASS`, and both `--release` runs of `ed38b81`, which adds the
 ECO's record rows, passed. Only `SIGNOFF PASS` counts as signed off.
 
-Release 1.4, the full-layer respin, is in progress. The rule is in the RTL, model, bench and cases (`440eeba`), the
-ECO's files are gone (`4908bd0`), and synthesis is repeatable (`c7a19e7`). Run r24 is `make signoff NUM_CORES=8`
-from a clean checkout of `badc435` with an empty build folder, with a second rebuild through detailed routing beside
-it. r24 ended `{{R24_VERDICT}}`, its record is in `{{R24_RECORD_COMMIT}}`, and that commit's `--release` run ended
-`{{R24_RELEASE_VERDICT}}`. The second rebuild {{R24_REBUILD_MATCH}}. Release 1.4 is signed off once r24 and the
-release run both end `SIGNOFF PASS`.
+Release 1.4, the full-layer respin, is not signed off yet. The rule is in the RTL, model, bench and cases
+(`440eeba`), the ECO's files are gone (`4908bd0`), and synthesis is repeatable (`c7a19e7`). Run r24,
+`make signoff NUM_CORES=8` from a clean checkout of `badc435` with an empty build folder, passed every check of the
+sign-off command but `faults`, which failed because our fanout check fails on the clean database: two flops drive
+25 leaf pins against 24. Hold at the fast corner was +4.85 ps, under the hand-off margin of 6 ps. The verdict was
+`SIGNOFF FAIL` (28 passed, faults failed), so no release run was made. A second rebuild through detailed routing
+gave the same routed DEF. The routed hold ECO can now take a capturing flop one threshold slower, which lifted that
+link to +7.63 ps on a copy of r24's database, not yet in a full run. The fanout is open. The record of r24 is `runs/r24_release_1_4.rst`, and the next `make signoff` is release 1.4's run.
 
-The pending list holds one row of our own, `cells` (122,487 cells against an estimate of about 50,000, within the
-size bar of 1.5 times the locked 100,000), and no check of the sign-off command. The document Release history
-gives every release with its runs and verdicts.
+The pending list holds four rows: `cells` (122,796 cells against an estimate of about 50,000, within the size bar
+of 1.5 times the locked 100,000), and r24's misses `fanout`, `hold_margin` and `faults` (which follows from
+`fanout`), each with its figure and the fix that awaits the next run. The document Release history gives every
+release with its runs and verdicts.
 
 ## Targets and results
 
 Each figure comes from the run's sign-off or from our own checks in the same `make signoff`.
 
-| Target | Limit | Release 1.3.1 (r22) | Release 1.4 (r24) |
+| Target | Limit | Release 1.3.1 (r22) | r24 (release 1.4, not signed off) |
 |---|---|---|---|
-| Output rate, tiles resident | 2 pixels a cycle | 2.000 | {{R24_RATE}} |
-| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | {{R24_LATENCY}} |
-| Frames bit-exact against the model | all runs | 12 of 12, gatesim 24 of 24 | {{R24_BENCH_RUNS}}, gatesim {{R24_GATESIM}} |
-| Bench time, all runs | 40 s (the command's note) | 55.8 s, over the note | {{R24_BENCH_TIME}} |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | {{R24_COVERAGE}} |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | {{R24_MUTANTS}} |
-| Power, sustained workload | at most 81.0 mW (our goal) | 57.7 mW (estimate) | {{R24_POWER}} (estimate) |
-| Setup at SS, extracted, 5% OCV | WNS >= 0 | +13.7 ps func, +617.4 ps shift | {{R24_SETUP_PS}} func, {{R24_SETUP_SHIFT_PS}} shift |
-| Hold at SS, TT and FF | WNS >= 0 | +31.3, +16.8, +7.1 ps | {{R24_HOLD_SS_PS}}, {{R24_HOLD_TT_PS}}, {{R24_HOLD_PS}} |
-| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.09 ps | {{R24_HOLD_PS}} |
-| Hold on macro inputs, FF | WNS >= 0 | +7.5 ps (estimate) | {{R24_MACRO_INPUT_HOLD_PS}} (estimate) |
-| Macro clock gate enables, setup at SS | WNS >= 0 | +299.9 ps | {{R24_GATE_ENABLE_PS}} |
-| Flow timing against sign-off | within 5 ps | passes | {{R24_FINAL_TIMING}} |
-| Clock insertion / skew, SS | 350 / 80 ps (ours 345 / 75) | 317.5 / 54.6 ps | {{R24_INSERTION_PS}} / {{R24_SKEW_PS}} |
-| Port registers near the mean arrival | within 44 ps | 15.4 ps | {{R24_PORT_REGISTERS_PS}} |
-| SLVT share | at most 25% | 16.64% | {{R24_SLVT_SHARE}} |
-| Utilization at the floorplan | 54% | 54.1% | {{R24_UTILIZATION}} |
-| Die area | at most 48,417 um2 | 48,409 um2 | {{R24_DIE_AREA}} |
-| Flops on the warp and blend path over 24 sinks | none | none | {{R24_FANOUT}} |
-| Routing, DRC, LVS | clean | clean (DRC on 99 of 494 windows, 16 rules not judged) | {{R24_ROUTING_DRC_LVS}} |
-| Slew | Liberty limit (320 ps) | worst 261.5 ps | {{R24_SLEW}} |
-| Static IR drop per rail | at most 2% | 0.75% VDD, 0.94% VSS (estimate) | {{R24_IR_DROP}} (estimate) |
-| Scan shift through all 16 chains | passes | passes | {{R24_SCAN_SHIFT}} |
-| Control outputs known after reset (four-state) | no X or Z | passes | {{R24_FOUR_STATE}} |
-| Final netlist against the RTL (rtl) | passes | passes, 6 of 61,125 points on random runs | {{R24_RTL}} |
-| Own checks fail on planted faults | each check once | 9 of 9 and 1 of 1 (the ECO) | {{R24_FAULTS}} |
-| Hand-off views against flat timing | within 2 ps | passes | {{R24_VIEWS_CHECK}} |
-| Cells | about 50,000 (estimate) | 122,487 at synthesis | {{R24_CELLS}} |
-| Spare cells | about 150 groups, sites within about 11 um | 177 groups, 10.84 um, one used | {{R24_SPARES}} |
+| Output rate, tiles resident | 2 pixels a cycle | 2.000 | 2.000 |
+| Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | 12 |
+| Frames bit-exact against the model | all runs | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 |
+| Bench time, all runs | 40 s (the command's note) | 55.8 s, over the note | 56 s |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.2% branches |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Power, sustained workload | at most 81.0 mW (our goal) | 57.7 mW (estimate) | 58.1 mW (estimate) |
+| Setup at SS, extracted, 5% OCV | WNS >= 0 | +13.7 ps func, +617.4 ps shift | +4.0 ps func, +621.6 ps shift |
+| Hold at SS, TT and FF | WNS >= 0 | +31.3, +16.8, +7.1 ps | +32.3, +17.1, +4.85 ps |
+| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.09 ps | +4.85 ps, **under the margin** |
+| Hold on macro inputs, FF | WNS >= 0 | +7.5 ps (estimate) | +7.7 ps (estimate) |
+| Macro clock gate enables, setup at SS | WNS >= 0 | +299.9 ps | +309.0 ps |
+| Flow timing against sign-off | within 5 ps | passes | passes |
+| Clock insertion / skew, SS | 350 / 80 ps (ours 345 / 75) | 317.5 / 54.6 ps | 321.2 / 66.3 ps |
+| Port registers near the mean arrival | within 44 ps | 15.4 ps | 27.5 ps |
+| SLVT share | at most 25% | 16.64% | 17.78% |
+| Utilization at the floorplan | 54% | 54.1% | 54.2% |
+| Die area | at most 48,417 um2 | 48,409 um2 | 48,409 um2 |
+| Flops on the warp and blend path over 24 sinks | none | none | two flops at 25, **fails** |
+| Routing, DRC, LVS | clean | clean (DRC on 99 of 494 windows, 16 rules not judged) | clean (DRC on 99 of 494 windows, 18 rules not judged) |
+| Slew | Liberty limit (320 ps) | worst 261.5 ps | worst 255.2 ps |
+| Static IR drop per rail | at most 2% | 0.75% VDD, 0.94% VSS (estimate) | 0.77% VDD, 1.06% VSS (estimate) |
+| Scan shift through all 16 chains | passes | passes | passes |
+| Control outputs known after reset (four-state) | no X or Z | passes | passes |
+| Final netlist against the RTL (rtl) | passes | passes, 6 of 61,125 points on random runs | passes, 6 of 61,128 points on random runs |
+| Own checks fail on planted faults | each check once | 9 of 9 and 1 of 1 (the ECO) | 10 of 11, **fails** (the fanout check fails without its fault) |
+| Hand-off views against flat timing | within 2 ps | passes | passes |
+| Cells | about 50,000 (estimate) | 122,487 at synthesis | 122,796 at synthesis |
+| Spare cells | about 150 groups, sites within about 11 um | 177 groups, 10.84 um, one used | 177 groups, 10.76 um, none used |
 | Pass-through ECO in metal | cells, tree, M6 to M9, V5 to V8 unchanged | passes, masks M1 to M5, V1 to V4 | not applicable |
 
 Estimates rest on the memories' abstract views. The block is flat, so timing across a hierarchy does not apply.
@@ -74,10 +77,11 @@ Estimates rest on the memories' abstract views. The block is flat, so timing acr
 | 1.2 | `95cab9c` | `make signoff NUM_CORES=8` | r15 |
 | 1.3 | `35ca95e` | `make signoff NUM_CORES=8` | r17 |
 | 1.3.1 | `ed38b81` | `make signoff NUM_CORES=8`, release 1.3 and then its ECO | r22 |
-| 1.4 | `{{R24_RECORD_COMMIT}}` | `make signoff NUM_CORES=8 RECORD=0` | r24 |
+| 1.4 | not released; r24 (`badc435`) failed | `make signoff NUM_CORES=8` | r24, not signed off |
 
 The locked RTL and testbench are release 1.4's, so an earlier release must be rebuilt in a checkout that does not
-sit beside the current locked files, or its lock group fails. `RECORD=0` judges release 1.4 against its record.
+sit beside the current locked files, or its lock group fails. `RECORD=0` judges a rebuild against the committed
+record instead of writing it.
 
 ## Test command
 
@@ -87,7 +91,7 @@ bash .ci/run
 
 It runs `make ci`: model self-tests, the vectors check, `make bench`, the mutants, the probes, the flow through
 placement, the floorplan check and the early sign-off run. `make signoff` runs outside CI and took
-{{R24_SIGNOFF_TIME}} on 8 cores in r24. Both need the tools below on the PATH and `FLOW_HOME` pointing at
+3 h 35 min on 8 cores in r24. Both need the tools below on the PATH and `FLOW_HOME` pointing at
 OpenROAD-flow-scripts.
 
 ## Tools
@@ -138,7 +142,7 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 ## Known weaknesses
 
 - Power is an estimate on the macros' abstract views, without glitch power, at the locked bench's `workload` run.
-- Synthesis repeats byte for byte only because `flow/synth_names.tcl` names insbuf's buffers after their nets and
+- Synthesis repeats byte for byte only because `flow/synth_steps.tcl` names insbuf's buffers after their nets and
   the netlist leaves out source paths. The underlying run-to-run order of `opt_clean` in Yosys was not traced to
   its code.
 - Hold at FF rests on the routed hold ECO, which also takes spare flops to RVT (three in r22). No timing of the
@@ -159,7 +163,7 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 - The spare groups are 177, not the plan's 150, and the scan link bound costs hold cells (594 in r16).
 - Two levers of the power plan were not taken: gating 794 enabled flops (at most about 1 mW) and dropping the
   naming keep (about 0.4 mW).
-- The bench runs close to the command's 40 s note or over it (55.8 s in r22's ECO sign-off, {{R24_BENCH_TIME}} in
+- The bench runs close to the command's 40 s note or over it (55.8 s in r22's ECO sign-off, 56 s in
   r24).
 - IR drop is judged with one bump model. The views check samples 16 ports a corner in functional mode only, and
   `make views` takes about 40 minutes (r17).
