@@ -963,7 +963,10 @@ r24 missed two targets (release history, Release 1.4). Two operand registers of 
 `a_part[1].b_part[0]` tree drove 24 gates and a scan link, because the flow's delay-oriented ABC script built the
 first adder level straight from the operand bits. Mapping the point generator's four trees first, on their own,
 with ABC's standard script for a Liberty library kept every flop within 24 leaf pins after placement, but took
-the trees' outputs from +118 ps to -52 ps of setup slack there, so it was not taken and the fanout stays open.
+the trees' outputs from +118 ps to -52 ps of setup slack there. Mapping only the partial-product gates on their own
+kept the operand registers under the limit but gave another register of the point generator 28 leaf pins. Neither
+was taken, and the fanout stays open. Any change to the mapping moves the flow script's choices across the block,
+so the next attempt has to bound every register's fanout at once, not one tree's.
 The hold margin was missed on one scan link whose launching spare flop was already RVT. The routed hold ECO now
 takes the capturing flop of such a path one threshold slower, under the same setup guard of 40 ps.
 

@@ -667,5 +667,6 @@ The fault ``fanout_extra_loads`` failed because our fanout check fails on the cl
 registers of the point generator drive 25 leaf pins against 24. Hold at the fast corner, +4.85 ps on a scan link
 from a spare flop, is under the hand-off margin of 6 ps. The routed hold ECO can now slow a capturing flop, which
 lifted that link to +7.63 ps on a copy of r24's database. The fanout is open: mapping the point generator's trees
-on their own kept every flop within 24 leaf pins but cost 170 ps of setup on the trees. The record
+on their own kept every flop within 24 leaf pins but cost 170 ps of setup on the trees, and mapping only their
+partial products moved the excess to another register (28 leaf pins). The record
 ``runs/r24_release_1_4.rst`` gives the figures, the checksums and the worst paths.

@@ -108,8 +108,11 @@ the two bits now feed OR4, OAI22 and OA22 gates of the first adder level, which 
 script built straight from the operand bits, and the merged RTL moved its choices. The synthesized netlist
 already shows 25. A first attempt mapped the point generator's four multiplier trees first, on their own, with
 ABC's standard script for a Liberty library. It gave a largest fanout of 23 before scan and 24 after placement, but
-the trees' outputs went from +118 ps of setup slack after placement in r24 to -52 ps, so it was not taken. The
-fanout stays open (pending list).
+the trees' outputs went from +118 ps of setup slack after placement in r24 to -52 ps, so it was not taken. A
+second attempt mapped only the partial-product gates (the gates that read the operand registers) on their own with
+the flow's script, so that the rest could not be built from the operand bits. The operand registers then stayed
+under the limit, but the same script moved its choices elsewhere, and ``u_coord.u_coord.u_points.accumulator[47]``
+drove 28 leaf pins at synthesis. Neither is in the flow, and the fanout stays open (pending list).
 
 Hold margin. The routed hold ECO now takes the capturing flop one threshold slower when no cell on a path has a
 slower twin, under the same setup guard. On a copy of r24's final database the link above went from +4.85 ps to
