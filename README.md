@@ -21,12 +21,14 @@ Release 1.4, the full-layer respin, is not signed off yet. The rule is in the RT
 sign-off command but `faults`, which failed because our fanout check fails on the clean database: two flops drive
 25 leaf pins against 24. Hold at the fast corner was +4.85 ps, under the hand-off margin of 6 ps. The verdict was
 `SIGNOFF FAIL` (28 passed, faults failed), so no release run was made. A second rebuild through detailed routing
-gave the same routed DEF. The routed hold ECO can now take a capturing flop one threshold slower, which lifted that
-link to +7.63 ps on a copy of r24's database, not yet in a full run. The fanout is open. The record of r24 is `runs/r24_release_1_4.rst`, and the next `make signoff` is release 1.4's run.
+gave the same routed DEF. The routed hold ECO can now take a capturing flop one threshold slower, which lifted the
+one link under the margin to +7.63 ps on a copy of r24's database, not yet in a full run. The fanout is open after
+two attempts in synthesis. The record of r24 is `runs/r24_release_1_4.rst`, and the next `make signoff` is
+release 1.4's run.
 
 The pending list holds four rows: `cells` (122,796 cells against an estimate of about 50,000, within the size bar
 of 1.5 times the locked 100,000), and r24's misses `fanout`, `hold_margin` and `faults` (which follows from
-`fanout`), each with its figure and the fix that awaits the next run. The document Release history gives every
+`fanout`), each with its figure and cause. The document Release history gives every
 release with its runs and verdicts.
 
 ## Targets and results
