@@ -112,7 +112,9 @@ the trees' outputs went from +118 ps of setup slack after placement in r24 to -5
 second attempt mapped only the partial-product gates (the gates that read the operand registers) on their own with
 the flow's script, so that the rest could not be built from the operand bits. The operand registers then stayed
 under the limit, but the same script moved its choices elsewhere, and ``u_coord.u_coord.u_points.accumulator[47]``
-drove 28 leaf pins at synthesis. Neither is in the flow, and the fanout stays open (pending list).
+drove 28 leaf pins at synthesis. A third trial, synthesis only, ran the flow's script without its SOP balancing
+step (``&if -g``) on the whole design, and the same accumulator register drove 38. None is in the flow, and the
+fanout stays open (pending list).
 
 Hold margin. The routed hold ECO now takes the capturing flop one threshold slower when no cell on a path has a
 slower twin, under the same setup guard. On a copy of r24's final database the link above went from +4.85 ps to
