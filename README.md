@@ -93,8 +93,8 @@ bash .ci/run
 
 It runs `make ci`: model self-tests, the vectors check, `make bench`, the mutants and the probes on four threads,
 beside the flow through placement on ten, then the floorplan check and the early sign-off run. On a clean clone
-with an empty HOME (`64a8b8d`) it took 18 min 28 s (8 passed, 0 failed), with a placement run beside it; placement took
-16 min of that. `make signoff` runs outside CI and took
+with an empty HOME (`5c43e8d`) it took 19 min 30 s (8 passed, 0 failed), with a synthesis trial beside it;
+placement took 17 min of that. `make signoff` runs outside CI and took
 3 h 35 min on 8 cores in r24. Both need the tools below on the PATH and `FLOW_HOME` pointing at
 OpenROAD-flow-scripts.
 
