@@ -30,6 +30,7 @@ set_input_delay {*}[at_mean_arrival hclk] -min -40 $scan_hclk_inputs
 # TEST CONTROLS
 # The scan enable and test mode only change between tests, so they are given no budget of their own here.
 port_budget clk 0 $test_inputs {}
-# Both are static within a mode, and sign-off times their setup in the shift mode at 10 ns. Here their
-# setup would only send repair after paths that never switch at speed; their hold is still repaired.
+# Both are static within a mode. Sign-off times the scan enable in the shift mode at 10 ns and holds the test
+# mode constant in both modes. Here their setup would only send repair after paths that never switch at speed;
+# their hold is still repaired.
 set_false_path -setup -from $test_inputs

@@ -3,8 +3,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 
 # TEST CONTROLS
-# Shift mode selects the scan inputs of every flop and holds the clock gates open.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is timed here, from the port to every scan flop and clock gate test enable, so it is not held.
 # The reset_sync bypass is on, so rst_n reaches the core directly during test.
 set_case_analysis 1 [get_ports test_mode]
 # The chains shift with the core out of reset, so the tester holds rst_n high. Through the bypass it would
