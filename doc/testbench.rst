@@ -70,7 +70,7 @@ would take 1,211.
        part.
    * - `tile_errors`
      - `rst_n` in mid-tile, a short tile and a long tile, each followed by good frames. Then the `tile_cancel`
-       part.
+       and `request_backlog` parts.
    * - part `source_edge`
      - Warps whose visible pixels map onto and past every edge of a 10-tile and a 32-tile wide source. Taps past an
        edge must be clamped, never requested and never wrapped (DR-17).
@@ -100,6 +100,12 @@ would take 1,211.
    * - part `pass_through`
      - Frames latched without a measured angle are passed through, before the first pass, after a core reset and
        around a pass that ends at a latch (Pass-through rule).
+   * - part `request_backlog`
+     - 37 frames cut by an early `veh_tuser` after three beats outside the silhouette, 100 cycles apart, against a
+       DMA that queues every request and sends one tile in 276 cycles. Each restart flushes the cache and requests
+       the first tiles again, so the DMA piles up stale requests. Then a whole composited frame behind them. The DMA
+       must have held at least 128 requests accepted and not yet answered (132 in this part). A stall watchdog ends
+       the run when output beats are due, the DMA holds no request and no beat comes out for 1,000 cycles.
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
@@ -111,6 +117,13 @@ waits for a request that `60ffb9a` never makes, because its cache keeps the tile
 requesting it again. `source_edge` passes on both when its tile requests are predicted with the tag rule of each
 RTL. With the current prediction it fails on `60ffb9a` at the request order, as every run with more than one frame
 does.
+
+The part `request_backlog` fails on the RTL of `a0a6e87`. The whole frame hangs once the DMA holds 128 requests,
+and the stall watchdog ends the run at output beat 6395 of 6455. With 35 cut frames the DMA holds at most 125
+requests and the frame completes, which the count check fails. With 38 or more the cut frames alone pass 128, and
+the whole frame is composited from stale tiles. A copy of the RTL with 10-bit outstanding and stale counts passes
+the part. It lengthens `tile_errors` from 32 to 75 us of simulated time, most of it the 132 stale tiles at 276
+cycles each.
 
 Run times
 =========
