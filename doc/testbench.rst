@@ -63,7 +63,7 @@ would take 1,211.
        kept. Every pass in this run gives an angle that differs from the one before.
    * - `silhouette`
      - Writes into the live copy fail and change nothing. A copy switch in the last line takes effect at the next
-       frame. Then the `source_change` part.
+       frame. Then the `source_change` and `source_switch` parts.
    * - `tracking`
      - Back-to-back ROI frames, back-to-back vehicle frames at the minimum blanking with the latency limit on
        every beat including the first, a late pass, and ROI frames with k of 1, 2 and 5. Then the `pass_through`
@@ -106,6 +106,13 @@ would take 1,211.
        the first tiles again, so the DMA piles up stale requests. Then a whole composited frame behind them. The DMA
        must have held at least 128 requests accepted and not yet answered (132 in this part). A stall watchdog ends
        the run when output beats are due, the DMA holds no request and no beat comes out for 1,000 cycles.
+   * - part `source_switch`
+     - A DMA that serves every frame from its own image and switches to the next image at the edge that accepts the
+       last vehicle beat of a frame, as the interface allows. Three composited frames of 256 x 2 pixels over a
+       3 x 1 tile source under u = x + 0.5 and v = y + 0.5, with a DMA latency of 13 cycles and 1,243 cycles of
+       blanking. The last entry of every line reads tile (2, 0), which replaces tile (0, 0) in its slot, so the
+       last request of a frame serves its last entry. The DMA model flags every request of a frame that it answers
+       from the image of a later frame.
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
@@ -118,12 +125,14 @@ requesting it again. `source_edge` passes on both when its tile requests are pre
 RTL. With the current prediction it fails on `60ffb9a` at the request order, as every run with more than one frame
 does.
 
-The part `request_backlog` fails on the RTL of `a0a6e87`. The whole frame hangs once the DMA holds 128 requests,
-and the stall watchdog ends the run at output beat 6395 of 6455. With 35 cut frames the DMA holds at most 125
-requests and the frame completes, which the count check fails. With 38 or more the cut frames alone pass 128, and
-the whole frame is composited from stale tiles. A copy of the RTL with 10-bit outstanding and stale counts passes
-the part. It lengthens `tile_errors` from 32 to 75 us of simulated time, most of it the 132 stale tiles at 276
-cycles each.
+The parts `request_backlog` and `source_switch` fail on the RTL of `a0a6e87`. In `request_backlog` the whole frame
+hangs once the DMA holds 128 requests, and the stall watchdog ends the run at output beat 6395 of 6455. With 35
+cut frames the DMA holds at most 125 requests and the frame completes, which the count check fails. With 38 or more
+the cut frames alone pass 128, and the whole frame is composited from stale tiles. A copy of the RTL with 10-bit
+outstanding and stale counts passes the part. In `source_switch` the request for tile (2, 0) of each frame's last
+entry is accepted one edge after the frame's last vehicle beat and answered from the next image, so the last output
+beat of every frame carries pixel 255 from the wrong source. The two parts lengthen `silhouette` from 28 to 39 us
+and `tile_errors` from 32 to 75 us of simulated time, most of it the 132 stale tiles at 276 cycles each.
 
 Run times
 =========
