@@ -104,8 +104,11 @@ would take 1,211.
      - 37 frames cut by an early `veh_tuser` after three beats outside the silhouette, 100 cycles apart, against a
        DMA that queues every request and sends one tile in 276 cycles. Each restart flushes the cache and requests
        the first tiles again, so the DMA piles up stale requests. Then a whole composited frame behind them. The DMA
-       must have held at least 128 requests accepted and not yet answered (132 in this part). A stall watchdog ends
-       the run when output beats are due, the DMA holds no request and no beat comes out for 1,000 cycles.
+       must never hold more than 127 requests accepted and not yet answered, the bound of the block (pixel
+       path specification, Tile cache). It must also have held at least 124, the count at which the request sender
+       waits, because a weaker stimulus would not bring the block to its bound. A stall watchdog ends the run when
+       output beats are due, the DMA holds no request and no beat comes out for 1,000 cycles. It reports the bound
+       check before it stops.
    * - part `source_switch`
      - A DMA that serves every frame from its own image and switches to the next image at the edge that accepts the
        last vehicle beat of a frame, as the interface allows. Three composited frames of 256 x 2 pixels over a
@@ -125,14 +128,24 @@ requesting it again. `source_edge` passes on both when its tile requests are pre
 RTL. With the current prediction it fails on `60ffb9a` at the request order, as every run with more than one frame
 does.
 
-The parts `request_backlog` and `source_switch` fail on the RTL of `a0a6e87`. In `request_backlog` the whole frame
-hangs once the DMA holds 128 requests, and the stall watchdog ends the run at output beat 6395 of 6455. With 35
-cut frames the DMA holds at most 125 requests and the frame completes, which the count check fails. With 38 or more
-the cut frames alone pass 128, and the whole frame is composited from stale tiles. A copy of the RTL with 10-bit
-outstanding and stale counts passes the part. In `source_switch` the request for tile (2, 0) of each frame's last
-entry is accepted one edge after the frame's last vehicle beat and answered from the next image, so the last output
-beat of every frame carries pixel 255 from the wrong source. The two parts lengthen `silhouette` from 28 to 39 us
-and `tile_errors` from 32 to 75 us of simulated time, most of it the 132 stale tiles at 276 cycles each.
+The parts `request_backlog` and `source_switch` fail on the RTL of `a0a6e87`. In `request_backlog` that RTL lets
+the DMA hold 132 requests, which fails the bound, and the whole frame hangs once the DMA holds 128. The stall
+watchdog ends the run at output beat 6395 of 6455. RTL whose sender waits at 124 outstanding requests keeps the
+DMA at 125 or fewer and passes.
+
+The number of cut frames sets the backlog. We ran the part with other counts:
+
+- 30, 33 and 34 cut frames leave the DMA at 108, 118 and 122 requests, and the floor of 124 fails the part on both
+  RTL versions.
+- With 35 the RTL of `a0a6e87` holds 125 and passes, so the part needs more cut frames to reach its fault.
+- With 36 that RTL reaches 128 and hangs. With 38 and 40 its whole frame is composited from stale tiles.
+- RTL whose sender waits at 124 passes with 35, 36, 38 and 40, at 124 or 125 requests.
+
+In `source_switch` the request for tile (2, 0) of each frame's last entry is accepted one edge after the frame's
+last vehicle beat and answered from the next image, so the last output beat of every frame carries pixel 255 from
+the wrong source. With the sender waiting at 124 and the last vehicle beat held for the frame's fills, the two parts
+lengthen `silhouette` from 28 to 40 us and `tile_errors` from 32 to 77 us of simulated time, most of it stale tiles
+at 276 cycles each.
 
 Run times
 =========
