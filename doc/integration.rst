@@ -133,8 +133,8 @@ Clocks
 ======
 
 `clk` (1.125 GHz, 889 ps) and `hclk` (400 MHz) are asynchronous to each other. The block synchronises every crossing
-itself, so the SoC needs no relation between them. In scan shift both clocks are driven from their own pins at
-10 ns.
+itself, so the SoC needs no relation between them, but the minimum reset lengths count cycles of both (Resets
+below). In scan shift both clocks are driven from their own pins at 10 ns.
 
 The insertion delay runs from the clock pin to the clock pins of the registers and macros. The figures are late
 arrivals of the rising edge at the slow corner, with the parasitics extracted from the routed database, as the
@@ -251,10 +251,10 @@ while a reset is asserted.
      - Minimum length
    * - `rst_n`
      - asynchronous, synchronised inside the block
-     - 16 `clk` cycles (14.2 ns)
+     - 16 `clk` cycles (14.2 ns) at the rated clocks
    * - `hresetn`
      - synchronous to `hclk`, as AHB-Lite expects
-     - 6 `hclk` cycles (15 ns)
+     - 6 `hclk` cycles (15 ns) at the rated clocks
 
 We expect this sequence at power-up:
 
@@ -269,7 +269,7 @@ We expect this sequence at power-up:
 
 The DMA channel that serves the tile request port and the tile stream must be reset with `rst_n`, so that no tile
 of an old request arrives after the block leaves reset. The Resets section of the interface document gives each
-reset alone, both together and in mid-transfer.
+reset alone, both together and in mid-transfer, and the minimum lengths that hold at every clock ratio.
 
 Tile DMA
 ========

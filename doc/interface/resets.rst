@@ -15,11 +15,11 @@ acts at a clock edge and both clocks must run while a reset is asserted.
    * - `rst_n`
      - asynchronous
      - two-flop `reset_sync` on `clk`, then a synchronous reset of the core domain
-     - 16 `clk` cycles (14.2 ns)
+     - 16 `clk` cycles (14.2 ns), and longer than 4 `hclk` + 4 `clk` cycles
    * - `hresetn`
      - synchronous to `hclk`
      - synchronous reset of `ahb_slave` and the `hclk` half of `cdc_bridge`, and a registered two-flop copy into `clk`
-     - 6 `hclk` cycles (15 ns)
+     - 6 `hclk` cycles (15 ns), and longer than 3 `hclk` + 4 `clk` cycles
 
 Core reset
 ----------
@@ -65,8 +65,8 @@ keep their contents. The held address, write flag and write data have no reset, 
 a mix of old and cleared bits.
 
 A transfer in flight gets no response, since the bus itself is in reset. Its effect on the core depends on how far
-it got. If the `clk` half had taken the request before it saw the reset (up to 1 `hclk` cycle and 3 `clk` cycles after
-`hresetn` was sampled low) the access is carried out, otherwise it is not. Software must therefore repeat writes that were in
+it got. If the `clk` half had taken the request before it saw the reset (up to 3 `clk` cycles after `hresetn` was
+sampled low) the access is carried out, otherwise it is not. Software must therefore repeat writes that were in
 flight.
 
 An address phase in the first `hclk` cycle after `hresetn` rises is taken. At the minimum reset length the bridge
@@ -88,12 +88,13 @@ cycles of its receiving clock (two flops and one cycle of phase uncertainty).
 
 `hresetn`, from the first edge at which it is sampled low:
 
-- the request falls at once, and the `clk` half sees the registered reset within 1 `hclk` and 3 `clk` cycles;
+- the request and the registered reset fall at that edge, and the `clk` half sees them within 3 `clk` cycles;
 - the `clk` half removes its acknowledge within 1 more `clk` cycle;
 - the `hclk` half sees the acknowledge low within 3 `hclk` cycles.
 
-This adds up to 4 x 0.889 + 4 x 2.5 = 13.6 ns, below 6 `hclk` cycles (15 ns). After that time no acknowledge from
-before the reset can reach the `hclk` half, and the `clk` half no longer samples the held address and data.
+This adds up to 3 `hclk` + 4 `clk` cycles, 3 x 2.5 + 4 x 0.889 = 11.1 ns at the rated clocks, below 6 `hclk` cycles
+(15 ns). After that time no acknowledge from before the reset can reach the `hclk` half, and the `clk` half no
+longer samples the held address and data.
 
 `rst_n`, from the edge at which the synchronised core reset is asserted:
 
@@ -101,7 +102,8 @@ before the reset can reach the `hclk` half, and the `clk` half no longer samples
 - it ends the waiting transfer with ERROR and drops its request at the next `hclk` edge;
 - the `clk` half sees the request low within 3 `clk` cycles.
 
-This adds up to 4 x 2.5 + 3 x 0.889 = 12.7 ns, below 15 `clk` cycles (13.3 ns), so the `clk` half never takes a
-request from before the reset. One more cycle covers the sampling of the asynchronous pin, which gives 16 `clk`
-cycles at the pin. The core units clear their control state at the first edge of the synchronous reset, so the host
-interface sets the minimum for the whole block.
+This adds up to 4 `hclk` + 3 `clk` cycles, 4 x 2.5 + 3 x 0.889 = 12.7 ns at the rated clocks, below 15 `clk` cycles
+(13.3 ns), so the `clk` half never takes a request from before the reset. One more `clk` cycle covers the sampling
+of the asynchronous pin, which gives 16 `clk` cycles, and more than 4 `hclk` + 4 `clk` cycles at any clock ratio.
+The core units clear their control state at the first edge of the synchronous reset, so the host interface sets the
+minimum for the whole block.
