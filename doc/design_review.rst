@@ -177,8 +177,8 @@ bench part and run on the design as it stood (RTL `60ffb9a`) before any change.
        source it wraps to column 0.
      - already handled
      - None. `cfg_src_tiles_x` and `cfg_src_tiles_y` give the source size, every coordinate is clamped to one
-       pixel inside the last column and line before tiles are formed, and a tile at or beyond the size is never
-       requested. The interface now states that the DMA needs no padding.
+       pixel inside the last column and line before tiles are formed, and a tile at or beyond the size in force
+       when the request is made is never requested. The interface now states that the DMA needs no padding.
      - bench part `source_edge` of run `geometry`, with the DMA model rejecting any request outside the source
      - r07, bench part `source_edge` (no RTL change)
    * - DR-18

@@ -277,8 +277,10 @@ Tile DMA
 - The DMA answers tile requests in order, from the trailer source image in memory. The block fetches every tile
   again in each vehicle frame, so the source buffer may change between frames. It must not change while a frame is
   being fetched. Switching once the last vehicle beat of a frame has been accepted is safe.
-- Every requested tile lies inside the programmed source size, so the DMA needs no padding or range check.
-  SRC_SIZE must be written only while compositing is off.
+- Every requested tile lies inside the source size in force when the request was made, so the DMA needs no
+  padding or range check. SRC_SIZE must be written only while compositing is off. A request still waiting at the
+  port when compositing is switched off is presented until the DMA takes it, also after SRC_SIZE changes, so the
+  DMA serves it from the old source. The block drops its tile.
 
 Port budgets
 ============

@@ -176,8 +176,11 @@ Pixel and tile formats
   column fastest) with `tile_tlast` on beat 255. Tile (tx, ty) covers x from 128 tx to 128 tx + 127 and y from 8 ty
   to 8 ty + 7 of the source image.
 - The DMA answers requests in the order they were made. The DMA channel must be reset with `rst_n`.
-- Requested tiles must lie inside the source image. The block clamps every coordinate and never requests a tile
-  column at or beyond `cfg_src_tiles_x` or a tile row at or beyond `cfg_src_tiles_y`, so the DMA needs no padding.
+- Requested tiles must lie inside the source image. The block clamps every coordinate, so every request lies inside
+  the source size in force when the request was made (tile column below `cfg_src_tiles_x`, tile row below
+  `cfg_src_tiles_y`) and the DMA needs no padding. A request still waiting at the port when compositing is switched
+  off is presented until the DMA takes it, also after SRC_SIZE changes, so the DMA serves it from the old source.
+  Its tile is dropped.
 - The block drops its tile tags at every frame end and flush, so each frame reads the source image afresh. The DMA
   must answer all requests of one vehicle frame from one source image, and may switch source buffers once the last
   vehicle beat of a frame has been accepted.

@@ -164,9 +164,9 @@ three-stage lookahead pipeline, which finds the tiles that hold its taps (one or
 rows) and compares them with the future tags, the tags the slots will hold once every earlier request has been
 filled. The missing tiles of one entry form a group: base tile, a 4-bit mask and the entry's index. The group queue
 holds 16 groups, and the coordinate FIFO must not hold more entries than that. A tile column or row at or beyond
-`cfg_src_tiles_x` or `cfg_src_tiles_y` is never requested. The sender issues the tiles of each group in order
-(mask bit order {row, column}) on `treq_data` = {tile row, tile column}. The request port register is backed by
-one skid entry, so up to two requests can wait for `treq_ready`.
+the `cfg_src_tiles_x` or `cfg_src_tiles_y` in force when the request is made is never requested. The sender issues
+the tiles of each group in order (mask bit order {row, column}) on `treq_data` = {tile row, tile column}. The
+request port register is backed by one skid entry, so up to two requests can wait for `treq_ready`.
 
 The entry index of the head of the coordinate FIFO is counted at admission. When the oldest group's index equals it,
 admission stops and the fill of that group is allowed. Because admission has already stopped, no bank read can be
