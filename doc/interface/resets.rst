@@ -69,8 +69,10 @@ it got. If the `clk` half had taken the request before it saw the reset (up to 3
 sampled low) the access is carried out, otherwise it is not. Software must therefore repeat writes that were in
 flight.
 
-An address phase in the first `hclk` cycle after `hresetn` rises is taken. At the minimum reset length the bridge
-is idle by then, so the transfer sees the normal number of wait states.
+An address phase in the first `hclk` cycle after `hresetn` rises is taken. At the rated clocks and the minimum
+reset length the bridge is idle by then, so the transfer sees the normal number of wait states, unless a template
+commit that the core had started still waits for a pass, which adds the rest of the pass (up to 92 wait states in
+all). The `clk` half takes the new request only after the store has taken that word.
 
 Both resets
 -----------
