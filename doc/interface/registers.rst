@@ -133,9 +133,12 @@ answered at once, with no wait state before the two ERROR cycles.
    * - HSTATUS read or write, core running or in reset
      - OKAY
      - 0
-   * - word read or write of CTRL to ANGLE_USED or COEF, core running
+   * - word read or write of CTRL to ANGLE_USED, or word write of COEF, core running
      - OKAY
      - 5 to 7
+   * - word read of COEF, core running
+     - OKAY
+     - 6 to 7
    * - TEMPLATE write, j = 0 to 6, or SILHOUETTE low write, core running
      - OKAY
      - 5 to 7
@@ -173,5 +176,5 @@ answered at once, with no wait state before the two ERROR cycles.
 The wait-state counts for the bridge are for a transfer that finds the bridge idle. The lower count holds when
 neither synchroniser adds a cycle, which is always the case in simulation. A transfer that follows another bridge
 transfer back to back waits up to 3 more cycles while the previous handshake returns to zero. A coefficient read
-takes 2 more `clk` cycles and also waits for a cycle without `coef_rd_en`, which stays within the same counts unless
-the coefficient port is busy.
+takes 2 more `clk` cycles and also waits for a cycle without `coef_rd_en`. It takes more wait states than its row
+gives only while the coefficient port is busy.
