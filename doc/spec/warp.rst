@@ -342,7 +342,7 @@ and the frame uses the latest finished pass, that is the angle of ROI frame
 N - 1 or older. A pass that ends after the latch (a late pass) is not used for
 the frame already latched, even if that frame has not started. Its angle is
 used at the next latch. A ``pass_done`` in the latch cycle counts toward the
-next latch. The first latch after reset always reports a stale angle.
+next latch. The first latch after reset reports a stale angle unless a pass has ended before it.
 
 Latency and blanking
 ~~~~~~~~~~~~~~~~~~~~
