@@ -322,9 +322,10 @@ With tiles resident the path sustains one beat (two pixels) a cycle. A miss cost
 at one beat a cycle, plus about five cycles to stop admission, pass the tile input register and resume, because the
 request is sent ahead but the tile is only written once its entry reaches the head.
 
-For the reference warp we take a 1:1 horizontal walk over a 1024-pixel line (512 beats), with the source line
-starting at v = 2.5, so that one line in eight also needs the tile row below. Each line reads 8 tile columns, and
-with four slots every tile is fetched again on every output line of its tile row.
+For the reference warp we take a 1:1 horizontal walk over a 1024-pixel line (512 beats) of a source of 1024 x 16
+pixels (SRC_SIZE 8 x 2), with the source line starting at v = 2.5, so that one line in eight also needs the tile
+row below. Each line reads 8 tile columns, and with four slots every tile is fetched again on every output line of
+its tile row.
 
 .. list-table::
    :header-rows: 1
