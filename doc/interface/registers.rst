@@ -67,7 +67,8 @@ Register map
      - TEMPLATE
      - WO
      - 0 (staging)
-     - [31:0] bits 32 j + 31 to 32 j of template store word w (0 to 255), j = 0 to 7
+     - [31:0] bits 32 j + 31 to 32 j of template store word w (0 to 255), j = 0 to 7. Word 4r + g holds row r of
+       templates 4g to 4g + 3, template 4g + i in bits 64i + 63 to 64i, bit 64i + p for column p
    * - 0x8000 + 8 l
      - SILHOUETTE low
      - WO

@@ -16,7 +16,8 @@ wrapper                      macro                   contents
 ============================ ======================= ============================================
 ``regfile_line_buffer`` x 2  ``fakeregfile_128x64``  luma of the row above (near) and two rows above (far)
 ``regfile_edge_patch``       ``fakeregfile_64x64``   patch row r at address r, bit p = patch column p
-``sram_template_store``      ``fakeram7_256x256``    address 4r+g holds row r of templates 4g..4g+3
+``sram_template_store``      ``fakeram7_256x256``    address 4r+g holds row r of templates 4g..4g+3,
+                                                     template 4g+i in bits 64i+63..64i, bit 64i+p = column p
 ============================ ======================= ============================================
 
 Every macro output is registered before it feeds logic.
