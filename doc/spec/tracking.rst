@@ -32,7 +32,8 @@ port                    dir use
 ``roi_tvalid``          in  beat valid
 ``roi_tlast``           in  last beat of a line
 ``roi_tuser``           in  first beat of a frame
-``roi_tready``          out 0 during reset and in the first cycle after it, then 1
+``roi_tready``          out 0 during reset, and 1 from the first ``clk`` edge that samples the core reset
+                            released (3 or 4 edges after ``rst_n`` rises)
 ``cfg_track_enable``    in  tracking on
 ``cfg_roi_k[2:0]``      in  ROI size 64 << k pixels square, values 5 to 7 act as 4
 ``cfg_threshold[10:0]`` in  Sobel threshold
@@ -304,10 +305,11 @@ Reset
 ``rst_n`` is synchronous and clears the control state in one cycle. A frame in
 progress is dropped, and a running pass or peak search is abandoned. The angle
 returns to 0 and ``angle_valid`` to 0. ``roi_tready`` and ``tpl_wr_ack`` stay 0
-during reset and in the first cycle after it. The first frame accepted after
-reset must begin with ``roi_tuser``. The memories keep their contents, so the
-templates need not be loaded again. The accumulators are not reset, because
-the first row of every pass replaces them.
+during reset and until the first ``clk`` edge that samples the core reset
+released. The first frame accepted after reset must begin with ``roi_tuser``.
+The memories keep their contents, so the templates need not be loaded again.
+The accumulators are not reset, because the first row of every pass replaces
+them.
 
 Clock gating
 ------------
