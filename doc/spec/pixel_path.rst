@@ -187,7 +187,9 @@ Error and flush handling:
 
 - A tile whose `tile_tlast` comes before beat 255, or whose beat 255 has no `tile_tlast`, fails. `ev_tile_tlast_error`
   pulses, the slot stays invalid, the remaining beats of a long tile are dropped through `tile_tlast`, every other
-  outstanding request becomes stale, and the sender starts again from the failed tile.
+  outstanding request becomes stale, and the sender starts again from the failed tile. Only a tile that is being
+  filled is checked. A stale tile, or one with no request outstanding, is dropped through its `tile_tlast` whatever
+  its length and sets no error.
 - `frame_restart` and `cfg_comp_enable` = 0 flush the cache: the group queue is emptied, the future tags are
   dropped, and every outstanding request, including the requests still waiting in the port register and its skid
   entry, becomes stale. A fill in progress is abandoned. The restarted frame requests every tile again, so it never
