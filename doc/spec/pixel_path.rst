@@ -166,7 +166,9 @@ filled. The missing tiles of one entry form a group: base tile, a 4-bit mask and
 holds 16 groups, and the coordinate FIFO must not hold more entries than that. A tile column or row at or beyond
 the `cfg_src_tiles_x` or `cfg_src_tiles_y` in force when the request is made is never requested. The sender issues
 the tiles of each group in order (mask bit order {row, column}) on `treq_data` = {tile row, tile column}. The
-request port register is backed by one skid entry, so up to two requests can wait for `treq_ready`.
+request port register is backed by one skid entry, so up to two requests can wait for `treq_ready`. The request
+sender waits while 124 or more requests are outstanding, so the DMA never holds more than 127 (accepted at the
+request port and not yet ended by their `tile_tlast`).
 
 The entry index of the head of the coordinate FIFO is counted at admission. When the oldest group's index equals it,
 admission stops and the fill of that group is allowed. Because admission has already stopped, no bank read can be
