@@ -55,7 +55,11 @@ Admission and credits
 ---------------------
 
 The input buffer holds two beats and `veh_tready` is a register that is high when the buffer will have a free
-entry. The beat at the head of the buffer is admitted in a cycle when all of these hold:
+entry. With compositing on, `veh_tready` is also held low before a beat that may be the last of a frame until every
+tile of that frame has been received, so the last vehicle beat of a frame is accepted only after all requests of
+the frame have been answered. In a frame whose tiles are resident this costs no cycle, and the sustained rate of
+one beat a cycle and the 12-edge latency (counted from the beat's acceptance) are kept. The beat at the head of the
+buffer is admitted in a cycle when all of these hold:
 
 - a credit is available;
 - for a beat that uses coordinates, `coord_valid` is high, the head entry has been seen on the push tap and
@@ -87,7 +91,7 @@ flop. The port handshakes are ANDed with `rst_n` as described under Reset.
      - `veh_tvalid` only gates the entry clock enables and selects the next `veh_tready`
    * - `veh_tready`
      - `veh_ingest`
-     - high when the buffer will have a free entry
+     - high when the buffer will have a free entry and the next beat is not held for the frame's tiles
    * - `tile_tdata`, `tile_tlast`
      - tile input register or its skid entry
      - one multiplexer in front of the input register
