@@ -314,8 +314,8 @@ memories).
      - `h*` except `hclk`, `hresetn` included
      - `hclk`
      - 1.25 ns
-   * - scan chains 0 to 14, scan enable
-     - `scan_in[14:0]`, `scan_out[14:0]`, `scan_en`
+   * - scan chains 0 to 14
+     - `scan_in[14:0]`, `scan_out[14:0]`
      - `clk`
      - 445 ps
    * - scan chain 15
@@ -326,13 +326,21 @@ memories).
      - `rst_n`
      - none
      - at most 889 ps to the synchroniser, no hold check
-   * - every port in scan shift
-     - all
+   * - scan enable and test mode in functional mode
+     - `scan_en`, `test_mode`
+     - none
+     - held at 0
+   * - every other port in scan shift, scan enable included
+     - all but `test_mode` and `rst_n`
      - both, 10 ns
      - 3 ns
+   * - test mode and core reset in scan shift
+     - `test_mode`, `rst_n`
+     - none
+     - held at 1
 
-`scan_en` and `test_mode` are held at 0 in functional mode. Every path between the two clock domains is bounded by
-889 ps.
+Sign-off holds `scan_en` at 0 by case analysis in functional mode and times it in the shift mode, its setup and
+hold at the 10 ns period against the 3 ns budget. Every path between the two clock domains is bounded by 889 ps.
 
 Scan
 ====

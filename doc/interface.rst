@@ -154,7 +154,7 @@ Ports
      - in
      - 1
      - 
-     - 
+     - held at 0
      - scan shift enable (also the clock gates' test enable) and test mode (bypasses the core reset synchroniser)
 
 In `shift` mode the clock gates pass every edge, the macros' among them, so each macro is clocked and its enables
@@ -162,8 +162,8 @@ follow the shifting registers: a macro may be read or written at any address dur
 not kept across a shift. After a shift, the host loads the silhouette table and the templates again.
 
 Input and output budgets are the external delays counted from the mean clock arrival at the port registers. Every
-input is driven through a BUFx2 and every output drives 5 fF. In `shift` mode both clocks run at 10 ns and every
-port has a 3 ns budget.
+input is driven through a BUFx2 and every output drives 5 fF. In `shift` mode both clocks run at 10 ns,
+`test_mode` and `rst_n` are held at 1, and every other port, `scan_en` included, has a 3 ns budget.
 
 Pixel and tile formats
 ======================
