@@ -57,8 +57,8 @@ Admission and credits
 The input buffer holds two beats and `veh_tready` is a register that is high when the buffer will have a free
 entry. With compositing on, `veh_tready` is also held low before a beat that may be the last of a frame until every
 tile of that frame has been received, so the last vehicle beat of a frame is accepted only after all requests of
-the frame have been answered. In a frame whose tiles are resident this costs no cycle, and the sustained rate of
-one beat a cycle and the 12-edge latency (counted from the beat's acceptance) are kept. The beat at the head of the
+the frame have been answered. The sustained rate of one beat a
+cycle and the 12-edge latency, counted from the beat's acceptance, are kept. The beat at the head of the
 buffer is admitted in a cycle when all of these hold:
 
 - a credit is available;
