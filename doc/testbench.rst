@@ -119,7 +119,11 @@ would take 1,211.
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
-       the source origin, and a negative tie must round up like a positive one.
+       the source origin, and a negative tie must round up like a positive one. Then a near-tie warp, u = (x / 4 +
+       107.514) / d and v = (4 y + 2.753) / d with d = 16760848 * 2^-24. Its reciprocal is 2^23 + 2^13 - 1, with
+       the six low bits set, and every numerator has bit 13 set. Every quotient product lies 1,990 to 95,219 above
+       its tie, on a scale where one LSB of u or v is 2^27. The partial products of numerator bit 13 with the six
+       low reciprocal bits add 63 * 2^13 = 516,096, so a product that loses any of them rounds down by one LSB.
 
 The parts `source_change` (in run `silhouette`) and `reset_bridge` (in run `reset_both`) fail on RTL `60ffb9a`,
 before the fixes of DR-18 and DR-19, and pass after them. `tile_cancel` passes on both up to its last step, which
@@ -232,7 +236,10 @@ The sign-off mutants check of r09 leaves two survivors, and neither can change a
 The drawn-template and patch-row frames of `peaks`, the held request in `tile_cancel` and the ties of
 `exact_points` catch mutants that the other runs miss: compare-tree carries in the peak finder, a lost final patch
 write at k = 0, a stale-request flag that is never set, and an inverted bit 14 or 15 in the first row of the
-exact-point multiplier, which a negative tie shows at once.
+exact-point multiplier, which a negative tie shows at once. A tie cannot show a partial product of the low
+reciprocal bits, because the reciprocal 2^23 has none. The near-tie warp of `exact_points` catches bit 13 of operand
+A stuck at 0 in the copy that feeds the products with bits 0 to 5 of operand B (`a_part[1].b_part[0]`), and 40 of
+its 64 output beats differ.
 
 Pass-through rule
 =================
