@@ -63,7 +63,7 @@ would take 1,211.
        kept. Every pass in this run gives an angle that differs from the one before.
    * - `silhouette`
      - Writes into the live copy fail and change nothing. A copy switch in the last line takes effect at the next
-       frame. Then the `source_change` and `source_switch` parts.
+       frame. Then the `source_change`, `source_switch` and `late_entry` parts.
    * - `tracking`
      - Back-to-back ROI frames, back-to-back vehicle frames at the minimum blanking with the latency limit on
        every beat including the first, a late pass, and ROI frames with k of 1, 2 and 5. Then the `pass_through`
@@ -116,6 +116,14 @@ would take 1,211.
        blanking. The last entry of every line reads tile (2, 0), which replaces tile (0, 0) in its slot, so the
        last request of a frame serves its last entry. The DMA model flags every request of a frame that it answers
        from the image of a later frame.
+   * - part `late_entry`
+     - The switching DMA of `source_switch` on three composited frames of 8 x 16 pixels over a 2 x 1 tile source
+       under u = x + y + 105.5 and v = y / 4 + 0.5, with 200 cycles of blanking. A line takes two exact points (14
+       cycles) for four entries, so once the first entry's tile is filled the beats use up the lead of the
+       coordinate path within 12 lines and then wait for their entries. The generator checks this from the FIFO
+       depth and the point queue. Only pixel 7 of the last line reads tile (1, 0), and every other entry reads
+       tile (0, 0) alone, so no fill is pending when the last entry is pushed and the last beat waits at the port.
+       The block must hold that beat until tile (1, 0) is filled.
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
@@ -150,6 +158,19 @@ last vehicle beat and answered from the next image, so the last output beat of e
 the wrong source. With the sender waiting at 124 and the last vehicle beat held for the frame's fills, the two parts
 lengthen `silhouette` from 28 to 40 us and `tile_errors` from 32 to 77 us of simulated time, most of it stale tiles
 at 276 cycles each.
+
+In `source_switch` the coordinates run far ahead of the beats, so the last entry has passed the lookahead long
+before the last beat arrives. `late_entry` reaches the case in which the last beat waits while its entry is pushed.
+It lengthens `silhouette` from 40 to 49 us of simulated time, most of it the setup and flat pass of the part. We
+ran it with other frame sizes under warps of the same kind, whose last entry alone reads tile (1, 0):
+
+- 32 x 4 passes, also with `end_seen` of the tile cache inverted, because the coordinate path stays ahead to the
+  end of the frame. After the first fill the beats are taken one a cycle. The generator stops on this size.
+- 4 x 24 and 8 x 16 pass, and with `end_seen` inverted they fail at the last output beat of every frame.
+- 2 x 24 hangs the RTL, and the watchdog ends the run with beats 22 and 23 of the first frame never taken. With
+  one entry a line the second last beat is taken only while the FIFO holds three entries or once the frame is
+  filled. The fill for the last entry waits until that beat has been admitted, so neither happens. This size is
+  not in the bench.
 
 Run times
 =========
@@ -219,7 +240,8 @@ beats of `tile_miss` (r09).
 Mutants
 =======
 
-The sign-off mutants check of r09 leaves two survivors, and neither can change an output at any port:
+The sign-off mutants check (`make mutants`) catches 29 of 30 mutants over all modules and 19 of 20 in control
+logic. It leaves two survivors, and neither can change an output at any port:
 
 - `coord_pop` stuck at 1 in the tile-bank read enable of `veh_ingest` adds reads in cycles where the head of the
   coordinate FIFO has a nonzero alpha but is not admitted. The bank address is registered in every cycle and the
@@ -240,6 +262,10 @@ exact-point multiplier, which a negative tie shows at once. A tie cannot show a 
 reciprocal bits, because the reciprocal 2^23 has none. The near-tie warp of `exact_points` catches bit 13 of operand
 A stuck at 0 in the copy that feeds the products with bits 0 to 5 of operand B (`a_part[1].b_part[0]`), and 40 of
 its 64 output beats differ.
+
+The part `late_entry` catches `end_seen` inverted in the tile cache. The inverted flag makes `frame_filled` pulse
+every other cycle while no fill is pending, so the last beat of a frame is taken before the request for the tile of
+its last entry, and the DMA answers that request from the next frame's image.
 
 Pass-through rule
 =================
