@@ -15,7 +15,9 @@ related run in the same program as a second part (the `then` entry of a case fil
 the parts, the memories and coefficients keep their contents as the model has them, and the second part's source
 images are stored after the first part's. A part marked `keep_tables` loads no coefficients or silhouette lines and
 works with those of the run before it, which saves the bus time of the 144 coefficient writes and of the
-silhouette lines.
+silhouette lines. A part whose frames take only the angle of its flat pass can set `coefficient_bins` to 1 and load
+the nine coefficients of bin 0 alone. The generator stops if a frame of such a part latches an angle that reads a
+bin above those loaded.
 
 Most of the simulated time of a tracking run is bus time, because every AHB transfer crosses into `clk` and back
 (about 20 `clk` cycles by the wait states of the host interface specification). The template store is therefore
@@ -63,7 +65,7 @@ would take 1,211.
        kept. Every pass in this run gives an angle that differs from the one before.
    * - `silhouette`
      - Writes into the live copy fail and change nothing. A copy switch in the last line takes effect at the next
-       frame. Then the `source_change`, `source_switch` and `late_entry` parts.
+       frame. Then the `source_change`, `source_switch`, `late_entry` and `single_entry` parts.
    * - `tracking`
      - Back-to-back ROI frames, back-to-back vehicle frames at the minimum blanking with the latency limit on
        every beat including the first, a late pass, and ROI frames with k of 1, 2 and 5. Then the `pass_through`
@@ -124,6 +126,13 @@ would take 1,211.
        depth and the point queue. Only pixel 7 of the last line reads tile (1, 0), and every other entry reads
        tile (0, 0) alone, so no fill is pending when the last entry is pushed and the last beat waits at the port.
        The block must hold that beat until tile (1, 0) is filled.
+   * - part `single_entry`
+     - The switching DMA of `source_switch` on three composited frames of 2 x 24 pixels over a 2 x 1 tile source
+       under u = x + y + 103.5 and v = y / 4 + 0.5, with 200 cycles of blanking. A line holds one entry, the
+       narrowest the geometry allows. Only the last entry reads tile (1, 0), and its fill starts when that entry
+       reaches the head of the FIFO, after the second last beat has been admitted. The port must take every beat of
+       the frame, the second last one while the frame is not yet filled, and hold the last beat until tile (1, 0) is
+       filled. The part loads the coefficients of bin 0 alone.
    * - part `exact_points`
      - Two affine warps with a denominator of 1 - 3 * 2^-24, for which the reciprocal is exactly 2^23, so every
        exact point falls on a rounding tie of its quotient. The first point of every line lies left of and above
@@ -167,10 +176,15 @@ ran it with other frame sizes under warps of the same kind, whose last entry alo
 - 32 x 4 passes, also with `end_seen` of the tile cache inverted, because the coordinate path stays ahead to the
   end of the frame. After the first fill the beats are taken one a cycle. The generator stops on this size.
 - 4 x 24 and 8 x 16 pass, and with `end_seen` inverted they fail at the last output beat of every frame.
-- 2 x 24 hangs the RTL, and the watchdog ends the run with beats 22 and 23 of the first frame never taken. With
-  one entry a line the second last beat is taken only while the FIFO holds three entries or once the frame is
-  filled. The fill for the last entry waits until that beat has been admitted, so neither happens. This size is
-  not in the bench.
+- 2 x 24 is in the bench as the part `single_entry`, with offset_u 103.5, because under 105.5 an earlier entry
+  also reads tile (1, 0) and the generator stops.
+
+The RTL of `f79e886` passes the parts before `single_entry` and hangs in it. Its port takes the second last beat
+of a frame only while the FIFO holds three entries or once the frame is filled, and with one entry a line neither
+happens before the last entry's fill, which waits for that beat. The watchdog ends the run with beats 22 and 23 of
+the first frame never taken. The current RTL judges the FIFO after the edge's pop and passes. `single_entry`
+lengthens `silhouette` from 49 to 56 us of simulated time. Loading bin 0 alone shortens its flat pass by one padding
+period of 2,500 cycles.
 
 Run times
 =========
@@ -263,9 +277,9 @@ reciprocal bits, because the reciprocal 2^23 has none. The near-tie warp of `exa
 A stuck at 0 in the copy that feeds the products with bits 0 to 5 of operand B (`a_part[1].b_part[0]`), and 40 of
 its 64 output beats differ.
 
-The part `late_entry` catches `end_seen` inverted in the tile cache. The inverted flag makes `frame_filled` pulse
-every other cycle while no fill is pending, so the last beat of a frame is taken before the request for the tile of
-its last entry, and the DMA answers that request from the next frame's image.
+The parts `late_entry` and `single_entry` catch `end_seen` inverted in the tile cache. The inverted flag makes
+`frame_filled` pulse every other cycle while no fill is pending, so the last beat of a frame is taken before the
+request for the tile of its last entry, and the DMA answers that request from the next frame's image.
 
 Pass-through rule
 =================
