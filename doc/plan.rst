@@ -956,19 +956,17 @@ of the synthesized netlist, a DEF of the routed database, a DEF of the final dat
 rebuild of release 1.4 must give the same checksums. In r24 a second rebuild through detailed routing beside the
 run gave the same netlist and the same routed DEF.
 
-Fanout and hold after r24
--------------------------
+Fanout and hold
+---------------
 
-r24 missed two targets (release history, Release 1.4). Two operand registers of the point generator's
-`a_part[1].b_part[0]` tree drove 24 gates and a scan link, because the flow's delay-oriented ABC script built the
-first adder level straight from the operand bits. Mapping the point generator's four trees first, on their own,
-with ABC's standard script for a Liberty library kept every flop within 24 leaf pins after placement, but took
-the trees' outputs from +118 ps to -52 ps of setup slack there. Mapping only the partial-product gates on their own
-kept the operand registers under the limit but gave another register of the point generator 28 leaf pins. Neither
-was taken, and the fanout stays open. Any change to the mapping moves the flow script's choices across the block,
-so the next attempt has to bound every register's fanout at once, not one tree's.
-The hold margin was missed on one scan link whose launching spare flop was already RVT. The routed hold ECO now
-takes the capturing flop of such a path one threshold slower, under the same setup guard of 40 ps.
+The flow's delay-oriented ABC script can build the first adder level of a multiplier straight from the operand
+bits, so one partial product may take an operand bit twice. Every register that feeds partial products is
+therefore held twice, one copy for each half of the other operand: the operand halves of the point generator's
+four trees and the bilinear weights, beside the vertical weights that were already copied. Mapping changes were
+not taken, since any change to the mapping moves the script's choices across the block (run records r24 and r26).
+
+Where no cell on a hold path has a slower twin, the routed hold ECO takes the capturing flop one threshold slower,
+under the same setup guard of 40 ps.
 
 Targets
 -------

@@ -49,10 +49,9 @@ the design and flow of one commit as a named run built them, and only a release 
 Rebuilding an earlier release
 =============================
 
-The locked RTL and testbench are release 1.4's (the merge of the pass-through rule). A rebuild of any earlier
-release therefore runs in a checkout that does not sit beside the current locked files, since its lock group
-fails beside them. The runs below that ran beside the locked files did so before the locked RTL and testbench became
-release 1.4's.
+The lock has changed since each earlier release. It held release 1.4's merged RTL and testbench for r24 and now
+holds the limits and three testbench files, so a rebuild of an earlier release runs in a checkout away from the
+current locked files. The runs below that ran beside the locked files did so against the lock of their time.
 
 Release 1.0
 ===========
@@ -635,6 +634,28 @@ after the net it drives (``rename -wire -suffix _buffer``). Written again that w
 that had differed were byte-identical. The netlist also carried the checkout's folder in its source attributes, so
 ``SYNTH_REPEATABLE_BUILD = 1`` leaves them out. Two syntheses from checkouts in two folders then gave the same
 netlist (``c7a19e7``).
+
+Repairs in the pixel path and the shift constraints
+---------------------------------------------------
+
+Release 1.4 also carries three repairs of the laid-out design, for which the RTL and most of the testbench left
+the lock. The lock now holds the limits, the AHB master, the four-state bench and the scan shift bench.
+
+- The tile cache's request sender waits while 124 or more requests are outstanding, so the DMA never holds more
+  than 127 and the 7-bit counts of outstanding and stale requests cannot wrap. Before it, the 128th accepted request
+  wrapped the count after repeated flushes against a slow DMA, and the next frame hung (``f79e886``).
+- The vehicle port holds a beat that may be the last of a frame until every tile of the frame has been received,
+  so a DMA that switches its source image when that beat is accepted answers every request of the frame from the
+  frame's own image (``f79e886``). Its first form judged the coordinate FIFO as if an entry left at every edge and
+  hung a frame of one entry a line (``82dea76``).
+- The shift mode times ``scan_en`` from its port. ``test_mode``, and ``rst_n`` in shift, stay held by case
+  analysis, and the integration notes list them as held.
+
+The operand halves of the point generator's trees and the bilinear weights are each registered twice, one copy for
+each half of the products they feed, which keeps every register of the warp and blend path within 24 leaf pins
+(``f79e886``, ``7d4bdfa``). The bench gained the parts ``request_backlog``, ``source_switch``, ``late_entry`` and
+``single_entry`` and a near-tie warp in ``exact_points`` (testbench document). Five false statements of the
+specification, interface and integration notes were corrected and four gaps closed in the same release.
 
 From ``11bdbf0`` on, ``make signoff`` runs the sign-off command with ``--record``, since release 1.4 is a new base,
 and ends with ``scripts/checksums.sh``, which writes the SHA-256 of the synthesized netlist (``1_2_yosys.v``), a

@@ -145,7 +145,7 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 
 ## Known weaknesses
 
-- Power is an estimate on the macros' abstract views, without glitch power, at the locked bench's `workload` run.
+- Power is an estimate on the macros' abstract views, without glitch power, at the bench's `workload` run.
 - Synthesis repeats byte for byte only because `flow/synth_steps.tcl` names insbuf's buffers after their nets and
   the netlist leaves out source paths. The underlying run-to-run order of `opt_clean` in Yosys was not traced to
   its code.
@@ -159,9 +159,12 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 - The block holds about 2.4 times the estimated cell count, with `OFFSET_RANGE` at its smallest value, 2.
 - Every vehicle frame fetches its tiles again, which sets a minimum blanking (coordinate path specification,
   Latency and blanking).
-- The locked bench's `reset_transfer` part expects ERROR where the interface allows either response, which holds
+- The bench's `reset_transfer` part expects ERROR where the interface allows either response, which holds
   only at the clock phases the bench was tuned to (testbench document, Pass-through rule).
 - Two mutants survive that cannot change an output, and no mutant lies on a macro gate's enable (DR-28).
+- That the vehicle port never holds a beat that is not a frame's last rests on reasoning (a fill waits only for
+  its own entry to reach the FIFO head) and on the bench parts `late_entry` and `single_entry`, not on a proof.
+- `scan_en` is held at 0 in functional mode, so its functional budget is not timed; the shift mode times it.
 - The tile bank pins arrive about 10 ps later than in release 1.1 (r17 against r14), and the early-sink step of
   50 ps rests on the growth seen in r14, r15 and r17.
 - The spare groups are 177, not the plan's 150, and the scan link bound costs hold cells (594 in r16).
