@@ -61,6 +61,12 @@ modes = ["func"]
 reason = "each domain's reset is copied into the other domain through a two-flop cdc_sync, for the bridge's reset rules"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_host.hresetn_registered"]
+modes = ["shift"]
+reason = "the shift mode leaves scan_en free, so the functional path of the fabric reset copy into the core's two-flop cdc_sync is searched there too; it is the synchroniser of the functional mode, while the core reset itself comes through the test bypass"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_host.u_ahb_slave.bridge_addr", "u_host.u_ahb_slave.bridge_write", "u_host.u_cdc_bridge.held_wdata"]
 reason = "address, write flag and write data are held on hclk while the request is high and captured on clk only when the synchronised request is taken"
