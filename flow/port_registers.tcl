@@ -103,6 +103,8 @@ if {[llength $port_names] < 100} {
   error "only [llength $port_names] registers found on clk port paths"
 }
 lassign [port_spread $port_names] mean over worst
+set over_before $over
+set worst_before $worst
 puts [format "Port registers on clk: %d, mean arrival %.1f ps, %d over %.1f ps, worst %.1f ps" \
   [llength $port_names] $mean $over $::port_limit $worst]
 
@@ -111,6 +113,7 @@ set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set moved 0
 set buffered 0
 set added_loads [dict create]
+set undo {}
 foreach name $port_names {
   set time [pin_arrival $name CLK]
   set register [$port_block findInst $name]
@@ -121,8 +124,9 @@ foreach name $port_names {
   }
 
   if {$time > $mean + $port_target} {
-    # Candidates are the input nets of the buffers above the register, nearest the mean first. A few
-    # registers at most join any one net, so that its own sinks keep their arrival.
+    # Candidates are the input nets of the buffers above the register, nearest the mean first. At most four
+    # registers join any one net, so that its own sinks keep their arrival (24 on a tap net made its far
+    # registers 97 ps late and its slew 91 ps in r26).
     set candidates {}
     set ancestor [$leaf getInst]
     while {1} {
@@ -142,8 +146,9 @@ foreach name $port_names {
       if {$offset >= $time - $mean - 5.0} {
         break
       }
-      if {![dict exists $added_loads $net] || [dict get $added_loads $net] < 24} {
+      if {![dict exists $added_loads $net] || [dict get $added_loads $net] < 4} {
         dict incr added_loads $net
+        lappend undo [list $clock_pin [$clock_pin getNet] {} {}]
         $clock_pin disconnect
         $clock_pin connect $net
         incr moved
@@ -156,6 +161,7 @@ foreach name $port_names {
     set net [odb::dbNet_create $port_block "clknet_port_$suffix"]
     $net setSigType CLOCK
     [input_of $buffer] connect [$clock_pin getNet]
+    lappend undo [list $clock_pin [$clock_pin getNet] $buffer $net]
     $clock_pin disconnect
     $clock_pin connect $net
     [output_of $buffer] connect $net
@@ -171,3 +177,25 @@ estimate_parasitics -placement
 lassign [port_spread $port_names] mean over worst
 puts [format "Port registers moved up the tree: %d, given a buffer: %d; now mean %.1f ps, %d over %.1f ps, worst %.1f ps" \
   $moved $buffered $mean $over $::port_limit $worst]
+
+# The moves are judged on the whole spread and taken back when they leave more registers over the limit, or the
+# same number with a worse offset, since a moved register loads the net it joins.
+if {$over > $over_before || ($over == $over_before && $worst > $worst_before)} {
+  foreach change [lreverse $undo] {
+    lassign $change clock_pin old_net buffer net
+    $clock_pin disconnect
+    $clock_pin connect $old_net
+    if {$buffer ne ""} {
+      foreach iterm [$buffer getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  lassign [port_spread $port_names] mean over worst
+  puts [format "Port register moves taken back; mean %.1f ps, %d over %.1f ps, worst %.1f ps" \
+    $mean $over $::port_limit $worst]
+}

@@ -18,9 +18,3 @@ port_budget clk 3000 [concat $roi_inputs $veh_inputs $out_inputs $tile_inputs $s
 
 # FABRIC CLOCK PORTS
 port_budget hclk 3000 [concat $ahb_inputs $scan_hclk_inputs] [concat $ahb_outputs $scan_hclk_outputs]
-
-# SCAN ENABLE INTO THE HCLK DOMAIN
-# scan_en is budgeted against clk but also reaches the scan enables of chain 15 and the hclk clock gates. The
-# tester sets it between shifts, so these paths are bounded by one 10 ns shift period in place of the 889 ps that
-# holds the bridge's crossings. Hold between the clocks stays cut as for every crossing.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
