@@ -925,8 +925,8 @@ Merge and removal
 -----------------
 
 The pass-through patch is applied to release 1.3's RTL, model, bench and cases, and the vectors are generated again
-(`440eeba`). The locked RTL and testbench are the merged files, so a rebuild of an earlier release runs in a
-checkout that does not sit beside them.
+(`440eeba`). The lock has changed since each earlier release, so a rebuild of an earlier release runs in a
+checkout that does not sit beside the current locked files.
 
 The files that only the metal-only ECO used leave the repository (`4908bd0`): the patch and its patched copy, the
 ECO's configuration with its fault and record rows, its make targets and the routing stage of held nets, scratch

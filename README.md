@@ -81,9 +81,8 @@ Estimates rest on the memories' abstract views. The block is flat, so timing acr
 | 1.3.1 | `ed38b81` | `make signoff NUM_CORES=8`, release 1.3 and then its ECO | r22 |
 | 1.4 | not released; r24 (`badc435`) failed | `make signoff NUM_CORES=8` | r24, not signed off |
 
-The locked RTL and testbench are release 1.4's, so an earlier release must be rebuilt in a checkout that does not
-sit beside the current locked files, or its lock group fails. `RECORD=0` judges a rebuild against the committed
-record instead of writing it.
+The lock has changed since each earlier release, so an earlier release is rebuilt in a checkout away from the
+current locked files. `RECORD=0` judges a rebuild against the committed record instead of writing it.
 
 ## Test command
 
@@ -93,9 +92,8 @@ bash .ci/run
 
 It runs `make ci`: model self-tests, the vectors check, `make bench`, the mutants and the probes on four threads,
 beside the flow through placement on ten, then the floorplan check and the early sign-off run. On a clean clone
-with an empty HOME (`5c43e8d`) it took 19 min 30 s (8 passed, 0 failed), with a synthesis trial beside it;
-placement took 17 min of that. `make signoff` runs outside CI and took
-3 h 35 min on 8 cores in r24. Both need the tools below on the PATH and `FLOW_HOME` pointing at
+of `6a8246c` with an empty HOME it took 11 min 44 s (8 passed, 0 failed), beside a layout run on eight threads;
+placement took 10 min of that. `make signoff` runs outside CI and took 3 h 35 min on 8 cores in r24. Both need the tools below on the PATH and `FLOW_HOME` pointing at
 OpenROAD-flow-scripts.
 
 ## Tools
