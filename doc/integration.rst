@@ -8,7 +8,7 @@ flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M
 routes nothing across the block.
 
 Each measured figure below names the run that made it. Release 1.3.1 (r22) is the signed-off release. Release 1.4
-(r24) has the same pins and outline and is not signed off yet (release history, Release 1.4). r17 (release 1.3) ran
+(r27) has the same pins and outline and is not signed off (release history, Release 1.4). r17 (release 1.3) ran
 from a clean checkout beside the locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run
 ends ``SIGNOFF PASS``.
 Against r15 (release 1.2) it adds 177 groups of spare cells to the base layout and changes nothing at the block's
@@ -340,7 +340,9 @@ memories).
      - held at 1
 
 Sign-off holds `scan_en` at 0 by case analysis in functional mode and times it in the shift mode, its setup and
-hold at the 10 ns period against the 3 ns budget. Every path between the two clock domains is bounded by 889 ps.
+hold at the 10 ns period against the 3 ns budget. Its 94 paths into the `hclk` domain (chain 15 and the `hclk`
+clock gates) are crossings under the 889 ps bound, which the 3 ns budget alone exceeds, so they miss by 4.47 ns
+at SS (r27, pending list). The SoC must therefore settle `scan_en` before a shift as for any static test control. Every path between the two clock domains is bounded by 889 ps.
 
 Scan
 ====
@@ -487,8 +489,9 @@ and the die area (48,409 um2 against 48,417 um2). r11 bounded the scan links, an
 slew limit. r14 closed the rtl comparison (synthesis keeps every register's name and encoding) and brought hold at
 the fast corner to +7.24 ps with a routed ECO. r15 (release 1.2) gated the macro clocks, which took the power at the
 workload from 90.1 to 57.5 mW, and brought the `clk` skew from 79.5 to 56.1 ps. r17 (release 1.3) added the spare
-cells at 57.9 mW and 55.2 ps. r24 (release 1.4) left the fanout of two point generator registers and the hold
-margin open (release history, Release 1.4). These figures have the least margin.
+cells at 57.9 mW and 55.2 ps. r27 (release 1.4) closed the fanout and the hold margin that r24 left open, and
+leaves the shift-mode setup of `scan_en` into the `hclk` domain and one clock pin's slew open (release history,
+Release 1.4). These figures have the least margin.
 
 .. list-table::
    :header-rows: 1
@@ -497,14 +500,14 @@ margin open (release history, Release 1.4). These figures have the least margin.
      - Figure (run)
      - Effect on integration
    * - hold at the fast corner
-     - +7.40 ps on a scan link (r17), over the hand-off margin of 6 ps
+     - +7.05 ps into the coordinate FIFO (r27), over the hand-off margin of 6 ps
      - the timing models carry the block's own figure; no timing of the block inside a top has been run
    * - hold on macro inputs at the fast corner
-     - +8.9 ps at tile bank 1's `addr_in[2]` (r17), an estimate on the memory's typical-only view
+     - +7.7 ps at the near line buffer's `waddr_in[6]` (r27), an estimate on the memory's typical-only view
      - inside the block; none at the block's pins
    * - setup at the slow corner
-     - +17.0 ps on the path from `out_tready` into the output stage (r17)
-     - a port path, within its own budget of the port's input delay
+     - +11.7 ps inside the coordinate path (r27)
+     - inside the block; none at the block's pins
    * - contents of the memories across a scan shift
      - the macros are clocked during shift and may be written at any address (releases 1.2 and 1.3, as in release 1.1)
      - after a shift the host loads the silhouette table and the templates again, as the interface document says

@@ -41,10 +41,11 @@ the design and flow of one commit as a named run built them, and only a release 
      - r22
      - ``SIGNOFF PASS``, both configurations
    * - 1.4
-     - full-layer respin with the pass-through rule in the RTL, repeatable synthesis
-     - not released; r24 built ``badc435``
-     - r24
-     - ``SIGNOFF FAIL`` (faults, from the fanout check); not signed off
+     - full-layer respin with the pass-through rule in the RTL, repeatable synthesis, the request bound, the
+       last-beat hold and ``scan_en`` timed in shift
+     - ``1f6eb6f``, record ``3783bf8`` and later
+     - r24, r27 (r25, r26 stopped or superseded)
+     - ``SIGNOFF FAIL`` (26 passed; failed: faults, open: slack and clocks); not signed off
 
 Rebuilding an earlier release
 =============================
@@ -691,3 +692,40 @@ lifted that link to +7.63 ps on a copy of r24's database. The fanout is open: ma
 on their own kept every flop within 24 leaf pins but cost 170 ps of setup on the trees, and mapping only their
 partial products moved the excess to another register (28 leaf pins). The record
 ``runs/r24_release_1_4.rst`` gives the figures, the checksums and the worst paths.
+
+Run r27
+-------
+
+r27 ran ``make signoff NUM_CORES=8`` in a clean checkout of ``1f6eb6f`` on r26's synthesized, floorplanned and
+placed databases, from the clock tree on. r25 and r26 came before it and are described in the run record
+``runs/r27_release_1_4.rst``: r26 showed that ``scan_en`` cannot meet the crossing bound into the ``hclk`` domain
+and that the tree step's port-register moves had made port skew, clock slew and skew worse, which ``1f6eb6f``
+takes back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Step
+     - Result
+     - Where
+   * - flow from the clock tree to GDS, final timing, bump table
+     - passes; setup +11.74 ps at SS, hold +7.05 ps at FF in both modes after the routed hold ECO
+     - r27
+   * - sign-off run with ``--record``, checkout brought forward to ``3783bf8`` (pending list and documents)
+     - ``SIGNOFF FAIL`` (26 passed; failed: faults, open: slack and clocks): setup in shift (``scan_en`` into ``hclk``) and one clock pin at 60.05 ps of slew are open
+     - r27
+   * - own checks
+     - floorplan (placed and final), fanout, SLVT share, macro gates, scan shift and four-state pass; the clock
+       report fails on skew, 102.5 ps against our 80 ps (pending list)
+     - r27
+   * - views and views check
+     - both pass
+     - r27
+   * - ``--release`` run
+     - not started, since a release run accepts no open row
+     - none
+
+Checksums of r27: netlist ``faa6a1ae...`` (the same in r26 and in a second synthesis of ``82dea76``), routed DEF
+``092acc35...``, final DEF ``abb59784...``, hand-off netlist ``4a55b793...``; the record gives them whole.
+

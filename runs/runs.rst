@@ -300,3 +300,40 @@ links between two flops.
      - 0
      - 27,965
      - `r24_release_1_4.rst`
+   * - r25
+     - release 1.4 with the request bound and the last-beat hold (`f79e886`, `7d4bdfa`)
+     - stopped after synthesis (bilinear weight at 25 leaf pins), then again in detailed routing when a bench trial
+       hung the first last-beat hold on a 2 x 24 frame
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `r27_release_1_4.rst`
+   * - r26
+     - as r25 with the FIFO judged after the pop (`82dea76`)
+     - to GDS; sign-off showed `scan_en` over the crossing bound into `hclk` in shift, an unlisted shift crossing
+       and port skew, clock slew and skew made worse by the tree step's port-register moves
+     - 122,890
+     - +11.2
+     - 0.0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 28,243
+     - `r27_release_1_4.rst`
+   * - r27
+     - release 1.4 (`1f6eb6f`), from r26's placed database
+     - routed and signed off, `SIGNOFF FAIL` (26 passed; failed: faults, open: slack and clocks): `scan_en` into `hclk` in shift and one clock pin at 60.05 ps open; our
+       clock report's skew 102.5 ps over our 80 ps
+     - 122,890
+     - +11.7
+     - 0.0
+     - +7.05 (FF)
+     - 0
+     - 0
+     - 28,229
+     - `r27_release_1_4.rst`
+
