@@ -645,9 +645,10 @@ the lock. The lock now holds the limits, the AHB master, the four-state bench an
 - The tile cache's request sender waits while 124 or more requests are outstanding, so the DMA never holds more
   than 127 and the 7-bit counts of outstanding and stale requests cannot wrap. Before it, the 128th accepted request
   wrapped the count after repeated flushes against a slow DMA, and the next frame hung (``f79e886``).
-- The vehicle port holds a beat that may be the last of a frame until every tile of the frame has been received,
-  so a DMA that switches its source image when that beat is accepted answers every request of the frame from the
-  frame's own image (``f79e886``). Its first form judged the coordinate FIFO as if an entry left at every edge and
+- The vehicle port takes a beat only while the coordinate FIFO holds an entry beyond the beat's own, or once every
+  tile of the frame has been received. A frame's last beat is therefore taken after all its tiles, so a DMA that
+  switches its source image when that beat is accepted answers every request of the frame from the frame's own
+  image (``f79e886``). Its first form judged the coordinate FIFO as if an entry left at every edge and
   hung a frame of one entry a line (``82dea76``).
 - The shift mode times ``scan_en`` from its port. ``test_mode``, and ``rst_n`` in shift, stay held by case
   analysis, and the integration notes list them as held.

@@ -139,7 +139,7 @@ answered at once, with no wait state before the two ERROR cycles.
      - 5 to 7
    * - word read of COEF, core running
      - OKAY
-     - 6 to 7
+     - 5 to 7 (6 or 7 at the rated `hclk`)
    * - TEMPLATE write, j = 0 to 6, or SILHOUETTE low write, core running
      - OKAY
      - 5 to 7

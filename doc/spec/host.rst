@@ -186,10 +186,12 @@ when both do. The request is raised at the end of the first data-phase cycle. It
 the `clk` half needs 3 more edges to take it, perform the access and raise the acknowledge (4.4 ns in all, less than
 two `hclk` cycles). The acknowledge takes 2 `hclk` edges to cross, and `hreadyout` rises one cycle later. A
 coefficient read takes 2 more `clk` edges for the division by 9, so its acknowledge rises 5.3 to 7.1 ns after the
-request, in the third `hclk` cycle, whether or not the request's synchroniser adds a cycle. It sees 6 wait states,
-or 7 when the acknowledge's synchroniser adds one. Back to back, a transfer waits up to 3 more cycles for the
-previous handshake to return to zero. At about 9 cycles a transfer, the port moves about 44 million words a second,
-so a full template store (2048 words) loads in about 46 us and both silhouette copies (4096 words) in about 93 us.
+request, in the third `hclk` cycle at the rated clocks, whether or not the request's synchroniser adds a cycle. It
+then sees 6 wait states, or 7 when the acknowledge's synchroniser adds one, and can see 5 when an `hclk` cycle is
+longer than about three `clk` cycles (2.67 ns), since the acknowledge can then rise within the second. Back to back, a
+transfer waits up to 3 more cycles for the previous handshake to return to zero. At about 9 cycles a transfer, the
+port moves about 44 million words a second, so a full template store (2048 words) loads in about 46 us and both
+silhouette copies (4096 words) in about 93 us.
 
 Verification
 ============

@@ -55,11 +55,12 @@ Admission and credits
 ---------------------
 
 The input buffer holds two beats and `veh_tready` is a register that is high when the buffer will have a free
-entry. With compositing on, `veh_tready` is also held low before a beat that may be the last of a frame until every
-tile of that frame has been received, so the last vehicle beat of a frame is accepted only after all requests of
-the frame have been answered. The sustained rate of one beat a
-cycle and the 12-edge latency, counted from the beat's acceptance, are kept. The beat at the head of the
-buffer is admitted in a cycle when all of these hold:
+entry. With compositing on, `veh_tready` is also held low while the coordinate FIFO holds no entry beyond the one
+that the next beat pairs with, unless every tile of the frame has been received. So the last vehicle beat of a
+frame is accepted only after all requests of the frame have been answered, and after it `veh_tready` stays low
+until the next frame's first entries are in the FIFO (57 cycles after the last beat is admitted). The sustained
+rate of one beat a cycle and the 12-edge latency, counted from the beat's acceptance, are kept. The beat at the head
+of the buffer is admitted in a cycle when all of these hold:
 
 - a credit is available;
 - for a beat that uses coordinates, `coord_valid` is high, the head entry has been seen on the push tap and
@@ -91,7 +92,8 @@ flop. The port handshakes are ANDed with `rst_n` as described under Reset.
      - `veh_tvalid` only gates the entry clock enables and selects the next `veh_tready`
    * - `veh_tready`
      - `veh_ingest`
-     - high when the buffer will have a free entry and the next beat is not held for the frame's tiles
+     - high when the buffer will have a free entry and, with compositing on, the coordinate FIFO holds an entry
+       beyond the next beat's or every tile of the frame has been received
    * - `tile_tdata`, `tile_tlast`
      - tile input register or its skid entry
      - one multiplexer in front of the input register
