@@ -208,17 +208,14 @@ proc region_of {x y} {
   return "$column,$row"
 }
 
-# SPARE FLOPS OFF THE CLOCK
-# The spare flops sit on the clk port from placement. They are taken off here and hung on register leaf nets
-# once the tree is built (clock_tree_repair.tcl).
-set spare_flops_off 0
+# SPARE FLOPS
+# The spare flops stay on clk and are grouped below with the ungated registers of their region, so that the tree
+# builder clusters them within its leaf diameter and they sit as many levels below the tap as those registers.
+set spare_flops 0
 foreach iterm [[$block findNet clk] getITerms] {
-  if {[string match spare_*_flop [[$iterm getInst] getName]]} {
-    $iterm disconnect
-    incr spare_flops_off
-  }
+  incr spare_flops [string match spare_*_flop [[$iterm getInst] getName]]
 }
-puts "Spare flops taken off clk for the tree: $spare_flops_off"
+puts "Spare flops on clk, grouped with the ungated registers: $spare_flops"
 
 # CLOCK GATES
 # Every clock gate becomes an ICGx2 SLVT, which took 22 ps off the mean insertion against the ICGx1 RVT that

@@ -38,7 +38,7 @@ proc loads_of {net} {
 }
 
 # UNGATED BRANCHES
-# A buffer is on the ungated clk tree when it is reached from the clk port through buffers only.
+# A buffer is on the ungated clk tree when it is reached from the clk port through buffers only (port_registers.tcl).
 proc from_clk_port {inst} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set input [input_of $inst]
@@ -64,141 +64,16 @@ proc from_clk_port {inst} {
 }
 
 # SPARE FLOPS
-# Each spare flop is hung on the leaf net of the nearest ungated register, so that it arrives with its
-# neighbours. Left to the tree builder, a spare flop among the clock gates at a tap would be clustered with the
-# gates' clock pins, one gate and one leaf level ahead of the registers.
-set leaf_registers {}
+# Each spare flop was grouped with the ungated registers of its region, so the tree has clocked it.
+set unclocked {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set source [$driver getInst]
-  if {![info exists ungated_driver($source)]} {
-    set ungated_driver($source) [from_clk_port $source]
-  }
-  if {$ungated_driver($source)} {
-    lappend leaf_registers [list {*}[$inst getLocation] $net]
+  if {[string match spare_*_flop [$inst getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
   }
 }
-set spare_flops 0
-set farthest 0
-set spare_nets {}
-foreach inst [$block getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    error "spare flop [$inst getName] is already clocked by [[$clock_pin getNet] getName]"
-  }
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach entry $leaf_registers {
-    lassign $entry rx ry net
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set nearest_net $net
-    }
-  }
-  if {$nearest eq ""} {
-    error "no ungated register leaf net for [$inst getName]"
-  }
-  $clock_pin connect $nearest_net
-  lappend spare_nets [$nearest_net getName]
-  set farthest [expr {max($farthest, $nearest)}]
-  incr spare_flops
+if {[llength $unclocked]} {
+  error "[llength $unclocked] spare flops have no clock: [lrange $unclocked 0 4]"
 }
-puts [format "Spare flops: %d hung on %d ungated leaf nets, farthest %.1f um from its register" $spare_flops \
-  [llength [lsort -unique $spare_nets]] [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
-
-# LATE SPARE FLOPS
-# A spare flop far from every register, as in the empty northeast corner, arrives after all of them at the end
-# of its wire, and moving it up its register branch delays that branch's registers with the same wire. The late
-# ones are therefore taken off their leaf nets and given a BUFx4 SLVT of their own at their centroid, one for
-# each tap above them, on that tap's net. They then sit one level below the tap where the registers sit two or
-# three, and the wire to them makes up most of the difference.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc spare_arrivals {} {
-  set latest 0.0
-  set spares {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-    set time [get_property $pin arrival_max_rise]
-    if {![string is double -strict $time] || abs($time) > 1e6} {
-      continue
-    }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[string match spare_* [$inst getName]]} {
-      lappend spares [list $inst $time]
-    } else {
-      set latest [expr {max($latest, $time)}]
-    }
-  }
-  return [list $latest $spares]
-}
-
-proc tap_net_above {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    if {[string match clk_tap_* [[$driver getInst] getName]]} {
-      return $net
-    }
-    set net [[input_of [$driver getInst]] getNet]
-  }
-  return NULL
-}
-
-lassign [spare_arrivals] latest spares
-set late [dict create]
-foreach entry $spares {
-  lassign $entry inst time
-  if {$time > $latest} {
-    set tap_net [tap_net_above [[$inst findITerm CLK] getNet]]
-    if {$tap_net eq "NULL"} {
-      error "no tap above spare flop [$inst getName]"
-    }
-    dict lappend late $tap_net $inst
-    puts [format "Late spare flop %s at %.1f ps, latest register %.1f ps" [$inst getName] $time $latest]
-  }
-}
-set spare_buffers 0
-dict for {tap_net flops} $late {
-  set xs [lmap flop $flops { lindex [$flop getLocation] 0 }]
-  set ys [lmap flop $flops { lindex [$flop getLocation] 1 }]
-  set name "clk_spare_$spare_buffers"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [input_of $buffer] connect $tap_net
-  [output_of $buffer] connect $net
-  foreach flop $flops {
-    set clock_pin [$flop findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  $buffer setPlacementStatus PLACED
-  puts "Late spare flops: [llength $flops] on $name below [$tap_net getName]"
-  incr spare_buffers
-}
-if {$spare_buffers} {
-  estimate_parasitics -placement
-}
-lassign [spare_arrivals] latest spares
-set times [lmap entry $spares { lindex $entry 1 }]
-puts [format "Spare flops: %d buffers for late ones; arrivals %.1f to %.1f ps, latest register %.1f ps" $spare_buffers \
-  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $latest]
 
 # EARLY SINKS
 # Skew is set by the earliest sinks (release 1.1: the tile cache's fill registers behind their gate, and the tile
@@ -299,11 +174,12 @@ set early_count 0
 for {set round 1} {$round <= 3} {incr round} {
   lassign [early_sinks] latest earliest
   puts [format "Early sinks, round %d: latest sink %s at %.1f ps" $round $::early_latest_pin $latest]
-  # More than a dozen early branches means the latest sink is out of place, not the early ones: nothing is added.
+  # When more than a third of the branches come early, the latest sink is out of place, not the early ones, and
+  # nothing is added.
   set early [dict filter $earliest script {cell time} { expr {$time < $latest - $early_target} }]
-  if {[dict size $early] > 12} {
-    puts [format "Early sinks: %d branches come more than %.1f ps ahead of %s; no delay added" [dict size $early] \
-      $early_target $::early_latest_pin]
+  if {[dict size $early] > [dict size $earliest] / 3} {
+    puts [format "Early sinks: %d of %d branches come more than %.1f ps ahead of %s; no delay added" [dict size $early] \
+      [dict size $earliest] $early_target $::early_latest_pin]
     break
   }
   set changed 0

@@ -88,8 +88,11 @@ export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/clock_tree_repair.tcl
 export CLOCK_TREE_SDC = $(FLOW_SOURCE_DIR)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 50
+# No -repair_clock_nets: its long-wire repair splits the hub's net and leaves the branches behind unequal numbers of
+# repeaters; clock_tree.tcl places the trunk's repeaters itself. Leaf clusters hold at most 20 sinks within 30 um,
+# since leaf nets route on M2 and M3, where 30 sinks within 50 um reached the 60 ps slew limit.
+export CTS_ARGS = -sink_clustering_enable -apply_ndr none \
+  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/global_route_pre.tcl
