@@ -69,6 +69,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 # final SPEF. Every footprint stays, so the final database keeps its wires and is edited in place, with the
 # database before it kept beside it. The GDS is streamed after it. The hold ECO lists its cells at the fast
 # corner, one mode a session, and swaps them at the slow corner, where the setup guard is read; up to three rounds.
+# Last, the trunk's non-default rule gets M7's own width back (eco_trunk_width.tcl, deck rule M7.W.3).
 HOLD_ECO_ROUNDS = 1 2 3
 
 eco: $(FLOW_RESULTS)/6_2_eco.done
@@ -94,6 +95,8 @@ $(FLOW_RESULTS)/6_2_eco.done: $(FLOW_RESULTS)/6_final.odb
 	  grep -q '^hold_eco swap: 0 cells' $$log && break; \
 	  grep -q '^write_db .*/6_final.odb' $$log || exit 1; \
 	done; true
+	$(ORFS) run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/eco_trunk_width.tcl RUN_LOG_NAME_STEM=6_2_eco_trunk_width
+	grep -E '^eco_trunk_width: clock_trunk (M7 width|already)' $(FLOW_LOGS)/6_2_eco_trunk_width.log
 	touch $@
 
 # SIGN-OFF TIMING
