@@ -444,15 +444,13 @@ DR-29 and PT-2 to PT-5 now bear on the next metal-only ECO, whose method is kept
        registers, about 30 to 60 ps at the slow corner, against a skew margin held at 56.1 ps of 80 in release
        1.2.
      - medium
-     - The spare flops hang on the clk port through placement, are taken off while the tree is built, and are
-       then hung on the leaf net of the nearest ungated register. A spare flop that still arrives after the
-       latest register (in r16 the 18 in the empty northeast corner and beside the line buffers, up to 360.3 ps
-       against 344.6 ps) gets a BUFx4 SLVT of its own at its group's centroid on the tap above it. Moving such
-       flops up their register branch instead loaded the group buffers and made the latest register 22.8 ps
-       later (r16). Routed in r17 the spare flops arrive at 268.2 to 317.7 ps, and insertion and skew are
-       318.0 ps and 55.2 ps with them and without them.
+     - The spare flops hang on the clk port through placement, and the tree step groups them with the ungated
+       registers of their region, so the tree builder clusters them with their neighbours and they sit as many
+       levels below the tap as those registers. Until r27 they were taken off while the tree was built and hung
+       on the nearest ungated register's leaf net, which left spare flops up to 78 um from their leaf buffer and
+       those leaf nets at up to 61.3 ps of slew at SS (r27).
      - clock report with the spare flops among the sinks (``make clock-report``), at the tree stage and routed
-     - r16 and r17, ``flow/clock_tree.tcl``, ``flow/clock_tree_repair.tcl``
+     - r16, r17 and r28, ``flow/clock_tree.tcl``, ``flow/clock_tree_repair.tcl``
    * - PT-1
      - The plan forces alpha to 0 in ``alpha_gen``, where one alpha value would feed both alpha output registers.
        The tile cache requests tiles only for entries with a nonzero alpha, and admission waits only for those

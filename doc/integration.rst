@@ -8,7 +8,7 @@ flow configuration locks it. Signals use M1 to M7 inside the block, and M8 and M
 routes nothing across the block.
 
 Each measured figure below names the run that made it. Release 1.3.1 (r22) is the signed-off release. Release 1.4
-(r27) has the same pins and outline and is not signed off (release history, Release 1.4). r17 (release 1.3) ran
+(r28) has the same pins and outline and is not signed off (release history, Release 1.4). r17 (release 1.3) ran
 from a clean checkout beside the locked limits, on the locked outline (die 48,409 um2), and its whole sign-off run
 ends ``SIGNOFF PASS``.
 Against r15 (release 1.2) it adds 177 groups of spare cells to the base layout and changes nothing at the block's
@@ -138,104 +138,51 @@ below). In scan shift both clocks are driven from their own pins at 10 ns.
 
 The insertion delay runs from the clock pin to the clock pins of the registers and macros. The figures are late
 arrivals of the rising edge at the slow corner, with the parasitics extracted from the routed database, as the
-project's clock report gives them in the run records of r08, r09, r12, r14 and r15. The trunk runs from the pin to the root buffers
-of the tree.
+project's clock report gives them for r28, the layout of release 1.4. The trunk runs from the pin through a spine of
+two repeaters to a hub near the centre, which drives 7 branch buffers, and those drive 55 taps (the plan's clock
+section).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - r08
-     - r09
-     - r12
-     - r14
-     - r15
+     - r28
    * - `clk` sinks
      -
-     - 19,498 (12 of them macro pins)
-     - 19,510 (12 of them macro pins)
-     - 19,510 (12 of them macro pins)
-     - 19,604 (12 of them macro pins)
-     - 19,604 (12 of them macro pins, each behind its own gate)
-   * - `clk` trunk
-     - 70 ps
-     - 109.4 ps
-     - 201.6 ps (budget 210 ps)
-     - 203.5 ps (budget 210 ps)
-     - 216.3 ps (budget 210 ps)
-     - 198.6 ps (budget 210 ps)
+     - 19,955 (12 of them macro pins, each behind its own gate; 177 spare flops)
+   * - `clk` trunk, pin to the taps' inputs
+     - 210 ps (the plan's budget)
+     - 221.6 ps
    * - `clk` insertion, min / mean / max
      - max 350 ps
-     - 348.0 / 380.4 / 426.3 ps
-     - 261.0 / 294.1 / 317.4 ps
-     - 255.3 / 291.5 / 321.4 ps
-     - 250.4 / 292.0 / 329.9 ps
-     - 261.6 / 291.4 / 317.7 ps
+     - 271.7 / 304.4 / 338.3 ps
    * - `clk` skew
      - 80 ps
-     - 78.3 ps
-     - 56.4 ps
-     - 66.1 ps
-     - 79.5 ps
-     - 56.1 ps
-   * - `clk` port registers, mean arrival
-     -
-     - 408.1 ps (tree stage estimate)
-     - 314.4 ps (tree stage estimate)
-     - 312.5 ps (tree stage estimate); 269.7 ps at sign-off
-     - 270.3 ps at sign-off
-     - 269.7 ps at sign-off
-   * - `clk` port registers, worst distance from that mean
+     - 66.6 ps
+   * - `clk` port registers, worst distance from their mean arrival
      - 44 ps
-     - 28.3 ps of 661 registers
-     - 20.7 ps (sign-off)
-     - 31.0 ps of 661 registers (sign-off)
-     - 26.2 ps of 664 registers (sign-off)
-     - 23.6 ps of 663 registers (sign-off)
+     - 18.6 ps of 663 registers (sign-off)
    * - `hclk` sinks
      -
-     - 97
-     - 91
-     - 91
-     - 91
      - 91
    * - `hclk` trunk
      -
-     - 30.3 ps
-     - 19.8 ps
-     - 20.9 ps
-     - 21.9 ps
-     - 21.0 ps
+     - 20.8 ps
    * - `hclk` insertion, min / mean / max
      -
-     - 149.9 / 153.6 / 156.6 ps
-     - 141.9 / 146.0 / 149.0 ps
-     - 131.9 / 145.4 / 151.3 ps
-     - 133.7 / 144.5 / 148.6 ps
-     - 131.9 / 143.4 / 146.6 ps
+     - 142.9 / 148.7 / 155.5 ps
    * - `hclk` skew
      -
-     - 6.7 ps
-     - 7.1 ps
-     - 19.3 ps
-     - 14.9 ps
-     - 14.7 ps
+     - 12.6 ps
 
-The `clk` insertion of r08 missed its limit by 76 ps. r09 met it with 33 ps to spare, r12 with 29 ps, r14 with
-20 ps and r15 with 32 ps, and the SoC spine is balanced against the measured figure. In r14 the trunk was 6 ps over
-its budget of 210 ps, a budget of the plan's clock section that our clock report prints beside the targets, and the
-skew 0.5 ps under its limit; in r15 the trunk is within its budget and the skew 23.9 ps under its limit, after a
-delay buffer ahead of each register branch that came earliest (release 1.2). In r15 the earliest sinks are the
-tile bank clock pins, each behind its own clock gate. The sign-off mean arrival of r12 is the mean that the sign-off
-command computes over the port registers; the tree stage figure is the flow's estimate before routing. In r12 the
-`hclk` skew comes from the 12 ungated registers (131.9 to 132.3 ps) against the gated ones (141.3 to 151.3 ps); the
-`hclk` port registers lie within 10 ps of their mean at sign-off. The port budgets count from the mean arrival at the port registers. The routed
-mean of the port registers was not reported in r08, only the distance of each register from it.
-
-In r08 the trunk runs from the pin through four repeaters (`wire6538`, `wire6537`, `wire6553`, `wire6552`) to the
-tree builder's root buffer `clkbuf_0_clk`. In r09 a spine of two repeaters runs from the pin to a hub near the
-centre, which drives 7 branch buffers and 52 taps (the plan's clock section).
+The `clk` insertion meets its limit with 11.7 ps to spare and the skew with 13.4 ps, and the SoC spine is balanced
+against the measured figure. The earliest sinks are the tile bank clock pins (271.7 to 275.1 ps), each behind its
+own clock gate, which eases the banks' input hold; the latest are the matcher's accumulator registers behind the
+largest clock gate (338.3 ps). The trunk is 11.6 ps over the plan's budget, which the clock report prints beside
+the limits: the hub drives its seven branch buffers directly, up to about 150 um of wire. In `hclk` the 12 ungated
+registers arrive at 148.5 to 149.1 ps and the gated ones at 142.9 to 155.5 ps. The port budgets count from the mean
+arrival at the port registers, as the sign-off command computes it.
 
 Resets
 ======
@@ -341,8 +288,8 @@ memories).
 
 Sign-off holds `scan_en` at 0 by case analysis in functional mode and times it in the shift mode, its setup and
 hold at the 10 ns period against the 3 ns budget. Its 94 paths into the `hclk` domain (chain 15 and the `hclk`
-clock gates) are crossings under the 889 ps bound, which the 3 ns budget alone exceeds, so they miss by 4.47 ns
-at SS (r27, pending list). The SoC must therefore settle `scan_en` before a shift as for any static test control. Every path between the two clock domains is bounded by 889 ps.
+clock gates) are crossings under the 889 ps bound, which the 3 ns budget alone exceeds, so they miss by 4.46 ns
+at SS (r28, pending list). The SoC must therefore settle `scan_en` before a shift as for any static test control. Every path between the two clock domains is bounded by 889 ps.
 
 Scan
 ====
@@ -489,9 +436,9 @@ and the die area (48,409 um2 against 48,417 um2). r11 bounded the scan links, an
 slew limit. r14 closed the rtl comparison (synthesis keeps every register's name and encoding) and brought hold at
 the fast corner to +7.24 ps with a routed ECO. r15 (release 1.2) gated the macro clocks, which took the power at the
 workload from 90.1 to 57.5 mW, and brought the `clk` skew from 79.5 to 56.1 ps. r17 (release 1.3) added the spare
-cells at 57.9 mW and 55.2 ps. r27 (release 1.4) closed the fanout and the hold margin that r24 left open, and
-leaves the shift-mode setup of `scan_en` into the `hclk` domain and one clock pin's slew open (release history,
-Release 1.4). These figures have the least margin.
+cells at 57.9 mW and 55.2 ps. r27 (release 1.4) closed the fanout and the hold margin that r24 left open, r28 the
+clock skew and the clock pin slew that r27 left open, and the shift-mode setup of `scan_en` into the `hclk` domain
+stays open (release history, Release 1.4). These figures have the least margin.
 
 .. list-table::
    :header-rows: 1
@@ -500,13 +447,13 @@ Release 1.4). These figures have the least margin.
      - Figure (run)
      - Effect on integration
    * - hold at the fast corner
-     - +7.05 ps into the coordinate FIFO (r27), over the hand-off margin of 6 ps
+     - +7.13 ps inside the point generator (r28), over the hand-off margin of 6 ps
      - the timing models carry the block's own figure; no timing of the block inside a top has been run
    * - hold on macro inputs at the fast corner
-     - +7.7 ps at the near line buffer's `waddr_in[6]` (r27), an estimate on the memory's typical-only view
+     - +7.3 ps at tile bank 0's `addr_in[0]` (r28), an estimate on the memory's typical-only view
      - inside the block; none at the block's pins
    * - setup at the slow corner
-     - +11.7 ps inside the coordinate path (r27)
+     - +11.0 ps inside the point generator (r28)
      - inside the block; none at the block's pins
    * - contents of the memories across a scan shift
      - the macros are clocked during shift and may be written at any address (releases 1.2 and 1.3, as in release 1.1)

@@ -301,8 +301,11 @@ placed cells, and the tree builder works only below it:
 - The hub drives 8 BUFx24 branch buffers, one for each part of a 2 x 4 grid, each at the centre of its taps.
 - The core is cut into 4 columns and 8 rows. Each region's clock gates, register group buffers and macro buffers
   hang on BUFx16f taps, at most 10 cells to a tap, each tap at the centre of its cells.
-- Ungated registers are split by halves into groups of at most 96, each with a BUFx4 SLVT group buffer, so that gated
-  and ungated registers sit the same number of levels below a tap and no delay buffer matches them.
+- Ungated registers, spare flops among them, are split by halves into groups of at most 96, each with a BUFx4 SLVT
+  group buffer, so that gated and ungated registers sit the same number of levels below a tap and no delay buffer
+  matches them.
+- The tree builder clusters at most 20 sinks within 30 um on a leaf buffer. Leaf nets route on M2 and M3, where 30
+  sinks within 50 um reached the 60 ps slew limit (r27).
 - Every clock gate is an ICGx2 SLVT. A gate with more than 128 registers behind it (the matcher's accumulator and
   the peak finder's candidate and height gates) hangs on the nearest branch buffer.
 - Each macro clock pin has its own clock gate (from release 1.2; a BUFx4 SLVT for both pins of a macro before),
@@ -312,12 +315,15 @@ placed cells, and the tree builder works only below it:
   within 20 um on a wire that crosses no macro, else beside its pin: the tile banks' and line buffers' pins lie deep
   in their channels.
 - After the tree, a register branch whose earliest sink comes more than 50 ps ahead of the latest sink gets a
-  BUFx2 SLVT ahead of its gate or group buffer (``flow/clock_tree_repair.tcl``). Skew is set by the earliest
-  sinks, so this is where its margin comes from; the 50 ps at the tree stage allow for r14's growth from 63.0 ps
-  there to 79.5 ps routed.
-- Spine, hub and branch nets get double width on M7 and double spacing on M4 to M7. They are not in the builder's
-  net list, so the 60 um wire-length repair never cuts them. In r09 they had double width on M6 too, which broke
-  the rule against even multiples of the M6 width (M6.W.3) at two points.
+  BUFx2 SLVT ahead of its gate or group buffer (``flow/clock_tree_repair.tcl``), in up to three rounds, unless more
+  than a third of the branches are that early. Skew is set by the earliest sinks, so this is where its margin comes
+  from; the 50 ps at the tree stage allow for r14's growth from 63.0 ps there to 79.5 ps routed.
+- Spine, hub and branch nets get double width on M7 and double spacing on M4 to M7; after routing a routed ECO
+  draws their M7 wires at M7's own width (``flow/eco_trunk_width.tcl``), since the deck forbids M7 wires at an even
+  multiple of the minimum width (M7.W.3, r28). They are not in the builder's net list, and the builder runs
+  without its long-wire repair, which cut the hub's net into three repeated parts and left one branch a repeater
+  ahead of the other six (r27). In r09 they had double width on M6 too, which broke the rule against even
+  multiples of the M6 width (M6.W.3) at two points.
 
 The tree builder gets the group nets and the register clock gates' outputs. Buffers of the structure are kept out of the
 macros and their halos. Clock gates are placed by the placer among their registers, and the grid rule below gives
@@ -497,15 +503,9 @@ Placement and connection (``flow/spare_cells.tcl``, after global placement and b
 - The flop's SE is on ``scan_en``, and its SI and QN are stitched into the chain of its column like any other
   flop (about 12 spares a chain).
 
-The flops hang on the ``clk`` port through placement, so that placement times their chain links. They are taken
-off the clock while the tree is built and then hung on the leaf net of the nearest ungated register, so that each
-arrives with its neighbours and not with the clock gates at a tap (DR-30). A spare flop far from every register
-(the empty northeast corner, and above the line buffers) would still arrive last at the end of its wire, and
-moving it up its register branch would load the group buffer and delay that branch's registers. Any spare flop
-that arrives after the latest register therefore gets a BUFx4 SLVT of its own, one for each tap above such flops,
-at their centroid on that tap's net. In r17 that took 18 flops onto two buffers, and the 177 spare flops arrive
-at 268.2 to 317.7 ps routed, inside the registers' spread (insertion 318.0 ps and skew 55.2 ps with and without
-them).
+The flops hang on the ``clk`` port through placement, so that placement times their chain links. The tree step
+groups them with the ungated registers of their region, so that the tree builder clusters each with its neighbours
+and it sits as many levels below its tap as they do, not with the clock gates at a tap (DR-30).
 
 Power grid and IR drop
 ======================

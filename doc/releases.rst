@@ -43,9 +43,9 @@ the design and flow of one commit as a named run built them, and only a release 
    * - 1.4
      - full-layer respin with the pass-through rule in the RTL, repeatable synthesis, the request bound, the
        last-beat hold and ``scan_en`` timed in shift
-     - ``1f6eb6f``, record ``3783bf8`` and later
-     - r24, r27 (r25, r26 stopped or superseded)
-     - ``SIGNOFF FAIL`` (26 passed; failed: faults, open: slack and clocks); not signed off
+     - ``c87fed8``, with r28's rows in ``runs/signoff.csv``
+     - r24, r27, r28 (r25, r26 stopped or superseded)
+     - ``SIGNOFF OPEN`` (slack: ``scan_en`` in shift); not signed off
 
 Rebuilding an earlier release
 =============================
@@ -729,4 +729,45 @@ takes back.
 
 Checksums of r27: netlist ``faa6a1ae...`` (the same in r26 and in a second synthesis of ``82dea76``), routed DEF
 ``092acc35...``, final DEF ``abb59784...``, hand-off netlist ``4a55b793...``; the record gives them whole.
+
+Run r28
+-------
+
+r28 built the clock tree again on r27's placed database (run record ``runs/r28_release_1_4.rst``). In r27 the tree
+builder's long-wire repair had split the hub's net and left one branch a repeater ahead of the other six, and
+spare flops hung after the tree on register leaf nets up to 78 um away. ``45a522e`` turns the repair off, groups the
+spare flops with the ungated registers before the tree, clusters at most 20 leaf sinks within 30 um and lets the
+early-sink step act unless a third of the branches are early. ``c87fed8`` draws the trunk's M7 wires at M7's own
+width after routing (deck rule M7.W.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Step
+     - Result
+     - Where
+   * - flow from the clock tree to GDS, final timing, bump table
+     - passes; setup +11.03 ps at SS, hold +7.13 ps at FF in both modes after the routed hold ECO
+     - r28
+   * - sign-off run with ``--record`` (the third on this database, below)
+     - ``SIGNOFF OPEN`` (28 passed; open: slack, setup in shift of ``scan_en`` into ``hclk``); faults passes 11
+       of 11
+     - r28
+   * - own checks
+     - floorplan (placed and final), fanout, clock report (338.3 / 66.6 ps), SLVT share, macro gates, scan shift and
+       four-state pass
+     - r28
+   * - views and views check
+     - both pass
+     - r28
+   * - ``--release`` run
+     - not started, since a release run accepts no open row
+     - none
+
+The first sign-off run, of ``45a522e``, failed drc on two M7.W.3 markers of the trunk and clocks on the stale
+pending row for r27's slow pin. The second, after the ECO of ``c87fed8``, failed faults, because the build folder
+lacked the floorplan stage's outline file, which was not copied with the placed databases. Checksums of r28:
+netlist ``faa6a1ae...``, routed DEF ``b1377b8d...``, final DEF ``a9cd5148...``, hand-off netlist ``5fef5b47...``; the
+record gives them whole.
 

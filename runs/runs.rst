@@ -336,4 +336,16 @@ links between two flops.
      - 0
      - 28,229
      - `r27_release_1_4.rst`
+   * - r28
+     - release 1.4 (`45a522e`, routed ECO of `c87fed8`), from r27's placed database
+     - routed and signed off, `SIGNOFF OPEN` (28 passed; open: slack, `scan_en` into `hclk` in shift); clock
+       tree built again: our clock report 338.3 / 66.6 ps, clock slew 30.2 ps at TT
+     - 122,890
+     - +11.0
+     - 0.0
+     - +7.13 (FF)
+     - 0
+     - 0
+     - 28,240
+     - `r28_release_1_4.rst`
 

@@ -6,7 +6,7 @@ through the trailer silhouette. A frame latched before the first angle is measur
 is one flat hard macro, `cherimoya_tvc`, on ASAP7 at 1.125 GHz (889 ps), with nine SRAM macros, built from
 SystemVerilog RTL with OpenROAD-flow-scripts and our own Tcl hooks.
 
-<img src="runs/images/r27_final.png" width="260" alt="routed layout of run r27, release 1.4">
+<img src="runs/images/r28_final.png" width="260" alt="routed layout of run r28, release 1.4">
 
 ## Status
 
@@ -18,52 +18,50 @@ Release 1.4 is not signed off. It is the full-layer respin with the pass-through
 three faults of the laid-out block: the tile cache's request sender now waits at 124 outstanding requests, so the
 DMA never holds more than 127 and the counts cannot wrap; the vehicle port takes the last beat of a frame only
 after every tile of the frame has been received, so a DMA may switch its source image at that beat; and the shift
-mode times `scan_en` from its port. Its layout is run r27, `make signoff NUM_CORES=8` from a clean checkout of
-`1f6eb6f` on r26's placed database, which ended `SIGNOFF FAIL` (26 passed; failed: faults, open: slack and
-clocks). The record is `runs/r27_release_1_4.rst`.
+mode times `scan_en` from its port. Its layout is run r28: `make signoff NUM_CORES=8` in a checkout of `45a522e`
+on r27's placed database, from the clock tree on, with the routed ECO of `c87fed8` on the trunk's M7 width. Its
+sign-off run ends `SIGNOFF OPEN` with one open row. The record is `runs/r28_release_1_4.rst`.
 
-Three items are open. The shift-mode setup of `scan_en` into the `hclk` domain misses by 4.47 ns at SS: its 94
+The open row is the shift-mode setup of `scan_en` into the `hclk` domain, which misses by 4.46 ns at SS: its 94
 paths to the scan enables of chain 15 and the `hclk` clock gates are crossings from `clk`, which the locked limits
-bound at 889 ps while they give `scan_en` a 3 ns budget in shift, so no layout can meet them. One clock pin has
-60.05 ps of slew at TT against 60 ps. Our clock report reads 102.5 ps of skew at SS against our own 80 ps, and
-since it fails on the clean database the sign-off command's `faults` check cannot show its two clock faults. Each
-stands in the pending list with its figure and cause, beside `cells` (122,890 cells against an estimate of about
-50,000, within the size bar). No `--release` run was made, since a release run accepts no open row. The document
-Release history gives every release with its runs and verdicts.
+bound at 889 ps while they give `scan_en` a 3 ns budget in shift, so no layout can meet them. It stands in the
+pending list with its figure and cause, beside `cells` (122,890 cells against an estimate of about 50,000, within
+the size bar). No `--release` run was made, since a release run accepts no open row. The document Release history
+gives every release with its runs and verdicts.
 
 ## Targets and results
 
 Each figure comes from the run's sign-off or from our own checks in the same `make signoff`.
 
-| Target | Limit | Release 1.3.1 (r22) | Release 1.4 (r27) |
+| Target | Limit | Release 1.3.1 (r22) | Release 1.4 (r28) |
 |---|---|---|---|
 | Output rate, tiles resident | 2 pixels a cycle | 2.000 | 2.000 |
 | Latency, vehicle beat in to composited beat out | at most 14 cycles | 12 | 12 |
 | Frames bit-exact against the model | all runs | 12 of 12, gatesim 24 of 24 | 12 of 12, gatesim 24 of 24 |
-| Bench time, all runs | 40 s (the command's note) | 55.8 s, over the note | 59 s, over the note |
+| Bench time, all runs | 40 s (the command's note) | 55.8 s, over the note | 50 s, over the note |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.2% branches |
 | Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Power, sustained workload | at most 81.0 mW (our goal) | 57.7 mW (estimate) | 58.6 mW (estimate) |
-| Setup at SS, extracted, 5% OCV, func | WNS >= 0 | +13.7 ps | +11.7 ps |
-| Setup at SS, shift | WNS >= 0 | +617.4 ps (`scan_en` held) | **-4.47 ns**, `scan_en` into the `hclk` domain (pending) |
-| Hold at SS, TT and FF | WNS >= 0 | +31.3, +16.8, +7.1 ps | +23.6, +14.6, +7.05 ps |
-| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.09 ps | +7.05 ps |
-| Hold on macro inputs, FF | WNS >= 0 | +7.5 ps (estimate) | +7.7 ps (estimate) |
-| Macro clock gate enables, setup at SS | WNS >= 0 | +299.9 ps | +225.4 ps |
+| Power, sustained workload | at most 81.0 mW (our goal) | 57.7 mW (estimate) | 59.1 mW (estimate) |
+| Setup at SS, extracted, 5% OCV, func | WNS >= 0 | +13.7 ps | +11.0 ps |
+| Setup at SS, shift | WNS >= 0 | +617.4 ps (`scan_en` held) | **-4.46 ns**, `scan_en` into the `hclk` domain (pending) |
+| Hold at SS, TT and FF | WNS >= 0 | +31.3, +16.8, +7.1 ps | +28.3, +16.7, +7.13 ps |
+| Hold margin for the hand-off, FF, both modes | at least 6 ps | +7.09 ps | +7.13 ps |
+| Hold on macro inputs, FF | WNS >= 0 | +7.5 ps (estimate) | +7.3 ps (estimate) |
+| Macro clock gate enables, setup at SS | WNS >= 0 | +299.9 ps | +295.9 ps |
 | Flow timing against sign-off | within 5 ps | passes | passes |
-| Clock insertion / skew, SS | 350 / 80 ps (ours) | 317.5 / 54.6 ps | 347.3 / **102.5 ps** (pending) |
-| Clock slew at TT | at most 60 ps | passes | **60.05 ps** on one pin (pending) |
-| Port registers near the mean arrival | within 44 ps | 15.4 ps | 39.3 ps |
-| SLVT share | at most 25% | 16.64% | 16.52% |
+| Clock insertion / skew, SS | 350 / 80 ps (specification) | 317.5 / 54.6 ps | 338.3 / 66.6 ps |
+| Clock slew at TT | at most 60 ps | passes | 30.2 ps |
+| Port registers near the mean arrival | within 44 ps | 15.4 ps | 18.6 ps |
+| SLVT share | at most 25% | 16.64% | 16.71% |
 | Utilization at the floorplan | 54% | 54.1% | 54.2% |
 | Die area | at most 48,417 um2 | 48,409 um2 | 48,409 um2 |
 | Flops on the warp and blend path over 24 sinks | none | none | none |
 | Routing, DRC, LVS | clean | clean (DRC on 99 of 494 windows, 16 rules not judged) | clean (DRC on 99 of 494 windows, 16 rules not judged) |
-| Static IR drop per rail | at most 2% | 0.75% VDD, 0.94% VSS (estimate) | 0.63% VDD, 1.02% VSS (estimate) |
+| Static IR drop per rail | at most 2% | 0.75% VDD, 0.94% VSS (estimate) | 0.67% VDD, 1.13% VSS (estimate) |
 | Scan shift through all 16 chains | passes | passes | passes |
 | Control outputs known after reset (four-state) | no X or Z | passes | passes |
 | Final netlist against the RTL (rtl) | passes | passes, 6 of 61,125 points on random runs | passes, 6 of 61,641 points on random runs |
-| Own checks fail on planted faults | each check once | 9 of 9 and 1 of 1 (the ECO) | 9 of 11, **fails**: the two clock report faults, since our clock report fails on the clean database (pending) |
+| Own checks fail on planted faults | each check once | 9 of 9 and 1 of 1 (the ECO) | 11 of 11 |
 | Hand-off views against flat timing | within 2 ps | passes | passes |
 | Cells | about 50,000 (estimate) | 122,487 at synthesis | 122,890 at synthesis |
 | Spare cells | about 150 groups, sites within about 11 um | 177 groups, 10.84 um, one used | 177 groups, 10.80 um, none used |
@@ -79,7 +77,7 @@ Estimates rest on the memories' abstract views. The block is flat, so timing acr
 | 1.2 | `95cab9c` | `make signoff NUM_CORES=8` | r15 |
 | 1.3 | `35ca95e` | `make signoff NUM_CORES=8` | r17 |
 | 1.3.1 | `ed38b81` | `make signoff NUM_CORES=8`, release 1.3 and then its ECO | r22 |
-| 1.4 | `3783bf8`, not signed off | `make signoff NUM_CORES=8` | r27, `SIGNOFF OPEN` |
+| 1.4 | `c87fed8`, not signed off | `make signoff NUM_CORES=8` | r28, `SIGNOFF OPEN` |
 
 The lock has changed since each earlier release, so an earlier release is rebuilt in a checkout away from the
 current locked files. `RECORD=0` judges a rebuild against the committed record instead of writing it.
@@ -149,8 +147,10 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 - Hold at FF rests on the routed hold ECO, which also takes spare flops to RVT (three in r22). No timing of the
   block inside a top has been run.
 - Eight of the twelve macro clock gates sit in the channels between macros, against the plan's rule (DR-24).
-- 18 spare flops far from any register hang on two clock buffers of their own, and the northeast one has the worst
-  clock slew at TT, 55.56 ps against 60 (r17).
+- The `clk` trunk, pin to the taps, takes 221.6 ps against the plan's budget of 210 ps (r28): the hub drives its
+  seven branch buffers over up to about 150 um of wire. Insertion and skew meet the specification's limits.
+- The trunk is routed with double width reserved on M7 and drawn at M7's own width by a routed ECO
+  (`flow/eco_trunk_width.tcl`), since the deck forbids M7 wires at even multiples of the minimum width.
 - rtl compares functional mode only, and 6 of its points rest on random runs (r22). Shift rests on our scan shift
   simulation.
 - The block holds about 2.4 times the estimated cell count, with `OFFSET_RANGE` at its smallest value, 2.
@@ -159,8 +159,9 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 - The bench's `reset_transfer` part expects ERROR where the interface allows either response, which holds
   only at the clock phases the bench was tuned to (testbench document, Pass-through rule).
 - Two mutants survive that cannot change an output, and no mutant lies on a macro gate's enable (DR-28).
-- That the vehicle port never holds a beat that is not a frame's last rests on reasoning (a fill waits only for
-  its own entry to reach the FIFO head) and on the bench parts `late_entry` and `single_entry`, not on a proof.
+- That the vehicle port holds no beat within a frame but the last rests on reasoning (a fill waits only for its
+  own entry to reach the FIFO head) and on the bench parts `late_entry` and `single_entry`, not on a proof. After a frame's last beat the port stays low until the next frame's first entries are in the
+  coordinate FIFO (57 cycles), within the minimum blanking of 64 cycles.
 - `scan_en` is held at 0 in functional mode, so its functional budget is not timed; the shift mode times it, and
   it reaches its farthest scan enable through a chain of about 13 placement buffers (about 2 ns), which serves a
   10 ns shift but not an at-speed capture.
@@ -169,6 +170,6 @@ typical and fast corners, and an SDC for functional and shift mode at each corne
 - The spare groups are 177, not the plan's 150, and the scan link bound costs hold cells (594 in r16).
 - Two levers of the power plan were not taken: gating 794 enabled flops (at most about 1 mW) and dropping the
   naming keep (about 0.4 mW).
-- The bench runs over the command's 40 s note (55.8 s in r22's ECO sign-off, 59 s in r27).
+- The bench runs over the command's 40 s note (55.8 s in r22's ECO sign-off, 50 s in r28).
 - IR drop is judged with one bump model. The views check samples 16 ports a corner in functional mode only, and
   `make views` takes about 40 minutes (r17).
