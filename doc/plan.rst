@@ -298,7 +298,8 @@ placed cells, and the tree builder works only below it:
 
 - The port drives a spine of BUFx16f SLVT repeaters about every 150 um, east along the south strip and north to a
   BUFx24 hub near the middle of the core.
-- The hub drives 8 BUFx24 branch buffers, one for each part of a 2 x 4 grid, each at the centre of its taps.
+- The hub drives a BUFx24 branch buffer for each part of a 2 x 4 grid that holds taps (7 in r28), each at the
+  centre of its taps.
 - The core is cut into 4 columns and 8 rows. Each region's clock gates, register group buffers and macro buffers
   hang on BUFx16f taps, at most 10 cells to a tap, each tap at the centre of its cells.
 - Ungated registers, spare flops among them, are split by halves into groups of at most 96, each with a BUFx4 SLVT

@@ -90,8 +90,9 @@ bash .ci/run
 
 It runs `make ci`: model self-tests, the vectors check, `make bench`, the mutants and the probes on four threads,
 beside the flow through placement on ten, then the floorplan check and the early sign-off run. On a clean clone
-of `a720bda` with an empty HOME it took 15 min 27 s (8 passed, 0 failed); placement took 13 min 39 s of that. `make signoff` runs outside CI and took 3 h 35 min on 8 cores in r24. Both need the tools below on the PATH and `FLOW_HOME` pointing at
-OpenROAD-flow-scripts.
+of `c7e10d2` with an empty HOME it took 15 min 11 s (8 passed, 0 failed); placement took 12 min 55 s of that.
+`make signoff` runs outside CI and took 3 h 35 min on 8 cores in r24. Both need the tools below on the PATH and
+`FLOW_HOME` pointing at OpenROAD-flow-scripts.
 
 ## Tools
 
